@@ -1,0 +1,319 @@
+Luzon-OBU specification
+=======================
+
+Luzon-OBU is the entropy stage of a cloud transcoding ASIC. Sixteen tile lanes
+each take AV1 symbols from the tokenizer over a 32-bit link, code them with
+the AV1 multi-symbol range coder, adapt the CDFs and store the tile's bytes.
+When the tiles of a tile group have closed, the top resolves the tile and OBU
+sizes and writes the OBUs onto one 128-bit output stream. The block is built
+in ASAP7 for 900 MHz at the slow corner, as eight copies of one hardened
+partition (``lane_pair``, two lanes and eight SRAM macros) under the top
+(``obu_top``). What is seen at the ports and registers is given in the
+interface guide; this page gives how the block works and why it is built so.
+
+Lane
+----
+
+Slot and pipeline
+~~~~~~~~~~~~~~~~~
+
+A lane codes one symbol in each two-cycle slot. The CDF bank is a pair of
+single-port 256x128 macros, read in the first cycle of a slot and written in
+the second, so at full rate the macros are busy in every cycle.
+
+#. The link word leaves the two-entry skid buffer, and the row of its context
+   is read from both macros at the context's address.
+#. The row is registered through the forwarding mux. The mux takes the new row
+   of the previous slot when both slots use the same context, because that
+   row is written back one cycle after this read.
+#. Coder stage 1 selects the two inverse-CDF values of the symbol and forms
+   their products with the range. Adaptation computes the new row and count
+   in the same cycle.
+#. Coder stage 2 updates the range and the low value, normalizes them and
+   hands the bits out to the carry resolver. The new row is written back.
+
+The range closes its recurrence in exactly two cycles, stage 1 and stage 2,
+with no multicycle path. A row load passes down the same pipeline as a symbol
+whose new row is the loaded row, so it writes in the same cycle of its slot and
+is forwarded in the same way. A literal bit is a symbol with the fixed row
+{16384, 0}, no adaptation and no macro write.
+
+A row holds the inverse CDF of AV1, ``icdf[i] = 32768 - cdf[i]``, in entries 0
+to 14 and the adaptation count in entry 15. Entries 0 to 7 are in the low
+macro and 8 to 15 in the high macro, entry ``i`` in bits ``16(i mod 8)+15 :
+16(i mod 8)``.
+
+Range coder
+~~~~~~~~~~~
+
+The coder is the encoder whose output the symbol decoding process of the AV1
+Bitstream and Decoding Process Specification (section 8.2) decodes. Its state
+is the range ``rng`` (16 bits), the low value ``low`` and a bit count ``cnt``.
+A tile starts with ``low = 0``, ``rng = 0x8000`` and ``cnt = -9``.
+
+A symbol ``s`` of an alphabet of ``n`` symbols, with ``N = n - 1``, takes
+``fl = 32768`` if ``s = 0``, else ``fl = icdf[s-1]``, and ``fh = 0`` if
+``s = N``, else ``fh = icdf[s]``. Then, with ``r = rng``::
+
+    v = (((r >> 8) * (fh >> 6)) >> 1) + 4 * (N - s)
+    if s > 0:
+        u = (((r >> 8) * (fl >> 6)) >> 1) + 4 * (N - s + 1)
+        low = low + r - u
+        r = u - v
+    else:
+        r = r - v
+
+The new range is normalized with ``d = 15 - floor(log2(r))``, so that
+``rng = r << d`` lies in 32768 to 65535, and ``low`` is shifted left by ``d``
+as well. The bits shifted out above bit 15 of the coding window leave as code
+bits, most significant first. A carry out of the addition to ``low`` adds one
+to the code bits already out. Written as the reference model keeps it, with
+``low`` wide enough for one more byte and bytes leaving as soon as they are
+whole::
+
+    s_bits = cnt + d
+    if s_bits >= 0:
+        c = cnt + 16
+        if s_bits >= 8:
+            emit(low >> c)        # a byte, possibly 256 or more: a carry
+            low = low & ((1 << c) - 1)
+            c = c - 8
+        emit(low >> c)
+        low = low & ((1 << c) - 1)
+        s_bits = c + d - 24
+    low = low << d
+    cnt = s_bits
+
+``emit`` appends a value of up to nine bits. The tile's bytes are the emitted
+values with each value's carry (its bits above bit 7) added into the bytes
+before it, from the last byte back to the first.
+
+Flush
+~~~~~
+
+A tile end flushes the coder. With ``m = 0x3fff``::
+
+    e = ((low + m) & ~m) | (m + 1)
+    s_bits = cnt + 10
+    c = cnt + 16
+    while s_bits > 0:
+        emit(e >> c)
+        e = e & ((1 << c) - 1)
+        s_bits = s_bits - 8
+        c = c - 8
+
+Carries are then resolved as above. The flush writes the fewest bits that
+decode to the coded symbols whatever follows, and ends them with a one bit,
+so the decoder's exit process finds its padding. A tile with no symbols is
+the one byte 0x80. The tile's size is its number of bytes.
+
+Adaptation
+~~~~~~~~~~
+
+With adapt enable set, the row of an alphabet of ``n`` symbols and count
+``k = entry[15]`` is adapted after symbol ``s``::
+
+    rate = 3 + (k > 15) + (k > 31) + min(floor(log2(n)), 2)
+    for i in 0 .. n - 2:
+        if i < s:
+            icdf[i] = icdf[i] + ((32768 - icdf[i]) >> rate)
+        else:
+            icdf[i] = icdf[i] - (icdf[i] >> rate)
+    if k < 32: k = k + 1
+
+Entries ``n - 1`` to 14 are not changed. This is the CDF update of the AV1
+specification written for the inverse CDF; both give the same values.
+
+Carry resolution and byte packing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The carry resolver holds one pending byte and a count of the 0xFF bytes that
+follow it. A new byte below 0xFF releases the pending byte and the run; a new
+0xFF byte lengthens the run; a carry adds one to the pending byte and turns
+the run into 0x00 bytes, which are then released. No byte that has been
+written to the tile buffer is changed again.
+
+The byte packer collects bytes into 16-byte words, byte ``j`` of the tile in
+bits ``8(j mod 16)+7 : 8(j mod 16)`` of word ``j div 16``, and writes each
+full word to the tile buffer. Words 0 to 255 are in the low macro and 256 to
+511 in the high one. At the tile end it writes the last, partly filled word,
+and reports the size once every byte is in the tile buffer.
+
+A tile that would pass 8,192 bytes is closed with an overflow report as soon
+as its 8,193rd byte is known; this happens exactly when the tile's flushed
+size would be over 8,192.
+
+OBU stream
+----------
+
+Every temporal unit is written as follows. Sizes are minimal LEB128. An OBU
+header byte has ``obu_type`` in bits 6:3 and ``obu_has_size_field`` set, and
+no extension.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bytes
+   * - temporal delimiter OBU
+     - 0x12 0x00
+   * - sequence header OBU, if ``seq_hdr``
+     - 0x0A, size, the ``seq_len`` payload bytes
+   * - frame with one tile group
+     - frame OBU: 0x32, size, the ``frm_len`` frame header bytes, the tile group
+   * - frame with several groups
+     - frame header OBU: 0x1A, size, the ``frm_len`` bytes; then for each group a
+       tile group OBU: 0x22, size, the tile group
+
+A tile group is its header, then the size minus one of each of its tiles but
+the last, as ``TileSizeBytes`` bytes, least significant first, then the data
+of its tiles in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Tile group header
+     - ``TileSizeBytes``
+   * - one tile
+     - none
+     - none
+   * - several tiles, one group
+     - 0x00 (``tile_start_and_end_present_flag`` = 0, aligned)
+     - 1 if every tile's size minus one is below 256, else 2
+   * - several groups
+     - 1, ``tg_start`` and ``tg_end`` in ``tile_bits`` bits each, zero bits to
+       the next byte
+     - 2
+
+In a frame of more than one tile, the packer writes ``TileSizeBytes`` - 1 into
+the two bits of the frame header payload at ``tsb_pos``, most significant bit
+first. A frame of one tile is not patched.
+
+Top
+---
+
+Length resolver
+~~~~~~~~~~~~~~~
+
+The length resolver holds, for each lane, the last size report and whether it
+has been used. It keeps each group's running sum of tile sizes and the largest
+size minus one of the frame, so that a group's OBU size needs one addition and
+an encoding once its last report arrives. A group with ``t`` tiles of total
+size ``S`` in a frame with several groups has the OBU size ``h + 2(t - 1) + S``,
+where ``h`` is one byte for ``tile_bits`` up to 3 and two bytes for 4. A frame
+with one group has the OBU size ``frm_len + g + w(T - 1) + S`` with ``g`` = 1
+for several tiles and 0 for one, and ``w`` = ``TileSizeBytes``.
+
+Packer and output aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packer writes the parts above in order: header bytes that it forms
+itself, payload bytes from the register file, and tile words that it reads
+from the lanes over the command and response chains. Beats may be short, so
+the header of a group leaves as soon as its size is known and does not wait
+for tile data. Tile words are 16 bytes each; the last word of a tile leaves
+as a short beat.
+
+Partition chains
+~~~~~~~~~~~~~~~~
+
+The partitions of a row form a command chain, running west from the top's
+east strip, and a response chain, running east to it. Each partition passes a
+command on through one register, and acts on the commands for its own lanes.
+It registers the incoming response, merges its own into it, and registers the
+result, so a response takes two cycles a partition.
+
+.. list-table:: Command word
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Use
+   * - ``valid``
+     - 1
+     - a command
+   * - ``op``
+     - 3
+     - 0 read, 1 release, 2 BIST write, 3 BIST read, 4 BIST report, 5 BIST clear
+   * - ``lane``
+     - 4
+     - global lane number, for read and release
+   * - ``addr``
+     - 9
+     - tile word for read; for BIST, bits 7:0 the address and bit 8 the data bit
+   * - ``last``
+     - 1
+     - the tile's last read; the lane's tile buffer is free after it
+
+.. list-table:: Response word
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Use
+   * - ``valid``
+     - 1
+     - a tile word
+   * - ``data``
+     - 128
+     - the word
+
+.. list-table:: Report word
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Use
+   * - ``rpt_valid``
+     - 1
+     - a report
+   * - ``rpt_kind``
+     - 1
+     - 0 tile size, 1 BIST result
+   * - ``rpt_id``
+     - 4
+     - global lane for a size, ``pair_id`` for a BIST result
+   * - ``rpt_overflow``
+     - 1
+     - the tile overflowed
+   * - ``rpt_value``
+     - 14
+     - tile size in bytes, or in bits 7:0 the partition's eight BIST fail bits
+
+Reports travel beside the tile words on wires of their own. A partition's
+report register takes the report from the west first and holds the partition's
+own reports until it is free. A lane has at most one report outstanding, so a
+report waits at most 15 cycles at each partition.
+
+The packer reads a tile with one read command per word and at most one tile
+at a time. A word from a partition ``j`` positions from the east end returns
+after a round trip that shrinks by three cycles for each position nearer the
+east. When the packer moves to a lane with a shorter round trip, it leaves
+enough idle issue cycles that the first word of the new lane reaches the top
+after the last word of the old one, so words arrive in issue order and never
+meet at a partition's output register.
+
+Clocks, modes and resets
+------------------------
+
+``core_clk`` (1.111 ns) enters at the southwest corner. ``reg_clk`` (10 ns)
+clocks only the register port front end. ``test_clk`` (1.0 ns) clocks only the
+shift phase generator, a two-flop Johnson counter that enables one of four
+clock gates in turn, so each shift clock is one high phase of ``test_clk`` in
+four. The counter is cleared synchronously while ``test_mode`` is low, which
+is why the interface asks for ``test_clk`` cycles before a test session.
+
+Each partition selects between ``core_clk`` and its ``shift_clk`` in a plain
+clock mux, selected when ``test_mode`` and ``scan_en`` are both high. Both
+clocks rest low when the selection changes, so the mux cuts no edge. The top's
+core and register domains have their own muxes onto ``shift_clk0``.
+
+The core reset passes a two-flop synchronizer and two pipeline flops to the
+partitions, which register it once more before ``sym_ready`` and once more
+before the lanes. So ``sym_ready`` falls in the cycle in which the lanes enter
+reset, and no word is taken by a lane in reset.
+
+Every flip-flop that needs a reset has a synchronous one, because the kit's
+scan flip-flops have no asynchronous reset. Data registers qualified by a
+valid bit have none.
