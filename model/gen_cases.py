@@ -1,0 +1,863 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from lane import Lane, symbol_word, literal_word, row_load_words, tile_end_word, LITERAL_ROW
+from range_coder import code_interval, carry_runs, floor_log2
+from frame_config import FrameConfig, SEQ_HDR_BYTES, FRM_HDR_BYTES
+from luzon_model import run_case, count_symbols, write_hex, LANES, FLAG_PERSIST
+
+FILL_CONTEXT = 0xF0
+RUN_CONTEXT = 0xF1
+
+
+# make rows
+
+def uniform_row(size):
+    icdf = [32768 - (index + 1) * 32768 // size for index in range(size - 1)]
+    return icdf + [0] * (15 - len(icdf)) + [0]
+
+
+def fill_row():
+    # Entries 0 to 14 share the same value >> 6, so symbols 1 to 14 each get an interval
+    # of exactly 4 and cost exactly 13 bits whatever the range.
+    return [16447 - index for index in range(15)] + [0]
+
+
+def skewed_row(rnd, size, count=None, spare=False):
+    """Row of a peaked, geometric-like distribution, as coefficient and mode contexts have."""
+    decay = rnd.uniform(0.25, 0.9)
+    peak = 0 if rnd.random() < 0.7 else rnd.randrange(size)
+    weights = [decay ** abs(index - peak) for index in range(size)]
+    total = sum(weights)
+    icdf = []
+    cumulative = 0.0
+    previous = 32768
+    for index in range(size - 1):
+        cumulative += weights[index]
+        entry = 32768 - round(32768 * cumulative / total)
+        entry = max(min(entry, previous - 1), size - 2 - index)
+        icdf.append(entry)
+        previous = entry
+    unused = [rnd.getrandbits(16) if spare else 0 for _ in range(15 - len(icdf))]
+    if count is None:
+        count = rnd.choice([0, 0, 0, rnd.randrange(33)])
+    return icdf + unused + [count]
+
+
+def skewed_values(rnd, row, size, count):
+    """Values drawn near the row's own distribution, so adaptation has work to do."""
+    icdf = [32768] + row[:size - 1] + [0]
+    weights = [max(icdf[index] - icdf[index + 1], 1) * rnd.uniform(0.5, 1.5) for index in range(size)]
+    return rnd.choices(range(size), weights=weights, k=count)
+
+
+def random_bytes(rnd, count):
+    return bytes(rnd.getrandbits(8) for _ in range(count))
+
+
+# build tiles
+
+class TileBuilder:
+    """Link words of one tile; a model lane codes them as they are added, so that a tile
+    can be steered to a size or to a carry run."""
+
+    def __init__(self, case, lane, words):
+        self.case = case
+        self.lane = lane
+        self.model = case.models[lane]
+        self.words = words
+        self.rnd = case.rnd
+        self.loaded = set()
+
+    @property
+    def encoder(self):
+        return self.model.encoder
+
+    def size(self):
+        return self.encoder.flushed_size()
+
+    def put(self, word):
+        self.words.append(word)
+        self.model.take(word)
+
+    def load(self, context, row, spare=0):
+        for word in row_load_words(context, row, spare):
+            self.put(word)
+        self.loaded.add(context)
+
+    def symbol(self, context, value, size, adapt=True, spare=0):
+        if not self.case.persist and context not in self.loaded:
+            raise AssertionError(f"{self.case.name}: context {context} is used before its load in the tile")
+        self.put(symbol_word(context, value, size, adapt, spare))
+
+    def literal(self, value, count, spare=0):
+        self.put(literal_word(value, count, spare))
+
+    def end(self, spare=0):
+        encoder = self.encoder
+        self.put(tile_end_word(spare))
+        self.case.carry_runs += carry_runs(encoder.values)
+
+    def row(self, context):
+        return self.model.rows[context]
+
+    def random_symbols(self, contexts, count, adapt=0.8, literals=0.05):
+        """Symbols of the given contexts (context: alphabet size) with skewed values."""
+        names = list(contexts)
+        for _ in range(count):
+            if self.rnd.random() < literals:
+                self.literal(self.rnd.getrandbits(16), self.rnd.randint(1, 8))
+                continue
+            context = self.rnd.choice(names)
+            size = contexts[context]
+            value = skewed_values(self.rnd, self.row(context), size, 1)[0]
+            self.symbol(context, value, size, self.rnd.random() < adapt)
+
+    def fill_to(self, target):
+        """Add 13-bit symbols and then single literal bits until the flushed size is target."""
+        if FILL_CONTEXT not in self.loaded:
+            self.load(FILL_CONTEXT, fill_row())
+        while self.size() + 2 < target:
+            self.symbol(FILL_CONTEXT, self.rnd.randint(1, 14), 16, adapt=False)
+        while self.size() < target:
+            self.literal(self.rnd.getrandbits(1), 1)
+        if self.size() != target:
+            raise AssertionError(f"tile fill reached {self.size()} bytes, not {target}")
+
+    def symbol_intervals(self, context, size):
+        """Intervals of every symbol at the current range, as (symbol, increment, range)."""
+        row = LITERAL_ROW if context is None else self.row(context)
+        choices = []
+        for symbol in range(size):
+            increment, rng = code_interval(self.encoder.rng, row, size, symbol)
+            choices.append((symbol, increment, rng))
+        return choices
+
+    def code_choice(self, context, size, symbol, adapt=False):
+        if context is None:
+            self.literal(symbol, 1)
+        else:
+            self.symbol(context, symbol, size, adapt)
+
+    def carry_run(self, length, end="carry", context=None, size=2, adapt=False):
+        """Code a run of about length 0xFF bytes and end it with a carry, a smaller byte or
+        the flush's carry.
+
+        The point X, the next multiple of 2**15 above low, is kept strictly inside the
+        interval, so low approaches X from below and its bits become ones. Coding a symbol
+        whose interval lies above X then carries into the run. delta is X - low at the
+        current scale."""
+        while True:
+            delta = 0x8000 - (self.encoder.low & 0x7FFF)
+            if delta < self.encoder.rng:
+                break
+            self.code_choice(context, size, 0, adapt)
+        start = len(self.encoder.values)
+        while True:
+            choices = self.symbol_intervals(context, size)
+            inside = [choice for choice in choices if choice[1] < delta < choice[1] + choice[2]]
+            above = [choice for choice in choices if choice[1] >= delta]
+            below = [choice for choice in choices if choice[1] + choice[2] <= delta]
+            done = len(self.encoder.values) - start >= length + 2
+            if done and end == "carry" and above:
+                self.code_choice(context, size, above[0][0], adapt)
+                return
+            if done and end == "smaller" and below:
+                self.code_choice(context, size, below[0][0], adapt)
+                return
+            if done and end == "flush" and delta <= 0x3FFF:
+                return
+            if not inside:
+                raise AssertionError("the run's boundary fell on an interval edge")
+            symbol, increment, rng = inside[0]
+            self.code_choice(context, size, symbol, adapt)
+            delta = (delta - increment) << (15 - floor_log2(rng))
+
+
+class CaseBuilder:
+
+    def __init__(self, name, seed, purpose, persist=False):
+        self.name = name
+        self.purpose = purpose
+        self.persist = persist
+        self.rnd = random.Random(seed)
+        self.models = [Lane(check=False) for _ in range(LANES)]
+        self.frames = []
+        self.fills = []
+        self.tile_words = {}
+        self.carry_runs = []
+
+    def frame(self, tiles, group_ends=None, tile_bits=None, seq_hdr=None, seq_len=None, frm_len=None,
+              tsb_pos=None):
+        rnd = self.rnd
+        if group_ends is None:
+            group_ends = [tiles - 1]
+        if tile_bits is None:
+            tile_bits = (tiles - 1).bit_length()
+        if seq_hdr is None:
+            seq_hdr = rnd.random() < 0.5
+        if seq_len is None:
+            seq_len = rnd.randint(1, SEQ_HDR_BYTES)
+        if frm_len is None:
+            frm_len = rnd.randint(1, FRM_HDR_BYTES)
+        if tsb_pos is None:
+            tsb_pos = rnd.randint(0, 8 * frm_len - 2)
+        seq_payload = random_bytes(rnd, SEQ_HDR_BYTES)
+        frm_payload = random_bytes(rnd, FRM_HDR_BYTES)
+        frame = FrameConfig(tiles, group_ends, tile_bits, seq_hdr, seq_payload[:seq_len], frm_payload[:frm_len],
+                            tsb_pos)
+        self.frames.append(frame)
+        self.fills.append((seq_payload[seq_len:], frm_payload[frm_len:]))
+        return frame
+
+    def tile(self, lane):
+        frame = len(self.frames) - 1
+        if lane >= self.frames[frame].tiles:
+            raise AssertionError(f"{self.name}: frame {frame} has no tile {lane}")
+        if (frame, lane) in self.tile_words:
+            raise AssertionError(f"{self.name}: frame {frame} tile {lane} built twice")
+        self.tile_words[(frame, lane)] = []
+        return TileBuilder(self, lane, self.tile_words[(frame, lane)])
+
+    def copy_tile(self, source, lane):
+        """Give lane the same words as source in the current frame."""
+        frame = len(self.frames) - 1
+        builder = self.tile(lane)
+        for word in self.tile_words[(frame, source)]:
+            builder.put(word)
+
+    def build(self):
+        for number, frame in enumerate(self.frames):
+            for lane in range(frame.tiles):
+                if (number, lane) not in self.tile_words:
+                    raise AssertionError(f"{self.name}: frame {number} tile {lane} was not built")
+        links = []
+        for (frame, lane), words in sorted(self.tile_words.items()):
+            links += [(lane << 32) | word for word in words]
+        lane_words = {lane: [] for lane in range(LANES)}
+        for value in links:
+            lane_words[value >> 32].append(value & 0xFFFFFFFF)
+        result = run_case(lane_words, self.frames)
+        symbols = sum(count_symbols(words) for words in lane_words.values())
+        frames = []
+        for frame, dropped, (seq_fill, frm_fill) in zip(self.frames, result.dropped, self.fills):
+            frames += frame.registers(seq_fill, frm_fill, dropped)
+        flags = FLAG_PERSIST if self.persist else 0
+        meta = [len(links), len(self.frames), len(result.expect), symbols, flags]
+        self.stats = {"links": len(links), "frames": len(self.frames), "expect": len(result.expect),
+                      "symbols": symbols, "dropped": sum(result.dropped),
+                      "longest_run": max(self.carry_runs, default=0)}
+        return meta, links, frames, result.expect
+
+    def write(self, folder):
+        meta, links, frames, expect = self.build()
+        os.makedirs(folder, exist_ok=True)
+        write_hex(os.path.join(folder, "meta.hex"), meta, 8)
+        write_hex(os.path.join(folder, "links.hex"), links, 9)
+        write_hex(os.path.join(folder, "frames.hex"), frames, 8)
+        write_hex(os.path.join(folder, "expect.hex"), expect, 3)
+
+
+# build cases
+
+def load_contexts(tile, contexts, spare=False):
+    """Load a skewed row for each context (context: alphabet size) at the tile start."""
+    for context, size in contexts.items():
+        tile.load(context, skewed_row(tile.rnd, size, spare=spare))
+
+
+def random_contexts(rnd, count, sizes=range(2, 17), exclude=()):
+    names = rnd.sample([context for context in range(256) if context not in exclude], count)
+    return {context: rnd.choice(list(sizes)) for context in names}
+
+
+def case_smoke():
+    case = CaseBuilder("smoke", 101, "One frame of two tiles in one group, with a few symbols and a literal.")
+    case.frame(2, seq_hdr=True)
+    for lane in range(2):
+        tile = case.tile(lane)
+        contexts = {3: 4, 40 + lane: 8}
+        load_contexts(tile, contexts)
+        tile.random_symbols(contexts, 12, literals=0)
+        tile.literal(0x15, 5)
+        tile.end()
+    return case
+
+
+def hazard_tile(tile, first_frame):
+    """Back-to-back uses of one context: adaptation chains, A B A, adapt off, loads between symbols."""
+    rnd = tile.rnd
+    a, b, c = 0, 255, 17
+    sizes = {a: 8, b: 4, c: 16}
+    load_contexts(tile, sizes)
+
+    def use(context, adapt=True):
+        size = sizes[context]
+        tile.symbol(context, skewed_values(rnd, tile.row(context), size, 1)[0], size, adapt)
+
+    # use one context in consecutive slots, through counts 15, 16, 31 and 32
+    for _ in range(40):
+        use(a)
+
+    # alternate A and B
+    for _ in range(12):
+        use(a)
+        use(b)
+    use(a)
+
+    # switch adaptation on and off
+    for adapt in (False, False, True, False, True, True, False):
+        use(c, adapt)
+
+    # load a row right before its symbol, and between two of its symbols
+    tile.load(a, skewed_row(rnd, 8))
+    use(a)
+    use(a)
+    tile.load(a, skewed_row(rnd, 8))
+    use(a)
+    tile.load(b, skewed_row(rnd, 4))
+    use(a)
+    use(b)
+    tile.load(a, skewed_row(rnd, 8))
+    tile.load(a, skewed_row(rnd, 8, count=40))
+    use(a)
+    use(a, False)
+    tile.load(a, skewed_row(rnd, 8))
+
+    # load data words that read as a tile end (count 0xC123) or a row load (0x8005)
+    row = skewed_row(rnd, 16)
+    row[15] = 0xC123 if first_frame else 0x8005
+    tile.load(c, row)
+    for _ in range(20):
+        use(c)
+    use(b, False)
+    use(b)
+    tile.end()
+
+
+def case_contexts():
+    case = CaseBuilder("contexts", 102, "One context in consecutive slots, A B A, adapt on and off, row loads "
+                       "next to symbols of their context, data words that read as commands, and all 256 contexts.")
+    rnd = case.rnd
+    for number in range(2):
+        if number == 0:
+            case.frame(4)
+        else:
+            case.frame(4, group_ends=[1, 3], tile_bits=2)
+        hazard_tile(case.tile(0), number == 0)
+
+        # use every context of the bank on lane 1 in the first frame
+        tile = case.tile(1)
+        if number == 0:
+            contexts = {context: rnd.randint(2, 16) for context in range(256)}
+            load_contexts(tile, contexts, spare=True)
+            order = list(range(256)) * 2
+            rnd.shuffle(order)
+            for context in order:
+                size = contexts[context]
+                value = skewed_values(rnd, tile.row(context), size, 1)[0]
+                tile.symbol(context, value, size, rnd.random() < 0.7, spare=rnd.getrandbits(13))
+        else:
+            contexts = random_contexts(rnd, 20)
+            load_contexts(tile, contexts)
+            tile.random_symbols(contexts, 200)
+        tile.end()
+
+        # mix three contexts with loads between symbols
+        for lane in (2, 3):
+            tile = case.tile(lane)
+            contexts = random_contexts(rnd, 3)
+            load_contexts(tile, contexts)
+            for _ in range(300):
+                context = rnd.choice(list(contexts))
+                if rnd.random() < 0.12:
+                    tile.load(context, skewed_row(rnd, contexts[context]))
+                else:
+                    size = contexts[context]
+                    value = skewed_values(rnd, tile.row(context), size, 1)[0]
+                    tile.symbol(context, value, size, rnd.random() < 0.8)
+            tile.end(spare=rnd.getrandbits(30))
+    return case
+
+
+def case_alphabets():
+    case = CaseBuilder("alphabets", 103, "Every alphabet size from 2 to 16 with values at both ends, clamped "
+                       "values, size field 0, literals of 1 to 16 bits, and the ignored bits set.")
+    rnd = case.rnd
+    for number in range(2):
+        case.frame(4)
+
+        # code every alphabet size with values at the ends and beyond
+        tile = case.tile(0)
+        for size in range(2, 17):
+            tile.load(size, skewed_row(rnd, size, spare=True))
+        sizes = list(range(2, 17))
+        if number:
+            rnd.shuffle(sizes)
+        for size in sizes:
+            for value in (0, size - 1, rnd.randrange(size), 0, size - 1):
+                tile.symbol(size, value, size, rnd.random() < 0.6, spare=rnd.getrandbits(13))
+            for value in range(size, 16):
+                tile.symbol(size, value, size, rnd.random() < 0.5)
+        tile.end()
+
+        # code with size field 0, taken as an alphabet of 2
+        tile = case.tile(1)
+        tile.load(7, skewed_row(rnd, 2))
+        tile.load(8, skewed_row(rnd, 16))
+        for value in list(range(16)) * 2:
+            tile.symbol(7, value, 1, rnd.random() < 0.5)
+            tile.symbol(8, value, 1, False)
+        tile.end()
+
+        # code literals of every length
+        tile = case.tile(2)
+        for count in range(1, 17):
+            mask = (1 << count) - 1
+            for value in (0, mask, 0xAAAA & mask, 0x5555 & mask, rnd.getrandbits(count)):
+                garbage = rnd.getrandbits(16) & ~mask & 0xFFFF
+                tile.literal(value | garbage, count, spare=rnd.getrandbits(10))
+        tile.end()
+
+        # use one row for every alphabet size without adaptation, then reload it per size
+        tile = case.tile(3)
+        tile.load(99, skewed_row(rnd, 16))
+        for size in range(2, 17):
+            for value in range(size):
+                tile.symbol(99, value, size, False)
+        for size in range(16, 1, -1):
+            tile.load(99, skewed_row(rnd, size))
+            for _ in range(6):
+                tile.symbol(99, rnd.randrange(size), size, True)
+        tile.end()
+    return case
+
+
+def case_carries():
+    case = CaseBuilder("carries", 104, "Runs of 20 to 300 0xFF bytes ended by a carry, by a smaller byte "
+                       "and by the flush's carry, runs back to back, and a run across byte 4,096 of a tile.")
+    rnd = case.rnd
+    case.frame(4)
+
+    # make runs with literal bits and with a 16-symbol alphabet
+    tile = case.tile(0)
+    tile.load(RUN_CONTEXT, uniform_row(16))
+    contexts = {5: 6, 6: 13}
+    load_contexts(tile, contexts)
+    for length, end, context, size in ((20, "carry", None, 2), (24, "carry", RUN_CONTEXT, 16),
+                                       (32, "smaller", None, 2), (64, "carry", RUN_CONTEXT, 16),
+                                       (21, "smaller", RUN_CONTEXT, 16), (40, "carry", None, 2)):
+        tile.random_symbols(contexts, 30)
+        tile.carry_run(length, end, context, size)
+    tile.random_symbols(contexts, 30)
+    tile.end()
+
+    # make one long run
+    tile = case.tile(1)
+    tile.load(RUN_CONTEXT, uniform_row(16))
+    tile.carry_run(300, "carry", RUN_CONTEXT, 16)
+    tile.symbol(RUN_CONTEXT, 3, 16, False)
+    tile.end()
+
+    # end a run with the flush's carry
+    tile = case.tile(2)
+    tile.load(RUN_CONTEXT, uniform_row(16))
+    tile.carry_run(48, "flush", RUN_CONTEXT, 16)
+    tile.end()
+
+    # cross byte 4,096, where the tile buffer moves to its high macro
+    tile = case.tile(3)
+    tile.fill_to(4060)
+    tile.load(RUN_CONTEXT, uniform_row(16))
+    tile.carry_run(90, "carry", RUN_CONTEXT, 16)
+    tile.symbol(RUN_CONTEXT, 9, 16, False)
+    tile.end()
+
+    # make runs back to back, and runs steered with adapting rows
+    case.frame(2, group_ends=[0, 1], tile_bits=1)
+    tile = case.tile(0)
+    tile.load(RUN_CONTEXT, uniform_row(16))
+    for length in (20, 22, 20, 25, 30):
+        tile.carry_run(length, "carry", RUN_CONTEXT, 16)
+    tile.end()
+    tile = case.tile(1)
+    tile.load(RUN_CONTEXT, skewed_row(rnd, 16))
+    tile.load(RUN_CONTEXT + 1, skewed_row(rnd, 5))
+    tile.carry_run(24, "carry", RUN_CONTEXT, 16, adapt=True)
+    tile.carry_run(36, "carry", RUN_CONTEXT + 1, 5, adapt=True)
+    tile.carry_run(28, "flush", RUN_CONTEXT, 16, adapt=True)
+    tile.end()
+    return case
+
+
+def sized_tile(case, lane, target, contexts=None, symbols=None):
+    """A tile of exactly target bytes: some ordinary symbols, then the fill."""
+    rnd = case.rnd
+    tile = case.tile(lane)
+    if contexts is None:
+        contexts = random_contexts(rnd, 4, exclude=(FILL_CONTEXT, RUN_CONTEXT))
+    load_contexts(tile, contexts)
+    if symbols is None:
+        symbols = rnd.randint(0, 40)
+    for _ in range(symbols):
+        if tile.size() + 4 >= target:
+            break
+        tile.random_symbols(contexts, 1)
+    tile.fill_to(target)
+    tile.end()
+    return tile
+
+
+def case_sizes():
+    case = CaseBuilder("sizes", 105, "Tiles of 256 and 257 bytes (TileSizeBytes 1 and 2), one-tile frames, "
+                       "16 tiles in one group and in even and uneven groups, and OBU sizes of 127, 128, 16,383 "
+                       "and 16,384 bytes.")
+    rnd = case.rnd
+
+    # give TileSizeBytes 1 with a field of 0xFF, then 2 with 0x00 0x01, then 2 set by the last tile
+    case.frame(2, seq_hdr=True)
+    sized_tile(case, 0, 256)
+    sized_tile(case, 1, 100)
+    case.frame(2, seq_hdr=False, tsb_pos=7, frm_len=3)
+    sized_tile(case, 0, 257)
+    sized_tile(case, 1, 100)
+    case.frame(3, seq_hdr=False, tsb_pos=0)
+    sized_tile(case, 0, 100)
+    sized_tile(case, 1, 1)
+    sized_tile(case, 2, 257)
+
+    # write one-tile frames, which have no tile group header and no patch
+    case.frame(1, seq_hdr=True, seq_len=64, frm_len=128, tile_bits=0)
+    sized_tile(case, 0, 300)
+    case.frame(1, seq_hdr=False, frm_len=1, tsb_pos=0)
+    tile = case.tile(0)
+    tile.end()
+
+    # shorten 16 tiles of one group from lane to lane, so that the last tiles close first
+    case.frame(16, seq_hdr=True, frm_len=128, tsb_pos=8 * 128 - 2)
+    for lane in range(16):
+        sized_tile(case, lane, 480 - 30 * lane + rnd.randint(0, 20))
+
+    # split 16 tiles into four groups of four, and into groups of 1, 5, 1 and 9
+    case.frame(16, group_ends=[3, 7, 11, 15], tile_bits=4)
+    for lane in range(16):
+        sized_tile(case, lane, rnd.choice([2, 40, 120, 257, 600]) + (15 - lane) * 11)
+    case.frame(16, group_ends=[0, 5, 6, 15], tile_bits=4, frm_len=128)
+    for lane in range(16):
+        sized_tile(case, lane, rnd.randint(1, 300))
+
+    # use tile_bits 3 for a one-byte group header, with a frame header OBU of 128 bytes
+    case.frame(8, group_ends=[2, 7], tile_bits=3, frm_len=128)
+    for lane in range(8):
+        sized_tile(case, lane, rnd.randint(20, 200))
+
+    # give every tile its own group, 5 of them with tile_bits 3 and 16 with tile_bits 4
+    case.frame(5, group_ends=[0, 1, 2, 3, 4], tile_bits=3)
+    for lane in range(5):
+        sized_tile(case, lane, rnd.randint(1, 150))
+    case.frame(16, group_ends=list(range(16)), tile_bits=4, frm_len=127)
+    for lane in range(16):
+        sized_tile(case, lane, rnd.randint(1, 120))
+
+    # make tile group OBUs of exactly 127 and 128 bytes
+    case.frame(2, group_ends=[0, 1], tile_bits=1)
+    sized_tile(case, 0, 126)
+    sized_tile(case, 1, 127)
+
+    # split four tiles into three groups with tile_bits 2
+    case.frame(4, group_ends=[1, 2, 3], tile_bits=2)
+    for lane in range(4):
+        sized_tile(case, lane, rnd.randint(1, 400))
+
+    # make frame OBUs of 16,383 and 16,384 bytes, with sizes of two and of three LEB128 bytes
+    for total in (16383, 16384):
+        frame = case.frame(8)
+        tiles = [rnd.randint(1900, 2100) for _ in range(7)]
+        tiles.append(total - frame.frm_len - 1 - 2 * 7 - sum(tiles))
+        for lane, target in enumerate(tiles):
+            sized_tile(case, lane, target)
+    return case
+
+
+def case_limits():
+    case = CaseBuilder("limits", 106, "A tile of exactly 8,192 bytes, one of 8,193 found at the flush that "
+                       "drops its frame, and a mid-tile overflow in a second group after the first has left.")
+    rnd = case.rnd
+
+    # fill a tile to exactly 8,192 bytes
+    case.frame(3, seq_hdr=True)
+    sized_tile(case, 0, 8192)
+    sized_tile(case, 1, 50)
+    sized_tile(case, 2, 20)
+
+    # pass 8,192 bytes at the flush, which drops the frame
+    case.frame(3)
+    sized_tile(case, 0, 8193)
+    sized_tile(case, 1, 70)
+    sized_tile(case, 2, 30)
+
+    # write the next frame normally
+    case.frame(3)
+    sized_tile(case, 0, 40)
+    sized_tile(case, 1, 60)
+    sized_tile(case, 2, 80)
+
+    # Let group 0 leave, then pass 8,192 bytes in mid-tile in group 1. The words after the
+    # overflow hold symbols, a literal and row loads whose data read as commands.
+    case.frame(3, group_ends=[0, 2], tile_bits=2)
+    sized_tile(case, 0, 10)
+    sized_tile(case, 1, 300)
+    tile = case.tile(2)
+    contexts = random_contexts(rnd, 3, exclude=(FILL_CONTEXT,))
+    load_contexts(tile, contexts)
+    tile.fill_to(8190)
+    for _ in range(10):
+        tile.symbol(FILL_CONTEXT, rnd.randint(1, 14), 16, adapt=False)
+    if tile.model.state != "discard":
+        raise AssertionError("limits: tile 2 of frame 3 did not overflow in mid-tile")
+    tile.random_symbols(contexts, 60, literals=0.1)
+    row = skewed_row(rnd, 16)
+    row[15] = 0xC000
+    tile.load(list(contexts)[0], row)
+    tile.random_symbols(contexts, 20)
+    tile.literal(0xFFFF, 16)
+    tile.load(list(contexts)[1], [0xFFFF] * 16)
+    tile.end()
+
+    # run all sixteen lanes after the overflow
+    case.frame(16, group_ends=[3, 9, 15], tile_bits=4)
+    for lane in range(16):
+        sized_tile(case, lane, rnd.randint(1, 200))
+    return case
+
+
+def case_early_close():
+    case = CaseBuilder("early_close", 107, "Tiles of the next frame that close while a frame is still read, and "
+                       "identical tiles on lanes 1 and 2, 8 and 9, and 12 to 15, which close in the same cycle.")
+    rnd = case.rnd
+
+    # code large tiles in one group, identical on lanes 1 and 2, 8 and 9, and 12 to 15
+    case.frame(16, seq_hdr=True)
+    copies = {2: 1, 9: 8, 13: 12, 14: 12, 15: 12}
+    for lane in range(16):
+        if lane in copies:
+            case.copy_tile(copies[lane], lane)
+        else:
+            sized_tile(case, lane, rnd.randint(600, 1200), symbols=200)
+
+    # close a tiny tile 0 and an empty tile 5 while the frame before is read
+    case.frame(16, group_ends=[0, 7, 15], tile_bits=4)
+    for lane in range(16):
+        if lane == 0:
+            tile = case.tile(0)
+            tile.load(4, skewed_row(rnd, 3))
+            for value in (0, 2, 1):
+                tile.symbol(4, value, 3)
+            tile.end()
+        elif lane == 5:
+            case.tile(5).end()
+        else:
+            sized_tile(case, lane, rnd.randint(100, 300))
+
+    # close a one-tile frame while the frame before is written
+    case.frame(1, seq_hdr=False)
+    tile = case.tile(0)
+    tile.load(4, skewed_row(rnd, 3))
+    tile.symbol(4, 1, 3)
+    tile.end()
+
+    case.frame(4)
+    for lane in range(4):
+        sized_tile(case, lane, rnd.randint(50, 150))
+    return case
+
+
+def case_workload():
+    case = CaseBuilder("workload", 108, "All sixteen lanes at full rate for four frames of sixteen tiles, "
+                       "each of 400 to 800 symbols with skewed, adapting rows, for throughput and power.")
+    rnd = case.rnd
+    layouts = [([15], True), ([3, 7, 11, 15], False), ([7, 15], True), ([15], False)]
+    for group_ends, seq_hdr in layouts:
+        case.frame(16, group_ends=group_ends, tile_bits=4, seq_hdr=seq_hdr)
+        for lane in range(16):
+            tile = case.tile(lane)
+            contexts = random_contexts(rnd, 24, sizes=(2, 2, 3, 4, 4, 5, 7, 8, 11, 13, 16))
+            load_contexts(tile, contexts)
+
+            # pick contexts with a Zipf-like spread
+            names = list(contexts)
+            weights = [1.0 / (rank + 1) for rank in range(len(names))]
+            target = rnd.randint(400, 800)
+            coded = 0
+            while coded < target:
+                if rnd.random() < 0.04:
+                    count = rnd.randint(1, 6)
+                    tile.literal(rnd.getrandbits(count), count)
+                    coded += count
+                    continue
+                context = rnd.choices(names, weights)[0]
+                size = contexts[context]
+                value = skewed_values(rnd, tile.row(context), size, 1)[0]
+                tile.symbol(context, value, size, rnd.random() < 0.9)
+                coded += 1
+            tile.end()
+    return case
+
+
+def case_persist():
+    case = CaseBuilder("persist", 109, "Rows loaded and adapted in one tile and used by later tiles of the "
+                       "same lane without a reload, across a frame that leaves the lane out.", persist=True)
+    rnd = case.rnd
+    contexts = {lane: random_contexts(rnd, 6) for lane in range(4)}
+
+    case.frame(4, seq_hdr=True)
+    for lane in range(4):
+        tile = case.tile(lane)
+        load_contexts(tile, contexts[lane])
+        tile.random_symbols(contexts[lane], 150)
+        tile.end()
+
+    # leave lanes 2 and 3 out of this frame, keeping their rows
+    case.frame(2)
+    for lane in range(2):
+        tile = case.tile(lane)
+        tile.random_symbols(contexts[lane], 150)
+        tile.end()
+
+    case.frame(4, group_ends=[1, 3], tile_bits=2)
+    for lane in range(4):
+        tile = case.tile(lane)
+        tile.random_symbols(contexts[lane], 100)
+        if lane == 0:
+            context = list(contexts[0])[0]
+            tile.load(context, skewed_row(rnd, contexts[0][context]))
+        tile.random_symbols(contexts[lane], 100)
+        tile.end()
+
+    case.frame(4)
+    for lane in range(4):
+        tile = case.tile(lane)
+        tile.random_symbols(contexts[lane], 120)
+        tile.end()
+    return case
+
+
+CASES = [case_smoke, case_contexts, case_alphabets, case_carries, case_sizes, case_limits, case_early_close,
+         case_workload, case_persist]
+
+
+README_HEAD = """\
+Test cases
+==========
+
+These cases drive the top-level testbench. They are written by
+``model/gen_cases.py`` from fixed seeds, so every run writes the same files,
+and must not be edited by hand. ``make model`` runs the model's self-test and
+writes them again. ``make model-check`` writes them into a temporary folder
+and fails if they differ from the files here.
+
+Every tile of every case is coded by the reference model and decoded again by
+its AV1 symbol decoder, and every temporal unit is read back by its OBU
+parser, so an expected stream is checked before it is written.
+
+Files
+-----
+
+Each case is a folder of four files for ``$readmemh``, with one hex value a
+line and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``meta.hex``
+     - Five values: the line count of ``links.hex``, the frame count, the line
+       count of ``expect.hex``, the symbol count (symbol words plus literal
+       bits in ``links.hex``) and the flags. Flag bit 0 is set when rows
+       persist across tiles.
+   * - ``links.hex``
+     - One link word a line in 36 bits, with the lane in bits 35:32 and the
+       word in bits 31:0. Each lane's words are in order, and the lanes are
+       interleaved.
+   * - ``frames.hex``
+     - 53 words a frame, in frame order: ``FRAME_CFG``, ``HDR_CFG``,
+       ``GROUP_END_LO``, ``GROUP_END_HI``, the flags, 16 ``SEQ_HDR`` words and
+       32 ``FRM_HDR`` words. Flag bit 0 is set when the frame is dropped for an
+       overflow. Group ends past the last group are zero.
+   * - ``expect.hex``
+     - One output byte a line in bits 7:0, with bit 8 set on the last byte of
+       a temporal unit. The value 0x400 alone stands for a dropped temporal
+       unit.
+
+Unless flag bit 0 is set, every tile loads each row it uses before that
+row's first symbol, so you can run the whole case again after a core reset.
+Payload bytes past ``seq_len`` and ``frm_len`` are random and must not appear
+in the output.
+
+Cases
+-----
+"""
+
+
+def write_readme(path, cases):
+    lines = [README_HEAD]
+    lines.append(".. list-table::")
+    lines.append("   :header-rows: 1")
+    lines.append("")
+    lines.append("   * - Case")
+    lines.append("     - Purpose")
+    lines.append("     - Frames")
+    lines.append("     - Link words")
+    lines.append("     - Expected lines")
+    lines.append("     - Symbols")
+    for case in cases:
+        stats = case.stats
+        lines.append(f"   * - ``{case.name}``")
+        lines.append(f"     - {case.purpose}")
+        frames = f"{stats['frames']}" + (f" ({stats['dropped']} dropped)" if stats["dropped"] else "")
+        lines.append(f"     - {frames}")
+        lines.append(f"     - {stats['links']:,}")
+        lines.append(f"     - {stats['expect']:,}")
+        lines.append(f"     - {stats['symbols']:,}")
+    carries = next(case for case in cases if case.name == "carries")
+    lines.append("")
+    lines.append(f"The longest run of 0xFF bytes that a carry turns into zeros is "
+                 f"{carries.stats['longest_run']} bytes, in ``carries``.")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases")
+    parser.add_argument("--out", required=True, help="folder that receives one folder a case")
+    parser.add_argument("--only", nargs="*", help="names of the cases to write")
+    arguments = parser.parse_args()
+
+    built = []
+    for make_case in CASES:
+        name = make_case.__name__[len("case_"):]
+        if arguments.only and name not in arguments.only:
+            continue
+        print(f"{name}: coding", flush=True)
+        case = make_case()
+        case.write(os.path.join(arguments.out, case.name))
+        stats = case.stats
+        print(f"{name}: {stats['links']} link words, {stats['frames']} frames, {stats['expect']} expected "
+              f"bytes, {stats['symbols']} symbols", flush=True)
+        built.append(case)
+    if not arguments.only:
+        write_readme(os.path.join(arguments.out, "README.rst"), built)
+    print(f"{len(built)} cases written to {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
