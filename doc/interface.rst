@@ -36,7 +36,9 @@ Clocks and resets
 
 Each reset is synchronized in its own domain by two flip-flops. A reset must
 be held low for at least four cycles of its clock, and its clock must run
-while it is low.
+while it is low. At power-up, hold both resets low together until each has
+seen four cycles of its clock, because the synchronizers of the register
+crossing have no reset and are flushed by the clocks.
 
 Symbol links
 ------------
@@ -60,9 +62,11 @@ There is one link for each lane ``n`` (0 to 15).
      - Link word of lane ``n``.
 
 A word is taken at each rising edge of ``core_clk`` at which both
-``sym_valid[n]`` and ``sym_ready[n]`` are high. ``sym_ready`` does not depend
-on ``sym_valid`` in the same cycle. Once offered, a word must stay on the
-link, unchanged, until it is taken.
+``sym_valid[n]`` and ``sym_ready[n]`` are high. ``sym_ready`` comes from a
+flip-flop and does not depend on ``sym_valid`` or ``sym_data`` in the same
+cycle. Once offered, a word must stay on the link, unchanged, until it is
+taken, because the lane may look at an offered word before it raises
+``sym_ready``.
 
 Bits 31:30 of a word hold its command.
 
@@ -106,20 +110,25 @@ a row load of its context codes with the loaded row.
 A tile end flushes the coder and closes the tile. The lane then reports the
 tile's size to the length resolver.
 
-Rows keep their values across tiles, frames and resets. The tokenizer must
-load every row that a tile uses before that row's first symbol in the tile;
-after a core reset or a memory BIST run, every row must be loaded again.
+Rows keep their values across tiles and frames. Load every row before its
+first use, and again after a core reset, after a memory BIST run, and after a
+tile that overflowed, for every row that tile used. A loaded row must hold a
+valid inverse CDF for every alphabet it is used with: entries 0 to ``n`` - 2
+must not rise from one entry to the next, and each must be below 32768.
+Otherwise the coded bytes are not specified.
 
 Lane flow control
 ~~~~~~~~~~~~~~~~~
 
-A lane codes at most one symbol, or one literal bit, every two cycles. With
-``sym_valid`` held high and no row load or tile end in between, a lane takes
-one symbol word every two cycles without a gap.
+A lane takes at most one word every two cycles, and codes at most one symbol,
+or one literal bit, every two cycles. With ``sym_valid`` held high, a lane
+takes one symbol word every two cycles without a gap, and the tile end that
+follows the last symbol two cycles after it.
 
-After a tile end the lane takes row loads only, until the packer has read or
-released the tile. It then takes any command again. This holds the first
-symbol of the lane's next tile until the tile before it has left.
+After a tile end the lane takes row loads and their data words only, at most
+one word every three cycles, until the packer has read or released the tile.
+It then takes any command again. So the first symbol of the lane's next tile
+is taken only once the tile before it has left.
 
 A tile may hold at most 8,192 bytes. When a tile would pass 8,192 bytes, the
 lane closes it at once and reports an overflow. The lane then takes and
@@ -305,12 +314,14 @@ controller runs March C- on all 64 macros at once: up(w0); up(r0, w1);
 up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-zero and all-one
 words. The run starts in the third ``core_clk`` cycle after ``bist_mode``
 rises, and takes about 2,600 cycles. ``bist_done`` then rises, and
-``bist_fail`` shows whether any macro failed. Both stay until ``bist_mode``
-falls or the core is reset. The failing macros are in ``BIST_FAIL_LO`` and
-``BIST_FAIL_HI``.
+``bist_fail`` shows whether any macro failed. Both stay until the third cycle
+after ``bist_mode`` falls, or until a core reset. The failing macros are in
+``BIST_FAIL_LO`` and ``BIST_FAIL_HI``, which hold until the next run or a core
+reset.
 
-While ``bist_mode`` is high, every ``sym_ready`` stays low and no beat
-leaves. Macro ``8p+m`` is macro ``m`` of ``u_pair_p``: 0 and 1 are lane 0's
+While ``bist_mode`` is high, every ``sym_ready`` stays low, and from the third
+cycle after it rises no beat leaves. Enter BIST only with the links and the
+output idle. Macro ``8p+m`` is macro ``m`` of ``u_pair_p``: 0 and 1 are lane 0's
 CDF bank (entries 0 to 7 and 8 to 15), 2 and 3 its tile buffer (words 0 to
 255 and 256 to 511), and 4 to 7 the same for lane 1.
 
@@ -420,9 +431,10 @@ Frame order and drops
 The packer takes the queued frame when the previous temporal unit has ended,
 and writes its temporal delimiter and sequence header at once. Each tile
 group then leaves as soon as its own tiles have closed and the group before
-it has left. Tiles may close in any order. With ``out_ready`` high and no
-earlier group still being written, the first byte of a group's OBU leaves
-within 12 cycles of the last size report of that group reaching the top.
+it has left. Tiles may close in any order. With ``out_ready`` high and everything
+ahead of a group in its temporal unit already written, the first byte of the
+group's OBU leaves within 12 cycles of the last size report of that group
+reaching the top.
 
 When a tile of the frame reports an overflow, the packer stops the frame's
 output after the beat in progress and sends the abort beat. It then waits
@@ -460,7 +472,8 @@ After ``core_rst_n`` rises, ``sym_ready`` rises no earlier than the fourth
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``reg_ack`` and ``reg_irq`` are low while ``reg_rst_n`` is low. An access in
+``reg_ack`` and ``reg_irq`` are low from the second rising edge of
+``reg_clk`` after ``reg_rst_n`` falls until the front end has left reset. An access in
 flight is abandoned by the front end. The core side finishes that access and
 drops its acknowledge, so a write may or may not have taken effect. The core
 domain is not otherwise affected. After ``reg_rst_n`` rises, the next access

@@ -24,16 +24,22 @@ the second, so at full rate the macros are busy in every cycle.
 #. The link word leaves the two-entry skid buffer, and the row of its context
    is read from both macros at the context's address.
 #. The row is registered through the forwarding mux. The mux takes the new row
-   of the previous slot when both slots use the same context, because that
-   row is written back one cycle after this read.
-#. Coder stage 1 selects the two inverse-CDF values of the symbol and forms
-   their products with the range. Adaptation computes the new row and count
-   in the same cycle.
-#. Coder stage 2 updates the range and the low value, normalizes them and
-   hands the bits out to the carry resolver. The new row is written back.
+   of the previous slot when both use the same context, because that row is
+   written back one cycle after this read. The two inverse-CDF values of the
+   symbol are selected in the same cycle, and their difference is formed.
+#. Coder stage 1 forms the new range from one product of the range's top
+   byte with that difference, and the increment of the low value. Adaptation
+   computes the new row and count in the same cycle.
+#. Coder stage 2 counts the leading zeros of the new range, normalizes it, adds
+   the increment into the low value and hands the bytes out to the carry
+   resolver. The new row is written back.
 
 The range closes its recurrence in exactly two cycles, stage 1 and stage 2,
-with no multicycle path. A row load passes down the same pipeline as a symbol
+with no multicycle path. The single product gives exactly ``u - v`` of the
+pseudo-code below, because the low bits that the two separate halvings drop
+are added back. The low value is kept shifted so that the bits that leave next
+always sit at the same place, so stage 2 never shifts it by the normalization
+amount. A row load passes down the same pipeline as a symbol
 whose new row is the loaded row, so it writes in the same cycle of its slot and
 is forwarded in the same way. A literal bit is a symbol with the fixed row
 {16384, 0}, no adaptation and no macro write.
@@ -165,9 +171,11 @@ no extension.
      - frame header OBU: 0x1A, size, the ``frm_len`` bytes; then for each group a
        tile group OBU: 0x22, size, the tile group
 
-A tile group is its header, then the size minus one of each of its tiles but
-the last, as ``TileSizeBytes`` bytes, least significant first, then the data
-of its tiles in order.
+A tile group is its header followed by its tiles in order. Each tile but the
+group's last is its size minus one, as ``TileSizeBytes`` bytes, least
+significant first, followed by its data. The last tile is its data alone. This
+is the order of the tile group syntax of the AV1 specification (section
+5.11.1).
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +188,7 @@ of its tiles in order.
      - none
    * - several tiles, one group
      - 0x00 (``tile_start_and_end_present_flag`` = 0, aligned)
-     - 1 if every tile's size minus one is below 256, else 2
+     - 1 if the size minus one of every tile of the frame, the last included, is below 256, else 2
    * - several groups
      - 1, ``tg_start`` and ``tg_end`` in ``tile_bits`` bits each, zero bits to
        the next byte
@@ -287,12 +295,16 @@ own reports until it is free. A lane has at most one report outstanding, so a
 report waits at most 15 cycles at each partition.
 
 The packer reads a tile with one read command per word and at most one tile
-at a time. A word from a partition ``j`` positions from the east end returns
-after a round trip that shrinks by three cycles for each position nearer the
-east. When the packer moves to a lane with a shorter round trip, it leaves
-enough idle issue cycles that the first word of the new lane reaches the top
-after the last word of the old one, so words arrive in issue order and never
-meet at a partition's output register.
+at a time. The round trip from the packer's command register to the word at its
+input is 6 cycles for the east column and grows by 3 cycles a column to the
+west (15 cycles for column 0), so a word from a western lane issued first could
+be overtaken by one from an eastern lane issued later. The packer therefore
+waits until every read of a tile has returned before it issues the first read
+of the next tile, and words arrive in issue order and never meet at a
+partition's output register. Its word buffer holds 16 words, and it issues a
+read only with a free place for its word, so ``out_ready`` low loses nothing.
+A release command carries ``last`` and address 0, and frees the lane's tile
+buffer like the last read of a tile.
 
 Clocks, modes and resets
 ------------------------
@@ -317,3 +329,123 @@ reset, and no word is taken by a lane in reset.
 Every flip-flop that needs a reset has a synchronous one, because the kit's
 scan flip-flops have no asynchronous reset. Data registers qualified by a
 valid bit have none.
+
+Floorplan
+---------
+
+The top is a two-by-four array of identical partitions, all in R0:
+``u_pair_0`` to ``u_pair_3`` in the north row and ``u_pair_4`` to ``u_pair_7``
+in the south row, west to east. Column ``c`` holds lanes ``4c`` to ``4c+3``,
+the north partition taking ``4c`` and ``4c+1``, so every link lands on the
+north edge right above its own lane. A strip on the east side holds the packer,
+the register file, the BIST controller and the join of the two rows, beside the
+output pins. The register port front end sits at the west edge. A strip along
+the south edge holds the clock entry at the southwest corner, the shift phase
+generator, the reset synchronizers and the test pins. The links of the south
+row run on M7 over the north row. Plain channels between partitions are at most
+12 um.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area, taps included and fill excluded, over
+the core area less the macro area. This is the placement density of the
+target (52%). The sign-off figure ``utilisation_pct`` counts the macros too and
+is reported beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - macro area
+     - 11,236 um2
+     - 8 x 16.72 x 84.0 um
+   * - standard cells (plan)
+     - 3,400 um2
+     - routed estimate; replaced by the measured figure at RTL freeze
+   * - core area
+     - 17,770 um2
+     - 3,400 / 0.52 + 11,236
+   * - outline
+     - 163.3 x 108.8 um
+     - 1:1.5 with the long side east to west
+   * - macro row
+     - 133.8 x 84.0 um
+     - eight macros side by side along the south edge
+   * - pair channels
+     - four of about 7.4 um
+     - (163.3 - 133.8) / 4
+   * - logic strip
+     - 163.3 x 24.8 um
+     - above the macro row
+
+The eight macros stand in four facing pairs, each an MY macro beside an R0
+macro with their pins (M4, on the west edge of an R0 macro) toward the channel
+between them. That channel holds the pair's interface registers. Lane 0 takes
+the two west pairs and lane 1 the two east pairs, each lane with its CDF bank in
+one pair and its tile buffer in the other. Upright (109 by 163 um) the macros
+would fit neither one row (134 um) nor two (168 um), and rotated macros put
+their pins on an edge that the router reaches badly. The macros block M1 to
+M4, so M5 and M6 route over them.
+
+With partitions of 163.3 by 108.8 um and channels of 12 um, the array is 689
+by 230 um, and the die about 750 by 270 um with its strips. The far corner of
+``u_pair_3`` is then about 1 mm of wire from the clock entry.
+
+Clock and power budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Split
+   * - core clock insertion
+     - 600 ps
+     - top tree to the partition clock pins 330 ps, partition tree 240 ps, margin 30 ps
+   * - skew through the hierarchy
+     - 100 ps
+     - top tree across the partition pins 40 ps, within a partition 50 ps, margin 10 ps
+   * - static IR drop
+     - 3% at 1.25 times the larger workload
+     - 2.4% at the measured power: top (bumps to partition pins) 1.8%, partition 0.6%
+   * - SLVT cells
+     - 28% at most
+     - counted over every level
+
+About 790 um of repeated minimum-width M7 from the southwest entry to the far
+partition pin costs about 324 ps at 0.41 ps/um, which is why the top's trunk
+runs at double width on M6 and M7 and the top's share is 330 ps. A tree trial on
+the first placed partition confirms the split.
+
+The drops of the two levels add, so the limit is shared between them. The
+bumps carry VDD and VSS each on a 50 um grid on M9, offset by 25 um from each
+other. M8 and M9 carry supplies only.
+
+Scan
+----
+
+There are 32 chains. Chain ``4p+s`` runs through segment ``s`` of partition
+``p``, which shifts on ``shift_clkc`` of its column, and then through a share of
+the top's own flip-flops, which shift on ``shift_clk0``. A chain therefore
+always passes from a partition's phase to the same or an earlier phase, so
+every phase crossing goes from a later edge to an earlier one. It shifts
+correctly without a lockup element and leaves at least 1 ns for the crossing
+path. The chain lengths are equal within 5%. The kit's scan flip-flop has only
+an inverted output, so a chain inverts at every flip-flop and the chain
+definition gives each flop's polarity. No chain ends on a synchronizer's first
+stage.
+
+Memory BIST
+-----------
+
+The BIST controller in the east strip runs March C- on all 64 macros at once,
+at speed on ``core_clk``. Its commands travel on the command chains, so each
+partition sees the same sequence a few cycles apart. Each SRAM wrapper compares
+its own read data one cycle after the read and keeps a sticky fail bit. At the
+end the controller asks every partition for its eight fail bits, which return
+as BIST reports on the report wires, and fills ``BIST_FAIL_LO`` and
+``BIST_FAIL_HI``.

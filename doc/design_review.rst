@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+a second set of cases was worked through the plan later. Each row gives the
+failing case as it stood in the plan, its severity, the fix now in the
+specification, and the test, assertion or run that covers it. Test names are
+the top-level testbench's runs (``+test=NAME``) unless another bench is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The frame header carried the tile-size width and was held until the last tile of the frame closed. With four
+       groups of four 2 KB tiles and tile 15 closing last, group 0 waited about 30,000 cycles, and a 128-byte header
+       kept the first tile-group byte back 20 cycles even in the best case.
+     - serious
+     - A frame of one group is one frame OBU whose width comes from its largest size minus one. A frame of several
+       groups uses 2-byte fields, sends its frame header OBU at once, and releases each group as soon as its own tiles
+       have closed. Beats may be short, so a group's header bytes leave without waiting for tile data.
+     - The packer's assertion of the 12-cycle bound from a group's last size report to its first byte. Runs
+       ``frames`` and ``workload``, with tiles closing out of order and a port-level latency check.
+   * - R2
+     - The round trip of a tile read shrinks by three cycles a partition toward the east, so after a lane switch a
+       later word could overtake an earlier one, or two words could meet at one partition's output register and one
+       was lost.
+     - serious
+     - The packer lets every read of one lane return before it reads another lane, so words arrive in issue order
+       and never meet.
+     - The packer's assertion that a word arrives only while a read is outstanding on its row. Run ``workload``,
+       whose tile order switches row and column at every tile.
+   * - R3
+     - A row load in slot j had no cycle to write: the write cycle of slot j belongs to the symbol of slot j-1, an
+       earlier write loses to "symbol A, load A", and a later one without forwarding codes "load A, symbol A" with
+       the stale row.
+     - serious
+     - A row load passes down the pipeline as a symbol whose new row is the loaded row. It writes in the same cycle
+       of its slot and is forwarded like an adapted row.
+     - Run ``contexts``: "symbol A, load A, symbol A" and "load A, symbol A" back to back, against the model.
+   * - R4
+     - A glitch-free clock mux consumes the two at-speed capture pulses, and needs clock edges to switch back. A
+       Johnson counter that rests with two phases high gives four partitions an extra edge, and with ``test_clk``
+       tied off the counter stays unknown.
+     - serious
+     - A plain clock mux, switched only while both clocks rest low. Each shift clock is a gated high phase of
+       ``test_clk``, so all phases rest low when it stops. The counter is cleared while ``test_mode`` is low.
+     - Run ``shift_phase``. The netlist shift simulation with a launch and capture between two loads, and the
+       four-state simulation after reset with ``test_clk`` tied off, are the project's own scripts for the netlist.
+   * - R5
+     - A lane that stops taking symbols at 8 KB never sees its tile end, the resolver waits for that tile's size for
+       ever, and every lane stalls behind it. Closing the tile early instead coded the rest of it as the next tile.
+     - serious
+     - The tile closes at once with an overflow report, the lane discards words up to and including its tile end,
+       and the frame is dropped whole with an abort beat, an error flag and ``reg_irq``.
+     - Run ``limits``: a tile of exactly 8,192 bytes passes, one of 8,193 drops its frame and the next frame is
+       correct.
+   * - R6
+     - At 3,400 um2 of cells in a 17,800 um2 core the plan's density reads 52%, while the sign-off figure, which
+       counts the macros, reads 82%. Upright, a 109 by 163 um core holds the 84 um macros in neither one row nor two.
+     - serious
+     - Utilization is standard-cell area over the core area less the macros. The outline is 1:1.5 with its long side
+       east to west.
+     - The floorplan check in CI measures utilization by that definition, the outline ratio and its orientation.
+   * - R7
+     - AV1 codes ``tile_size_minus_1``. Writing 256 as 0x00 0x01 made the decoder read 257 bytes. A one-tile frame has
+       no width field, so patching it corrupts another field.
+     - moderate
+     - Size fields hold the size minus one, the width comes from the largest such value, and a one-tile frame is not
+       patched.
+     - The model's parser round trips, and run ``sizes`` with tiles of 256 and 257 bytes and a one-tile frame.
+   * - R8
+     - A lane restarts only once its tile is drained, so over a steady run of several frames each lane is busy about
+       89% of the time, while a single-frame run hides the gap.
+     - moderate
+     - The figure is summed over the lanes from each lane's symbols over the time its tiles were open, over at least
+       three frames, and the whole-run rate is printed beside it.
+     - Run ``workload`` and the goal on ``bench_symbols_per_ns``.
+   * - R9
+     - The core raised the acknowledge with read data and a core reset cleared both 2.2 ns later. In about one case in
+       five the front end had sampled the acknowledge and returned data 0.
+     - moderate
+     - The core side keeps its acknowledge and read data until the request falls, also across a core reset. An access
+       acknowledged before the reset completes with its data, and any other runs after the reset.
+     - Run ``core_reset``: a core reset at each cycle offset after an acknowledge, and an access in the first cycle
+       after the reset ends.
+   * - R10
+     - ``sym_ready`` came from a flop with the lane's own reset, so it was still high in the first reset cycle, and a
+       word offered then was counted as taken and lost.
+     - moderate
+     - ``sym_ready`` is cleared one stage earlier in the reset pipeline. Words taken before a reset are discarded.
+     - Run ``core_reset`` with ``sym_valid`` held high through ``core_rst_n``.
+   * - R11
+     - About 790 um of repeated minimum-width M7 from the southwest entry to the far partition pin is 324 ps, over the
+       300 ps top share, and the total came to about 610 ps.
+     - moderate
+     - 330 ps for the top tree, 240 ps in a partition and 30 ps of margin, with a double-width trunk on M6 and M7.
+     - The tree trial on the first placed partition, and the flat clock script on every routed top.
+   * - R12
+     - With lanes 0 to 7 in the north row, lane 7's pins sat about 300 um west of its lane, and about 400 link signals
+       had to drop into a 12 um channel, costing about 270 ps of the input window.
+     - moderate
+     - Column ``c`` holds lanes ``4c`` to ``4c+3``, so each link lands above its own partition.
+     - The floorplan check's pin sides, and the placed timing of the link inputs.
+   * - R13
+     - A chain hop (flop, 12 um of wire, flop) has about 25 ps of delay against about 100 ps of skew, derate and
+       uncertainty between partitions at the fast corner, so every hop failed hold by about 75 ps.
+     - moderate
+     - The partition's chain inputs carry a minimum input delay that covers the skew between partitions, and hold on
+       the hop is met inside the partition.
+     - The partition's constraints, and the flat timing script at the fast corner.
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements. Every one of
+them held for the plan, and each was fixed in the specification before the
+unit it concerns was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Size reports shared the response chain with tile words. A short tile of the next frame closing while the packer
+       read another partition, or two lanes closing together, put two items on one partition's output register in one
+       cycle, and one was lost.
+     - serious
+     - Reports travel on wires of their own beside the tile words. A partition takes a report from the west first and
+       holds its own lanes' reports until its report register is free.
+     - Run ``early_close``: a next-frame tile closing during a read, and two identical tiles closing in the same cycle.
+   * - S2
+     - A frame whose later group overflowed after its first group had left could not be dropped whole, and the stream
+       stopped inside a temporal unit without ``out_last``.
+     - serious
+     - An abort beat (``out_last`` and ``out_abort``, no bytes) ends a dropped temporal unit, and the receiver discards
+       the unit. The frame's other tiles are released before the next frame starts.
+     - Run ``limits``: an overflow in the second group after the first group has left.
+   * - S3
+     - The phase counter could enter test in any state if ``test_clk`` was stopped while ``test_mode`` was low, and a
+       burst starting at phase 2 lost the bits that cross from column 2 to the top. No port showed the phase.
+     - serious
+     - ``shift_phase`` is a port. The interface asks for ``test_clk`` cycles with ``test_mode`` low before a test
+       session, and for every burst to start at phase 0 and end after phase 3.
+     - Run ``shift_phase``, and the netlist shift simulation across the phase boundaries.
+   * - S4
+     - With only the last beat of a temporal unit allowed to be short, a one-tile group of lane 0 waited for eleven tile
+       bytes from the west end of the row, which arrive 15 cycles after the size at the earliest.
+     - serious
+     - ``out_count`` is valid on every beat and beats may be short anywhere, so a group's header bytes leave as soon
+       as its size is known.
+     - The packer's assertion of the 12-cycle bound, and run ``frames`` with a group of lane 0 alone.
