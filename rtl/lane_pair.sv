@@ -94,7 +94,9 @@ module lane_pair
   logic [1:0][31:0]  skid_entry_0;
   logic [1:0][31:0]  skid_entry_1;
 
-  assign sym_ready = ready_q;
+  // bist_mode is static and gates the flop's output, so that no word is taken in
+  // the first cycle of BIST mode, before the flop has seen it
+  assign sym_ready = ready_q & {2{~bist_mode}};
 
   // register the link inputs
   always_ff @(posedge clk) begin
