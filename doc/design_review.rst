@@ -28,7 +28,7 @@ First review
        groups uses 2-byte fields, sends its frame header OBU at once, and releases each group as soon as its own tiles
        have closed. Beats may be short, so a group's header bytes leave without waiting for tile data.
      - The packer's assertion of the 12-cycle bound from a group's last size report to its first byte. Runs
-       ``frames`` and ``workload``, with tiles closing out of order and a port-level latency check.
+       ``tiles`` and ``workload``, with tiles closing out of order and a port-level latency check.
    * - R2
      - The round trip of a tile read shrinks by three cycles a partition toward the east, so after a lane switch a
        later word could overtake an earlier one, or two words could meet at one partition's output register and one
@@ -53,7 +53,7 @@ First review
      - serious
      - A plain clock mux, switched only while both clocks rest low. Each shift clock is a gated high phase of
        ``test_clk``, so all phases rest low when it stops. The counter is cleared while ``test_mode`` is low.
-     - Run ``shift_phase``. The netlist shift simulation with a launch and capture between two loads, and the
+     - Run ``shift``. The netlist shift simulation with a launch and capture between two loads, and the
        four-state simulation after reset with ``test_clk`` tied off, are the project's own scripts for the netlist.
    * - R5
      - A lane that stops taking symbols at 8 KB never sees its tile end, the resolver waits for that tile's size for
@@ -76,7 +76,7 @@ First review
      - moderate
      - Size fields hold the size minus one, the width comes from the largest such value, and a one-tile frame is not
        patched.
-     - The model's parser round trips, and run ``sizes`` with tiles of 256 and 257 bytes and a one-tile frame.
+     - The model's parser round trips, and run ``carries`` with tiles of 256 and 257 bytes and a one-tile frame.
    * - R8
      - A lane restarts only once its tile is drained, so over a steady run of several frames each lane is busy about
        89% of the time, while a single-frame run hides the gap.
@@ -155,11 +155,11 @@ unit it concerns was written.
      - serious
      - ``shift_phase`` is a port. The interface asks for ``test_clk`` cycles with ``test_mode`` low before a test
        session, and for every burst to start at phase 0 and end after phase 3.
-     - Run ``shift_phase``, and the netlist shift simulation across the phase boundaries.
+     - Run ``shift``, and the netlist shift simulation across the phase boundaries.
    * - S4
      - With only the last beat of a temporal unit allowed to be short, a one-tile group of lane 0 waited for eleven tile
        bytes from the west end of the row, which arrive 15 cycles after the size at the earliest.
      - serious
      - ``out_count`` is valid on every beat and beats may be short anywhere, so a group's header bytes leave as soon
        as its size is known.
-     - The packer's assertion of the 12-cycle bound, and run ``frames`` with a group of lane 0 alone.
+     - The packer's assertion of the 12-cycle bound, and run ``tiles``, which holds back each group's last tile end and measures every group.

@@ -123,12 +123,14 @@ Lane flow control
 A lane takes at most one word every two cycles, and codes at most one symbol,
 or one literal bit, every two cycles. With ``sym_valid`` held high, a lane
 takes one symbol word every two cycles without a gap, and the tile end that
-follows the last symbol two cycles after it.
+follows the last symbol two cycles after it. An idle lane that is out of reset
+raises ``sym_ready`` in every other cycle.
 
-After a tile end the lane takes row loads and their data words only, at most
-one word every three cycles, until the packer has read or released the tile.
-It then takes any command again. So the first symbol of the lane's next tile
-is taken only once the tile before it has left.
+After a tile end the lane takes row loads and their data words only, one word
+every three cycles while they are offered, until the packer has read or
+released the tile. It then takes any command again. So the first symbol of the
+lane's next tile is taken only once the packer has read the tile before it,
+which is never before the first byte of that tile's data has left the block.
 
 A tile may hold at most 8,192 bytes. When a tile would pass 8,192 bytes, the
 lane closes it at once and reports an overflow. The lane then takes and
@@ -164,7 +166,8 @@ Output stream
      - The temporal unit that this beat ends is void. Only with ``out_last``.
 
 A beat is taken at each rising edge at which ``out_valid`` and ``out_ready``
-are both high. Once offered, a beat stays unchanged until it is taken.
+are both high. ``out_valid`` never waits for ``out_ready``, and once offered, a
+beat stays unchanged until it is taken.
 
 Every beat except an abort beat holds 1 to 16 bytes. Any beat may be short,
 including beats inside a temporal unit, so you must use ``out_count`` on every
@@ -281,7 +284,9 @@ The shift phase generator divides ``test_clk`` into four shift clocks of 4 ns,
 cycle in four. Phase ``k+1`` pulses one ``test_clk`` cycle after phase ``k``.
 The partitions in column ``c`` shift on ``shift_clkc``, and the top's own scan
 flip-flops on ``shift_clk0``. ``shift_phase`` gives the phase of the next
-pulse.
+pulse. In shift mode every flip-flop of a partition runs on its column's shift
+clock, so ``sym_ready`` of the lanes of column ``c`` changes only at pulses of
+``shift_clkc``.
 
 Chain ``4p+s`` runs from ``scan_in[4p+s]`` through segment ``s`` of
 ``u_pair_p`` and then through a share of the top's flip-flops to
@@ -313,13 +318,13 @@ With ``test_mode`` and ``bist_mode`` high and ``core_clk`` running, the BIST
 controller runs March C- on all 64 macros at once: up(w0); up(r0, w1);
 up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-zero and all-one
 words. The run starts in the third ``core_clk`` cycle after ``bist_mode``
-rises, and takes about 2,600 cycles. ``bist_done`` then rises, and
-``bist_fail`` shows whether any macro failed. Both stay until the third cycle
+rises. ``bist_done`` rises 2,588 cycles after ``bist_mode``, and ``bist_fail``
+shows whether any macro failed. Both stay until the third cycle
 after ``bist_mode`` falls, or until a core reset. The failing macros are in
 ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``, which hold until the next run or a core
 reset.
 
-While ``bist_mode`` is high, every ``sym_ready`` stays low, and from the third
+While ``bist_mode`` is high, every ``sym_ready`` is low, and from the third
 cycle after it rises no beat leaves. Enter BIST only with the links and the
 output idle. Macro ``8p+m`` is macro ``m`` of ``u_pair_p``: 0 and 1 are lane 0's
 CDF bank (entries 0 to 7 and 8 to 15), 2 and 3 its tile buffer (words 0 to
@@ -395,8 +400,9 @@ register resets to 0 on a core reset, except ``ID``.
 ``STATUS.pending`` is high while a queued frame waits for the packer.
 ``busy`` is high from the moment the packer takes a frame until its temporal
 unit has ended (its last beat taken, or its lanes released after an abort).
-``hdr_busy`` is high from the moment the packer takes a frame until the last
-byte of its frame header payload has left.
+``hdr_busy`` is high from the moment the packer takes a frame until the beat
+that holds the last byte of its frame header payload has been taken, or until
+the unit ends if the frame is dropped before that.
 
 Frame configuration
 ~~~~~~~~~~~~~~~~~~~

@@ -146,11 +146,12 @@ module packer_reader
     if (reset) begin
       cmd_valid_q <= 2'b00;
     end else begin
-      cmd_valid_q <= 2'b00;
       if (issue) begin
-        cmd_valid_q[tile[1]] <= 1'b1;
+        cmd_valid_q <= tile[1] ? 2'b10 : 2'b01;
       end else if (release_valid) begin
-        cmd_valid_q[release_lane[1]] <= 1'b1;
+        cmd_valid_q <= release_lane[1] ? 2'b10 : 2'b01;
+      end else begin
+        cmd_valid_q <= 2'b00;
       end
     end
   end

@@ -91,11 +91,8 @@ module packer_resolver (
 
   // decode arriving reports
   always_comb begin
-    arriving = '0;
-    for (int r = 0; r < 2; r++) begin
-      if (rpt_valid[r]) begin
-        arriving[rpt_lane[4*r +: 4]] = 1'b1;
-      end
+    for (int l = 0; l < 16; l++) begin
+      arriving[l] = (rpt_valid[0] && rpt_lane[3:0] == 4'(l)) || (rpt_valid[1] && rpt_lane[7:4] == 4'(l));
     end
   end
 
@@ -114,10 +111,12 @@ module packer_resolver (
 
   // store sizes minus one
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      if (rpt_valid[r]) begin
-        size_minus_1[rpt_lane[4*r +: 4]] <= 13'(rpt_size[14*r +: 14] - 14'd1);
-        overflowed[rpt_lane[4*r +: 4]] <= rpt_overflow[r];
+    for (int l = 0; l < 16; l++) begin
+      for (int r = 0; r < 2; r++) begin
+        if (rpt_valid[r] && rpt_lane[4*r +: 4] == 4'(l)) begin
+          size_minus_1[l] <= 13'(rpt_size[14*r +: 14] - 14'd1);
+          overflowed[l] <= rpt_overflow[r];
+        end
       end
     end
   end

@@ -283,11 +283,13 @@ module tile_lane
   assign forward = output_valid && output_write && (output_context == fetch_context);
   assign row_in = forward ? new_row : {cdf_high_data, cdf_low_data};
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid && fetch_symbol) begin
-      row <= row_in;
-    end else if (take_data) begin
-      row[32*data_index +: 32] <= command;
+  for (genvar w = 0; w < 8; w++) begin : g_row_word
+    always_ff @(posedge clk) begin
+      if (fetch_valid && fetch_symbol) begin
+        row[32*w +: 32] <= row_in[32*w +: 32];
+      end else if (take_data && data_index == 3'(w)) begin
+        row[32*w +: 32] <= command;
+      end
     end
   end
 

@@ -133,10 +133,12 @@ module top_bist
       reported <= '0;
       fail_map <= '0;
     end else begin
-      for (int row = 0; row < 2; row++) begin
-        if (rpt_valid[row]) begin
-          reported[rpt_id[4*row+:3]] <= 1'b1;
-          fail_map[8*rpt_id[4*row+:3]+:8] <= rpt_value[14*row+:8];
+      for (int pair = 0; pair < 8; pair++) begin
+        for (int row = 0; row < 2; row++) begin
+          if (rpt_valid[row] && rpt_id[4*row+:3] == 3'(pair)) begin
+            reported[pair] <= 1'b1;
+            fail_map[8*pair+:8] <= rpt_value[14*row+:8];
+          end
         end
       end
     end

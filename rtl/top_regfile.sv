@@ -107,11 +107,15 @@ module top_regfile (
         AddrGroupEndHi: group_end_hi <= access_wdata;
         default: ;
       endcase
-      if (access_addr[9:4] == AddrSeqHdr[9:4]) begin
-        seq_hdr_words[access_addr[3:0]] <= access_wdata;
+      for (int w = 0; w < 16; w++) begin
+        if (access_addr[9:4] == AddrSeqHdr[9:4] && access_addr[3:0] == 4'(w)) begin
+          seq_hdr_words[w] <= access_wdata;
+        end
       end
-      if (access_addr[9:5] == AddrFrmHdr[9:5]) begin
-        frm_hdr_words[access_addr[4:0]] <= access_wdata;
+      for (int w = 0; w < 32; w++) begin
+        if (access_addr[9:5] == AddrFrmHdr[9:5] && access_addr[4:0] == 5'(w)) begin
+          frm_hdr_words[w] <= access_wdata;
+        end
       end
     end
   end
