@@ -1,0 +1,37 @@
+# Tool calls of the flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# the router runs the stock flow's scripts in place of openroad
+PNR_EXE := $(shell command -v $(PNR))
+
+# synthesis of one level
+# $(call synthesize,TOP,OUT,FILES,SDC,BOXES,MACRO_LIBS)
+SYNTH_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LEAK_PRICE ?= 0.04
+define synthesize
+	mkdir -p $(2)
+	env THREADS=$(THREADS) SYNTH_TOP=$(1) SYNTH_OUT=$(abspath $(2)) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+	  SYNTH_BLACKBOXES="$(5)" SYNTH_MACRO_LIBS="$(6)" SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) \
+	  SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  $(SYNTH) --run-record $(abspath $(2))/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	grep -E "FLOW-040|SEQ-011" $(2)/synth.log
+endef
+
+# steps of the stock flow, by their do- targets, which check no dependencies
+# $(call pnr,NAME,WORK,TARGETS)
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*
+PNR_REPORT_HOOK = $(abspath tools/hooks/failing_paths.tcl)
+define pnr
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_REPORT_HOOK=$(PNR_REPORT_HOOK) \
+	  DONT_USE_CELLS="$(PNR_DONT_USE)" $(3)
+endef
+
+# a script in the router on a saved database
+# $(call pnr_script,SCRIPT,ENVIRONMENT)
+define pnr_script
+	env $(2) $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
+endef
