@@ -1,0 +1,45 @@
+# lane_pair place and route
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = lane_pair
+export DESIGN_NICKNAME = lane_pair
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/lane_pair.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/lane_pair_flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# cells: all three flavours, LVT for flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan: outline from the cell area, pins by interface, scan flops
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/lane_pair_outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/lane_pair_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_pair_macros.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/lane_pair_pdn.tcl
+
+# routing layers: signals and supplies on M1 to M6
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.15
+
+# repair
+export HOLD_SLACK_MARGIN = 20
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,52 @@
+# obu_top partition placement
+
+# u_pair_0 to u_pair_3 form the north row and u_pair_4 to u_pair_7 the south
+# row, west to east, all in R0.
+source $::env(OBJECTS_DIR)/obu_top_plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+for {set pair 0} {$pair < 8} {incr pair} {
+  set inst [$block findInst u_pair_$pair]
+  if {$inst eq "NULL"} {
+    utl::error FLW 941 "u_pair_$pair not found."
+  }
+  set column [expr {$pair % 4}]
+  set row [expr {$pair / 4}]
+  set x [expr {$array_x + $column * ($partition_width + $channel)}]
+  set y [expr {$array_y + (1 - $row) * ($partition_height + $channel)}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "Partitions: u_pair_%d at %.3f %.3f" $pair $x $y]
+}
+
+# Keep the channels and the array free of cells
+set array_x2 [expr {$array_x + 4 * $partition_width + 3 * $channel}]
+set array_y2 [expr {$array_y + 2 * $partition_height + $channel}]
+odb::dbBlockage_create $block \
+  [expr {round(($array_x - $channel) * $dbu)}] [expr {round(($array_y - $channel) * $dbu)}] \
+  [expr {round(($array_x2 + $channel) * $dbu)}] [expr {round(($array_y2 + $channel) * $dbu)}]
+
+# Links pass straight from the north pins to the partitions, and chain hops
+# straight from one partition to the next. Keep the router's repair off
+# these nets: its buffers could stand only in the strips, far off the path.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set partitions 0
+  set cells 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr partitions
+    } else {
+      incr cells
+    }
+  }
+  if {$partitions > 0 && $cells == 0 && $partitions + [llength [$net getBTerms]] >= 2} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Partitions: $kept nets between pins and partitions left unbuffered"

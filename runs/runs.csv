@@ -1,0 +1,13 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+lane_pair-01,lane_pair,place,0.061,0.000,-0.064,0.099,not routed,16043
+lane_pair-02,lane_pair,place,0.047,0.000,-0.063,0.099,not routed,16124
+obu_top-01,obu_top,place,-0.678,-92.967,0.010,n/a,not routed,182711
+obu_top-02,obu_top,place,-0.617,-98.497,0.010,n/a,not routed,185353
+obu_top-03,obu_top,place,-0.368,-59.725,0.008,n/a,not routed,185340
+obu_top-04,obu_top,place (failed in detailed placement),n/a,n/a,n/a,n/a,not routed,185340
+obu_top-05,obu_top,place,-6.533,-2508.267,0.008,n/a,not routed,185340
+obu_top-06,obu_top,place,-4.586,-7412.278,0.010,n/a,not routed,185340
+obu_top-07,obu_top,place,-0.368,-59.725,0.008,0.099,not routed,185340
+lane_pair-03,lane_pair,place,0.062,0.000,-0.066,0.099,not routed,16124
+obu_top-08,obu_top,place,-0.329,-29.950,0.006,0.099,not routed,185340
+obu_top-09,obu_top,place,-0.002,-0.002,0.010,0.099,not routed,185353
