@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -63,6 +64,10 @@ def random_bytes(rnd, count):
 
 
 # build tiles
+
+class RunEdgeError(Exception):
+    pass
+
 
 class TileBuilder:
     """Link words of one tile; a model lane codes them as they are added, so that a tile
@@ -146,6 +151,22 @@ class TileBuilder:
         else:
             self.symbol(context, symbol, size, adapt)
 
+    def save(self):
+        """State to go back to: the word count, the lane model without its closed tiles, and the loads."""
+        tiles = self.model.tiles
+        self.model.tiles = []
+        model = copy.deepcopy(self.model)
+        self.model.tiles = tiles
+        return len(self.words), model, set(self.loaded)
+
+    def restore(self, saved):
+        count, model, loaded = saved
+        del self.words[count:]
+        model.tiles = self.model.tiles
+        self.model = model
+        self.case.models[self.lane] = model
+        self.loaded = loaded
+
     def carry_run(self, length, end="carry", context=None, size=2, adapt=False):
         """Code a run of about length 0xFF bytes and end it with a carry, a smaller byte or
         the flush's carry.
@@ -154,6 +175,18 @@ class TileBuilder:
         interval, so low approaches X from below and its bits become ones. Coding a symbol
         whose interval lies above X then carries into the run. delta is X - low at the
         current scale."""
+        for _ in range(10):
+            saved = self.save()
+            try:
+                self.steer_run(length, end, context, size, adapt)
+                return
+            except RunEdgeError:
+                # Undo the run and move the coder on by one random symbol before the next try.
+                self.restore(saved)
+                self.code_choice(context, size, self.rnd.randrange(size), adapt)
+        raise AssertionError("the run's boundary fell on an interval edge in ten tries")
+
+    def steer_run(self, length, end, context, size, adapt):
         while True:
             delta = 0x8000 - (self.encoder.low & 0x7FFF)
             if delta < self.encoder.rng:
@@ -175,7 +208,7 @@ class TileBuilder:
             if done and end == "flush" and delta <= 0x3FFF:
                 return
             if not inside:
-                raise AssertionError("the run's boundary fell on an interval edge")
+                raise RunEdgeError()
             symbol, increment, rng = inside[0]
             self.code_choice(context, size, symbol, adapt)
             delta = (delta - increment) << (15 - floor_log2(rng))
@@ -278,6 +311,13 @@ def random_contexts(rnd, count, sizes=range(2, 17), exclude=()):
     return {context: rnd.choice(list(sizes)) for context in names}
 
 
+def random_groups(rnd, tiles, groups=None):
+    """Group ends for a frame of several groups."""
+    if groups is None:
+        groups = rnd.randint(2, tiles)
+    return sorted(rnd.sample(range(tiles - 1), groups - 1)) + [tiles - 1]
+
+
 def case_smoke():
     case = CaseBuilder("smoke", 101, "One frame of two tiles in one group, with a few symbols and a literal.")
     case.frame(2, seq_hdr=True)
@@ -291,45 +331,51 @@ def case_smoke():
     return case
 
 
-def hazard_tile(tile, first_frame):
+# hazards of the forwarding path
+
+def hazards(tile, first_frame):
     """Back-to-back uses of one context: adaptation chains, A B A, adapt off, loads between symbols."""
     rnd = tile.rnd
-    a, b, c = 0, 255, 17
-    sizes = {a: 8, b: 4, c: 16}
-    load_contexts(tile, sizes)
+    a, b, c = rnd.sample(range(256), 3)
+    sizes = {a: rnd.randint(4, 16), b: rnd.choice((2, 3)), c: 16}
+    tile.load(a, skewed_row(rnd, sizes[a], count=0))
+    tile.load(b, skewed_row(rnd, sizes[b], count=0))
+    tile.load(c, skewed_row(rnd, sizes[c]))
 
     def use(context, adapt=True):
         size = sizes[context]
         tile.symbol(context, skewed_values(rnd, tile.row(context), size, 1)[0], size, adapt)
 
-    # use one context in consecutive slots, through counts 15, 16, 31 and 32
-    for _ in range(40):
+    # use one context in consecutive slots, through counts 0 to 32
+    for _ in range(36):
         use(a)
 
-    # alternate A and B
+    # alternate A and B, then run B on to count 32
     for _ in range(12):
         use(a)
         use(b)
     use(a)
+    for _ in range(24):
+        use(b)
 
     # switch adaptation on and off
     for adapt in (False, False, True, False, True, True, False):
         use(c, adapt)
 
     # load a row right before its symbol, and between two of its symbols
-    tile.load(a, skewed_row(rnd, 8))
+    tile.load(a, skewed_row(rnd, sizes[a]))
     use(a)
     use(a)
-    tile.load(a, skewed_row(rnd, 8))
+    tile.load(a, skewed_row(rnd, sizes[a]))
     use(a)
-    tile.load(b, skewed_row(rnd, 4))
+    tile.load(b, skewed_row(rnd, sizes[b]))
     use(a)
     use(b)
-    tile.load(a, skewed_row(rnd, 8))
-    tile.load(a, skewed_row(rnd, 8, count=40))
+    tile.load(a, skewed_row(rnd, sizes[a]))
+    tile.load(a, skewed_row(rnd, sizes[a], count=40))
     use(a)
     use(a, False)
-    tile.load(a, skewed_row(rnd, 8))
+    tile.load(a, skewed_row(rnd, sizes[a]))
 
     # load data words that read as a tile end (count 0xC123) or a row load (0x8005)
     row = skewed_row(rnd, 16)
@@ -339,161 +385,330 @@ def hazard_tile(tile, first_frame):
         use(c)
     use(b, False)
     use(b)
-    tile.end()
 
+
+def near_contexts(tile):
+    """Contexts one bit apart in consecutive slots, which the forwarding compare must tell apart."""
+    rnd = tile.rnd
+    a = rnd.randrange(256)
+    sizes = {a: rnd.randint(2, 16)}
+    tile.load(a, skewed_row(rnd, sizes[a]))
+
+    def use(context):
+        size = sizes[context]
+        tile.symbol(context, skewed_values(rnd, tile.row(context), size, 1)[0], size)
+
+    for bit in range(8):
+        b = a ^ (1 << bit)
+        sizes[b] = rnd.randint(2, 16)
+        tile.load(b, skewed_row(rnd, sizes[b]))
+        use(a)
+        use(b)
+        use(a)
+        tile.load(b, skewed_row(rnd, sizes[b]))
+        use(a)
+        tile.load(a, skewed_row(rnd, sizes[a]))
+        use(b)
+        use(a)
+
+
+def all_contexts(tile):
+    """Load all 256 rows with random spare entries and use each twice in random order."""
+    rnd = tile.rnd
+    contexts = {context: rnd.randint(2, 16) for context in range(256)}
+    load_contexts(tile, contexts, spare=True)
+    order = list(range(256)) * 2
+    rnd.shuffle(order)
+    for context in order:
+        size = contexts[context]
+        value = skewed_values(rnd, tile.row(context), size, 1)[0]
+        tile.symbol(context, value, size, rnd.random() < 0.7, spare=rnd.getrandbits(13))
+
+
+def mixed_loads(tile, operations):
+    """Three contexts with row loads between their symbols."""
+    rnd = tile.rnd
+    contexts = random_contexts(rnd, 3)
+    load_contexts(tile, contexts)
+    for _ in range(operations):
+        context = rnd.choice(list(contexts))
+        if rnd.random() < 0.12:
+            tile.load(context, skewed_row(rnd, contexts[context]))
+        else:
+            size = contexts[context]
+            value = skewed_values(rnd, tile.row(context), size, 1)[0]
+            tile.symbol(context, value, size, rnd.random() < 0.8)
+
+
+# adaptation at every rate
+
+def adaptation_rate(size, count):
+    return 3 + (count > 15) + (count > 31) + min(floor_log2(size), 2)
+
+
+def raised(entry, rate):
+    return entry + ((32768 - entry) >> rate)
+
+
+BOUNDARY_ENTRIES = {}
+
+
+def boundary_entries(rate, low_bits):
+    """Entries with the given low rate bits whose raised value is a multiple of 64 (low bits
+    0) or one below it (other low bits).
+
+    The coder sees an entry only through entry >> 6, so an error of one in the rounding of
+    (32768 - entry) >> rate shows only when the raised value sits next to such a multiple."""
+    key = (rate, low_bits)
+    if key not in BOUNDARY_ENTRIES:
+        wanted = 0 if low_bits == 0 else 63
+        BOUNDARY_ENTRIES[key] = [entry for entry in range(low_bits, 32768, 1 << rate)
+                                 if raised(entry, rate) % 64 == wanted]
+    return BOUNDARY_ENTRIES[key]
+
+
+def step_count(rnd, step):
+    """Adaptation count of rate step 0 (counts 0 to 15), 1 (16 to 31) or 2 (32)."""
+    if step == 0:
+        return rnd.choice([0, 15, rnd.randint(0, 15)])
+    if step == 1:
+        return rnd.choice([16, 31, rnd.randint(16, 31)])
+    return 32
+
+
+def boundary_probe(tile, size, step, low_bits=None):
+    """Raise every entry of a boundary row with the alphabet's last symbol, then code every
+    other symbol once without adaptation, so that each raised entry bounds an interval."""
+    rnd = tile.rnd
+    context = rnd.randrange(256)
+    count = step_count(rnd, step)
+    rate = adaptation_rate(size, count)
+    if low_bits is None:
+        low_bits = [1 << bit for bit in range(rate)]
+    entries = sorted((rnd.choice(boundary_entries(rate, rnd.choice(low_bits))) for _ in range(size - 1)),
+                     reverse=True)
+    tile.load(context, entries + [rnd.getrandbits(16) for _ in range(15 - len(entries))] + [count])
+    tile.symbol(context, size - 1, size)
+    row = tile.row(context)
+    for index, entry in enumerate(entries):
+        if row[index] != raised(entry, rate) or row[index] % 64 not in (0, 63):
+            raise AssertionError(f"boundary probe: entry {index} raised to {row[index]}")
+    for value in range(1, size):
+        tile.symbol(context, value, size, False)
+
+
+def multiples_row(rnd, size, count):
+    """Row whose entries are odd multiples of 16, 32, 64 or 128."""
+    entries = []
+    for _ in range(size - 1):
+        shift = rnd.randint(4, 7)
+        entries.append((2 * rnd.randrange(32768 >> (shift + 1)) + 1) << shift)
+    entries.sort(reverse=True)
+    return entries + [0] * (15 - len(entries)) + [count]
+
+
+def adaptation_probes(tile):
+    """Every rate 4 to 7 on entries whose rounding decides the raised value."""
+    rnd = tile.rnd
+    for size in (2, 3, rnd.randint(4, 15), 16):
+        for step in range(3):
+            boundary_probe(tile, size, step, [0])
+            if size <= 3:
+                for bit in range(adaptation_rate(size, 16 * step)):
+                    boundary_probe(tile, size, step, [1 << bit])
+            else:
+                boundary_probe(tile, size, step)
+
+    # adapt rows of multiples with symbols above their entries
+    for step in range(3):
+        context = rnd.randrange(256)
+        size = rnd.choice((2, 3, 16, rnd.randint(4, 15)))
+        tile.load(context, multiples_row(rnd, size, step_count(rnd, step)))
+        tile.symbol(context, size - 1, size)
+        for value in skewed_values(rnd, tile.row(context), size, 8):
+            tile.symbol(context, value, size)
+
+
+# alphabets
+
+def alphabet_sweep(tile, shuffle):
+    """Every alphabet size with values at both ends and beyond, and the ignored bits set."""
+    rnd = tile.rnd
+    contexts = dict(zip(range(2, 17), rnd.sample(range(256), 15)))
+    for size, context in contexts.items():
+        tile.load(context, skewed_row(rnd, size, spare=True))
+    sizes = list(contexts)
+    if shuffle:
+        rnd.shuffle(sizes)
+    for size in sizes:
+        context = contexts[size]
+        for value in (0, size - 1, rnd.randrange(size), 0, size - 1):
+            tile.symbol(context, value, size, rnd.random() < 0.6, spare=rnd.getrandbits(13))
+        for value in range(size, 16):
+            tile.symbol(context, value, size, rnd.random() < 0.5)
+
+
+def size_field_zero(tile):
+    """Size field 0, taken as an alphabet of 2, on a binary row and on a row of 16."""
+    rnd = tile.rnd
+    binary, wide = rnd.sample(range(256), 2)
+    tile.load(binary, skewed_row(rnd, 2))
+    tile.load(wide, skewed_row(rnd, 16))
+    for value in list(range(16)) * 2:
+        tile.symbol(binary, value, 1, rnd.random() < 0.5)
+        tile.symbol(wide, value, 1, False)
+
+
+def literal_lengths(tile):
+    """Literals of every length with ones, zeros and alternating bits, and bits above the count set."""
+    rnd = tile.rnd
+    for count in range(1, 17):
+        mask = (1 << count) - 1
+        for value in (0, mask, 0xAAAA & mask, 0x5555 & mask, rnd.getrandbits(count)):
+            garbage = rnd.getrandbits(16) & ~mask & 0xFFFF
+            tile.literal(value | garbage, count, spare=rnd.getrandbits(10))
+
+
+def shared_row(tile):
+    """One row used for every alphabet size without adaptation, then reloaded for each size."""
+    rnd = tile.rnd
+    context = rnd.randrange(256)
+    tile.load(context, skewed_row(rnd, 16))
+    for size in range(2, 17):
+        for value in range(size):
+            tile.symbol(context, value, size, False)
+    for size in range(16, 1, -1):
+        tile.load(context, skewed_row(rnd, size))
+        for _ in range(6):
+            tile.symbol(context, rnd.randrange(size), size, True)
+
+
+def spaced_row(rnd, count):
+    """Row of multiples of 64 spaced so that any adaptation at rate 4 or more keeps it valid."""
+    entries = [64 * rnd.randint(320, 510)]
+    for _ in range(14):
+        entries.append((entries[-1] - (entries[-1] >> 4) - rnd.randint(0, 300)) // 64 * 64)
+    if entries[-1] < 128:
+        raise AssertionError("spaced row runs below 128")
+    return entries + [count]
+
+
+def alphabet_limits(tile):
+    """Adapt with an alphabet of n, then code with 16 the entries from n - 1 up, which must
+    be unchanged. Any change of a multiple of 64 moves it across a coder step."""
+    rnd = tile.rnd
+    for size in range(2, 16):
+        context = rnd.randrange(256)
+        tile.load(context, spaced_row(rnd, step_count(rnd, rnd.randrange(3))))
+        tile.symbol(context, rnd.randrange(size), size)
+        for value in sorted({size, min(size + 1, 15)}):
+            tile.symbol(context, value, 16, False)
+
+
+# carries
+
+def carry_mix(tile, long_run):
+    """Runs ended by a carry and by a smaller byte, from literal bits and from a 16-symbol
+    alphabet, one long run, and a last run that the flush's carry ends."""
+    rnd = tile.rnd
+    tile.load(RUN_CONTEXT, uniform_row(16))
+    contexts = random_contexts(rnd, 2, exclude=(RUN_CONTEXT,))
+    load_contexts(tile, contexts)
+    runs = [(None, "carry"), (RUN_CONTEXT, "carry"), (None, "smaller"), (RUN_CONTEXT, "smaller")]
+    runs += [(rnd.choice((None, RUN_CONTEXT)), rnd.choice(("carry", "smaller"))) for _ in range(2)]
+    rnd.shuffle(runs)
+    for context, end in runs:
+        tile.random_symbols(contexts, rnd.randint(10, 30))
+        tile.carry_run(rnd.randint(20, 64), end, context, 2 if context is None else 16)
+    tile.random_symbols(contexts, 20)
+    tile.carry_run(long_run, "carry", RUN_CONTEXT, 16)
+    tile.symbol(RUN_CONTEXT, rnd.randrange(16), 16, False)
+    tile.random_symbols(contexts, 20)
+    tile.carry_run(rnd.randint(20, 60), "flush", RUN_CONTEXT, 16)
+
+
+def carry_sequences(tile):
+    """Runs back to back, then runs steered with adapting rows."""
+    rnd = tile.rnd
+    tile.load(RUN_CONTEXT, uniform_row(16))
+    for _ in range(rnd.randint(4, 6)):
+        tile.carry_run(rnd.randint(20, 30), "carry", RUN_CONTEXT, 16)
+    tile.load(RUN_CONTEXT, skewed_row(rnd, 16))
+    tile.load(RUN_CONTEXT + 1, skewed_row(rnd, 5))
+    tile.carry_run(rnd.randint(20, 30), "carry", RUN_CONTEXT, 16, adapt=True)
+    tile.carry_run(rnd.randint(30, 40), rnd.choice(("carry", "smaller")), RUN_CONTEXT + 1, 5, adapt=True)
+    tile.carry_run(rnd.randint(20, 30), "flush", RUN_CONTEXT, 16, adapt=True)
+
+
+# cases that give every lane the full mix
 
 def case_contexts():
-    case = CaseBuilder("contexts", 102, "One context in consecutive slots, A B A, adapt on and off, row loads "
-                       "next to symbols of their context, data words that read as commands, and all 256 contexts.")
+    case = CaseBuilder("contexts", 102, "On every lane: one context in consecutive slots through counts 0 to "
+                       "32, A B A, contexts one bit apart, adapt on and off, row loads next to symbols of their "
+                       "context, data words that read as commands, all 256 contexts, and every rate 4 to 7 on "
+                       "entries that are multiples of 16 to 128 below the coded symbol.")
     rnd = case.rnd
-    for number in range(2):
-        if number == 0:
-            case.frame(4)
-        else:
-            case.frame(4, group_ends=[1, 3], tile_bits=2)
-        hazard_tile(case.tile(0), number == 0)
 
-        # use every context of the bank on lane 1 in the first frame
-        tile = case.tile(1)
-        if number == 0:
-            contexts = {context: rnd.randint(2, 16) for context in range(256)}
-            load_contexts(tile, contexts, spare=True)
-            order = list(range(256)) * 2
-            rnd.shuffle(order)
-            for context in order:
-                size = contexts[context]
-                value = skewed_values(rnd, tile.row(context), size, 1)[0]
-                tile.symbol(context, value, size, rnd.random() < 0.7, spare=rnd.getrandbits(13))
-        else:
-            contexts = random_contexts(rnd, 20)
-            load_contexts(tile, contexts)
-            tile.random_symbols(contexts, 200)
+    # run the hazards and all 256 contexts
+    case.frame(16)
+    for lane in range(16):
+        tile = case.tile(lane)
+        hazards(tile, True)
+        all_contexts(tile)
         tile.end()
 
-        # mix three contexts with loads between symbols
-        for lane in (2, 3):
-            tile = case.tile(lane)
-            contexts = random_contexts(rnd, 3)
-            load_contexts(tile, contexts)
-            for _ in range(300):
-                context = rnd.choice(list(contexts))
-                if rnd.random() < 0.12:
-                    tile.load(context, skewed_row(rnd, contexts[context]))
-                else:
-                    size = contexts[context]
-                    value = skewed_values(rnd, tile.row(context), size, 1)[0]
-                    tile.symbol(context, value, size, rnd.random() < 0.8)
-            tile.end(spare=rnd.getrandbits(30))
+    # run the hazards again, with near contexts, rate probes and loads between symbols
+    case.frame(16, group_ends=random_groups(rnd, 16))
+    for lane in range(16):
+        tile = case.tile(lane)
+        hazards(tile, False)
+        near_contexts(tile)
+        adaptation_probes(tile)
+        mixed_loads(tile, 150)
+        tile.end(spare=rnd.getrandbits(30))
     return case
 
 
 def case_alphabets():
-    case = CaseBuilder("alphabets", 103, "Every alphabet size from 2 to 16 with values at both ends, clamped "
-                       "values, size field 0, literals of 1 to 16 bits, and the ignored bits set.")
+    case = CaseBuilder("alphabets", 103, "On every lane: every alphabet size from 2 to 16 with values at both "
+                       "ends, clamped values, size field 0, literals of 1 to 16 bits, one row used with every "
+                       "size, entries past the alphabet left unchanged, and the ignored bits set.")
     rnd = case.rnd
     for number in range(2):
-        case.frame(4)
-
-        # code every alphabet size with values at the ends and beyond
-        tile = case.tile(0)
-        for size in range(2, 17):
-            tile.load(size, skewed_row(rnd, size, spare=True))
-        sizes = list(range(2, 17))
-        if number:
-            rnd.shuffle(sizes)
-        for size in sizes:
-            for value in (0, size - 1, rnd.randrange(size), 0, size - 1):
-                tile.symbol(size, value, size, rnd.random() < 0.6, spare=rnd.getrandbits(13))
-            for value in range(size, 16):
-                tile.symbol(size, value, size, rnd.random() < 0.5)
-        tile.end()
-
-        # code with size field 0, taken as an alphabet of 2
-        tile = case.tile(1)
-        tile.load(7, skewed_row(rnd, 2))
-        tile.load(8, skewed_row(rnd, 16))
-        for value in list(range(16)) * 2:
-            tile.symbol(7, value, 1, rnd.random() < 0.5)
-            tile.symbol(8, value, 1, False)
-        tile.end()
-
-        # code literals of every length
-        tile = case.tile(2)
-        for count in range(1, 17):
-            mask = (1 << count) - 1
-            for value in (0, mask, 0xAAAA & mask, 0x5555 & mask, rnd.getrandbits(count)):
-                garbage = rnd.getrandbits(16) & ~mask & 0xFFFF
-                tile.literal(value | garbage, count, spare=rnd.getrandbits(10))
-        tile.end()
-
-        # use one row for every alphabet size without adaptation, then reload it per size
-        tile = case.tile(3)
-        tile.load(99, skewed_row(rnd, 16))
-        for size in range(2, 17):
-            for value in range(size):
-                tile.symbol(99, value, size, False)
-        for size in range(16, 1, -1):
-            tile.load(99, skewed_row(rnd, size))
-            for _ in range(6):
-                tile.symbol(99, rnd.randrange(size), size, True)
-        tile.end()
+        if number == 0:
+            case.frame(16)
+        else:
+            case.frame(16, group_ends=random_groups(rnd, 16))
+        for lane in range(16):
+            tile = case.tile(lane)
+            alphabet_sweep(tile, number == 1)
+            size_field_zero(tile)
+            literal_lengths(tile)
+            shared_row(tile)
+            alphabet_limits(tile)
+            tile.end()
     return case
 
 
 def case_carries():
-    case = CaseBuilder("carries", 104, "Runs of 20 to 300 0xFF bytes ended by a carry, by a smaller byte "
-                       "and by the flush's carry, runs back to back, and a run across byte 4,096 of a tile.")
+    case = CaseBuilder("carries", 104, "On every lane: runs of 20 to 300 0xFF bytes ended by a carry, by a "
+                       "smaller byte and by the flush's carry, from literal bits and from a 16-symbol alphabet, "
+                       "runs back to back, and runs steered with adapting rows.")
     rnd = case.rnd
-    case.frame(4)
 
-    # make runs with literal bits and with a 16-symbol alphabet
-    tile = case.tile(0)
-    tile.load(RUN_CONTEXT, uniform_row(16))
-    contexts = {5: 6, 6: 13}
-    load_contexts(tile, contexts)
-    for length, end, context, size in ((20, "carry", None, 2), (24, "carry", RUN_CONTEXT, 16),
-                                       (32, "smaller", None, 2), (64, "carry", RUN_CONTEXT, 16),
-                                       (21, "smaller", RUN_CONTEXT, 16), (40, "carry", None, 2)):
-        tile.random_symbols(contexts, 30)
-        tile.carry_run(length, end, context, size)
-    tile.random_symbols(contexts, 30)
-    tile.end()
+    # make one long run on each lane, 300 bytes on one of them
+    longest = rnd.randrange(16)
+    case.frame(16)
+    for lane in range(16):
+        tile = case.tile(lane)
+        carry_mix(tile, 300 if lane == longest else rnd.randint(256, 299))
+        tile.end()
 
-    # make one long run
-    tile = case.tile(1)
-    tile.load(RUN_CONTEXT, uniform_row(16))
-    tile.carry_run(300, "carry", RUN_CONTEXT, 16)
-    tile.symbol(RUN_CONTEXT, 3, 16, False)
-    tile.end()
-
-    # end a run with the flush's carry
-    tile = case.tile(2)
-    tile.load(RUN_CONTEXT, uniform_row(16))
-    tile.carry_run(48, "flush", RUN_CONTEXT, 16)
-    tile.end()
-
-    # cross byte 4,096, where the tile buffer moves to its high macro
-    tile = case.tile(3)
-    tile.fill_to(4060)
-    tile.load(RUN_CONTEXT, uniform_row(16))
-    tile.carry_run(90, "carry", RUN_CONTEXT, 16)
-    tile.symbol(RUN_CONTEXT, 9, 16, False)
-    tile.end()
-
-    # make runs back to back, and runs steered with adapting rows
-    case.frame(2, group_ends=[0, 1], tile_bits=1)
-    tile = case.tile(0)
-    tile.load(RUN_CONTEXT, uniform_row(16))
-    for length in (20, 22, 20, 25, 30):
-        tile.carry_run(length, "carry", RUN_CONTEXT, 16)
-    tile.end()
-    tile = case.tile(1)
-    tile.load(RUN_CONTEXT, skewed_row(rnd, 16))
-    tile.load(RUN_CONTEXT + 1, skewed_row(rnd, 5))
-    tile.carry_run(24, "carry", RUN_CONTEXT, 16, adapt=True)
-    tile.carry_run(36, "carry", RUN_CONTEXT + 1, 5, adapt=True)
-    tile.carry_run(28, "flush", RUN_CONTEXT, 16, adapt=True)
-    tile.end()
+    case.frame(16, group_ends=random_groups(rnd, 16))
+    for lane in range(16):
+        tile = case.tile(lane)
+        carry_sequences(tile)
+        tile.end()
     return case
 
 
@@ -749,8 +964,145 @@ def case_persist():
     return case
 
 
+def case_large_tiles():
+    case = CaseBuilder("large_tiles", 110, "On every lane a tile of 4,500 to 6,000 bytes, in one frame of sixteen "
+                       "tiles and four groups, with a carry run across byte 4,096, where the tile buffer moves to "
+                       "its high macro, and every last-word fill from 1 to 16 bytes.")
+    rnd = case.rnd
+    case.frame(16, group_ends=[3, 7, 11, 15], tile_bits=4)
+
+    # Let the sizes rise from lane to lane, so that the early groups leave while the late lanes still code.
+    words = sorted(rnd.sample(range(281, 376), 16))
+    remainders = rnd.sample(range(16), 16)
+    for lane in range(16):
+        tile = case.tile(lane)
+        contexts = random_contexts(rnd, 4, exclude=(FILL_CONTEXT, RUN_CONTEXT))
+        load_contexts(tile, contexts)
+        tile.random_symbols(contexts, rnd.randint(20, 60))
+        length = rnd.randint(70, 110)
+        tile.fill_to(4096 - length // 2 - rnd.randint(0, 10))
+        tile.load(RUN_CONTEXT, uniform_row(16))
+        start = len(tile.encoder.values)
+        tile.carry_run(length, "carry", RUN_CONTEXT, 16)
+        if not start < 4090 < 4100 < len(tile.encoder.values):
+            raise AssertionError(f"large_tiles: the run of lane {lane} does not cross byte 4,096")
+        tile.random_symbols(contexts, rnd.randint(20, 60))
+        tile.fill_to(16 * words[lane] + remainders[lane])
+        tile.end()
+    return case
+
+
+def small_tile(case, lane):
+    """A tile of a few symbols; some are empty and some pass 256 bytes."""
+    rnd = case.rnd
+    choice = rnd.random()
+    if choice < 0.1:
+        case.tile(lane).end()
+    elif choice < 0.2:
+        sized_tile(case, lane, rnd.randint(257, 320), symbols=rnd.randint(0, 10))
+    else:
+        tile = case.tile(lane)
+        contexts = random_contexts(rnd, rnd.randint(1, 3))
+        load_contexts(tile, contexts)
+        tile.random_symbols(contexts, rnd.randint(1, 30), literals=0.1)
+        tile.end()
+
+
+def case_tile_counts():
+    case = CaseBuilder("tile_counts", 111, "Frames of every tile count from 1 to 16 in one group, and from 2 to "
+                       "16 in several groups with tile_bits set by the count, in random order, with small tiles "
+                       "and short headers.")
+    rnd = case.rnd
+    layouts = [(tiles, False) for tiles in range(1, 17)] + [(tiles, True) for tiles in range(2, 17)]
+    rnd.shuffle(layouts)
+    for tiles, grouped in layouts:
+        group_ends = random_groups(rnd, tiles, rnd.choice([2, tiles, None])) if grouped else None
+        case.frame(tiles, group_ends=group_ends, seq_hdr=rnd.random() < 0.25, seq_len=rnd.randint(1, 12),
+                   frm_len=rnd.randint(1, 12))
+        for lane in range(tiles):
+            small_tile(case, lane)
+    return case
+
+
+def literal_tile(tile, literals, symbols):
+    """Literals of 8 to 16 bits, and with symbols set, a few symbols of one context between them."""
+    rnd = tile.rnd
+    for number in range(literals):
+        # Open the tile with a literal, because any other command clears the bit counter and
+        # would hide a counter that a core reset left standing.
+        if symbols and number == 1:
+            context = rnd.randrange(256)
+            size = rnd.randint(2, 16)
+            tile.load(context, skewed_row(rnd, size))
+        if symbols and number > 1 and rnd.random() < 0.08:
+            value = skewed_values(rnd, tile.row(context), size, 1)[0]
+            tile.symbol(context, value, size, rnd.random() < 0.7)
+        else:
+            value = rnd.choice((0, 0xFFFF, rnd.getrandbits(16), rnd.getrandbits(16)))
+            tile.literal(value, rnd.randint(8, 16), spare=rnd.getrandbits(10))
+
+
+def case_long_literals():
+    case = CaseBuilder("long_literals", 112, "On every lane, tiles that open with a literal and hold mostly "
+                       "literals of 8 to 16 bits: short tiles in the first frame, then tiles of 100 to 180 literals "
+                       "and nothing else, so that a core reset early in the second frame falls inside a literal on "
+                       "nearly every lane.")
+    rnd = case.rnd
+    plans = [(None, False, 10, 20), (random_groups(rnd, 16), True, 100, 180), (None, False, 40, 80),
+             (random_groups(rnd, 16), False, 40, 80)]
+    for number, (group_ends, bare, low, high) in enumerate(plans):
+        if number == 1:
+            case.frame(16, group_ends=group_ends, seq_hdr=True, frm_len=rnd.randint(16, 40))
+        else:
+            case.frame(16, group_ends=group_ends)
+        for lane in range(16):
+            tile = case.tile(lane)
+            literal_tile(tile, rnd.randint(low, high), not bare)
+            tile.end()
+    return case
+
+def overflow_tile(case, lane, at_flush):
+    """A tile that passes 8,192 bytes at its flush, or in mid-tile with words to discard after it."""
+    rnd = case.rnd
+    if at_flush:
+        sized_tile(case, lane, 8193, symbols=rnd.randint(0, 20))
+        return
+    tile = case.tile(lane)
+    contexts = random_contexts(rnd, 2, exclude=(FILL_CONTEXT,))
+    load_contexts(tile, contexts)
+    tile.fill_to(8190)
+    while tile.model.state != "discard":
+        tile.symbol(FILL_CONTEXT, rnd.randint(1, 14), 16, adapt=False)
+    tile.random_symbols(contexts, rnd.randint(5, 30), literals=0.2)
+    tile.load(list(contexts)[0], [0xFFFF] * 16)
+    tile.literal(rnd.getrandbits(16), 16)
+    tile.end()
+
+
+def case_overflows():
+    case = CaseBuilder("overflows", 113, "On every lane a tile that passes 8,192 bytes, each dropping a frame of "
+                       "its own tile count from 1 to 16, so that every tile count has a dropped frame, then a frame "
+                       "of sixteen tiles written normally.")
+    rnd = case.rnd
+
+    # Give lane n its overflow as its first tile, in the first frame that holds lane n, so that
+    # all sixteen overflow tiles are coded at once.
+    for tiles in range(1, 17):
+        group_ends = random_groups(rnd, tiles) if tiles % 2 == 0 else None
+        case.frame(tiles, group_ends=group_ends, seq_hdr=rnd.random() < 0.25, seq_len=rnd.randint(1, 12),
+                   frm_len=rnd.randint(1, 8))
+        for lane in range(tiles - 1):
+            small_tile(case, lane)
+        overflow_tile(case, tiles - 1, tiles % 3 == 0)
+
+    case.frame(16, group_ends=random_groups(rnd, 16))
+    for lane in range(16):
+        small_tile(case, lane)
+    return case
+
 CASES = [case_smoke, case_contexts, case_alphabets, case_carries, case_sizes, case_limits, case_early_close,
-         case_workload, case_persist]
+         case_workload, case_persist, case_large_tiles, case_tile_counts, case_long_literals,
+         case_overflows]
 
 
 README_HEAD = """\
