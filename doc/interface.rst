@@ -34,6 +34,10 @@ Clocks and resets
      - in
      - Test clock, 1.0 ns. Drives only the shift phase generator.
 
+A count of cycles after an event counts rising edges of the clock named: the
+first rising edge after the event ends cycle 1, and the value seen in cycle
+``k`` is the one that the ``k``-th edge samples.
+
 Each reset is synchronized in its own domain by two flip-flops. A reset must
 be held low for at least four cycles of its clock, and its clock must run
 while it is low. At power-up, hold both resets low together until each has
@@ -126,11 +130,14 @@ takes one symbol word every two cycles without a gap, and the tile end that
 follows the last symbol two cycles after it. An idle lane that is out of reset
 raises ``sym_ready`` in every other cycle.
 
-After a tile end the lane takes row loads and their data words only, one word
-every three cycles while they are offered, until the packer has read or
-released the tile. It then takes any command again. So the first symbol of the
-lane's next tile is taken only once the packer has read the tile before it,
-which is never before the first byte of that tile's data has left the block.
+After a tile end the lane takes row loads and their data words only, until the
+packer has read or released the tile. Once the words taken before the tile end
+have been coded, it takes them at one word every three cycles while they are
+offered. It then takes any command again. So the first symbol of the
+lane's next tile is taken only once the packer has issued the last read of the
+tile before it. The packer holds at most 16 words of tile data besides the two
+beats in its output registers, so of a tile longer than 288 bytes, all but the
+last 288 bytes have left the block before the lane's next symbol is taken.
 
 A tile may hold at most 8,192 bytes. When a tile would pass 8,192 bytes, the
 lane closes it at once and reports an overflow. The lane then takes and

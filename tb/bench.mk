@@ -40,7 +40,7 @@ bench: $(BENCH_PROGRAM)
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
 			passed=$$((passed + 1)); verdict=pass; \
 		else \
-			failed=$$((failed + 1)); verdict="FAIL ($$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error|%Fatal' $$log | cut -c 1-160))"; \
+			failed=$$((failed + 1)); verdict="FAIL ($$(grep -m 1 -E '^ERROR|BENCH FAIL|%Error|%Fatal' $$log | cut -c 1-160))"; \
 		fi; \
 		printf 'bench: %-12s %6.1f s  %s\n' $$run $$seconds "$$verdict"; \
 		grep '^FIGURE ' $$log | sed 's/^/bench:   /'; \

@@ -53,6 +53,10 @@ module obu_tb;
   bit frames_running = 0;
   bit go_lost_wanted = 0;
   bit go_lost_done = 0;
+  int go_written = 0;
+  longint steady_start = 0;
+  longint waiting_start = 0;
+  longint held_start = 0;
 
   obu_tb_clock u_core_clock (.period_ns(core_period_ns), .first_edge_ns(1.0), .run(core_run), .clk(core_clk));
   obu_tb_clock u_reg_clock (.period_ns(reg_period_ns), .first_edge_ns(3.7), .run(reg_run), .clk(reg_clk));
@@ -260,7 +264,10 @@ module obu_tb;
           u_regs.write(RegSeqHdr + 12'(4 * word), frame_words[frame*FrameWords + 5 + word]);
       for (int word = 0; word < frm_words && word < 32; word++)
         u_regs.write(RegFrmHdr + 12'(4 * word), frame_words[frame*FrameWords + 21 + word]);
+      if (frames_stop)
+        break;
       u_regs.write(RegCtrl, 32'h1);
+      go_written++;
       if (verbose)
         note($sformatf("frame %0d of %s queued", frame, case_name));
       if (go_lost_wanted && !go_lost_done && frame > 0)
@@ -343,8 +350,32 @@ module obu_tb;
         fail("reg_irq stays high after ERROR was cleared");
       pending_overflow_lanes = '0;
     end
+    check_idle_lanes($sformatf("case %s end", case_name));
     note($sformatf("case %s end: %0d written, %0d dropped since reset, ERROR %08h",
                    case_name, frames_written, frames_dropped, expected_error));
+    note($sformatf("case %s end: %0d words checked at full rate, %0d row words while a lane waits, %s",
+                   case_name, u_links.steady_words - steady_start, u_links.waiting_words - waiting_start,
+                   $sformatf("%0d cycles with a next tile held", u_links.held_cycles - held_start)));
+  endtask
+
+  // Idle lanes out of reset raise sym_ready in every other cycle.
+  task automatic check_idle_lanes(string when);
+    logic [15:0] previous;
+    if (sym_valid !== 16'h0) begin
+      fail($sformatf("%s: sym_valid %04h, so the idle lanes cannot be checked", when, sym_valid));
+      return;
+    end
+    @(posedge core_clk);
+    #(0.1);
+    previous = sym_ready;
+    repeat (8) begin
+      @(posedge core_clk);
+      #(0.1);
+      if ((sym_ready ^ previous) !== 16'hffff)
+        fail($sformatf("%s: idle lanes go from sym_ready %04h to %04h, not every other cycle", when, previous,
+                       sym_ready));
+      previous = sym_ready;
+    end
   endtask
 
   // Run cases one at a time in this process, so that the steps above exist once.
@@ -362,6 +393,10 @@ module obu_tb;
     latency_checked = 0;
     latency_worst = 0;
     go_lost_done = 0;
+    go_written = 0;
+    steady_start = u_links.steady_words;
+    waiting_start = u_links.waiting_words;
+    held_start = u_links.held_cycles;
     frames_stop = 0;
     u_links.active = 1;
     u_links.restart_request = 1;
@@ -428,6 +463,33 @@ module obu_tb;
                    "payload word");
   endtask
 
+  // Accesses back to back, reads and writes to different registers in turn, so
+  // that a read returning the previous access's data shows.
+  task automatic check_back_to_back();
+    int started = u_regs.back_to_back_count;
+    int accesses = u_regs.access_count;
+    logic [31:0] values [4] = '{32'h0001_0523, 32'h01a5_3c41, 32'h8765_4321, 32'hfedc_ba99};
+    logic [11:0] places [4] = '{RegFrameCfg, RegHdrCfg, RegGroupEndLo, RegGroupEndHi};
+    note("registers: accesses back to back, each started in the first reg_clk cycle after reg_ack fell");
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 4; index++)
+        u_regs.write(places[index], values[index] ^ 32'(round * 32'h0000_0101));
+      for (int index = 3; index >= 0; index--) begin
+        u_regs.check(places[index], values[index] ^ 32'(round * 32'h0000_0101), "back-to-back read");
+        u_regs.check(RegId, IdValue, "back-to-back read of ID");
+      end
+      u_regs.write(RegFrmHdr + 12'(4 * round), 32'h0f1e_2d3c + 32'(round));
+      u_regs.write(RegSeqHdr + 12'(4 * round), 32'h1357_9bdf + 32'(round));
+      u_regs.check(RegFrmHdr + 12'(4 * round), 32'h0f1e_2d3c + 32'(round), "back-to-back read of FRM_HDR");
+      u_regs.write(RegFrmHdr + 12'(4 * round), 32'h2468_ace0 + 32'(round));
+      u_regs.check(RegSeqHdr + 12'(4 * round), 32'h1357_9bdf + 32'(round), "back-to-back read of SEQ_HDR");
+      u_regs.check(RegFrmHdr + 12'(4 * round), 32'h2468_ace0 + 32'(round), "back-to-back read of FRM_HDR");
+    end
+    if (u_regs.back_to_back_count - started < u_regs.access_count - accesses - 1)
+      fail($sformatf("only %0d of %0d accesses started back to back", u_regs.back_to_back_count - started,
+                     u_regs.access_count - accesses));
+  endtask
+
   // Every register but ID reads its reset value after a core reset.
   task automatic check_reset_values(string when);
     for (int index = 0; index < 12; index++)
@@ -442,6 +504,7 @@ module obu_tb;
   task automatic test_smoke();
     watchdog_ns = 100000.0;
     check_register_map();
+    check_back_to_back();
     run_case("smoke");
   endtask
 
@@ -456,6 +519,7 @@ module obu_tb;
     watchdog_ns = 200000.0;
     run_case("carries");
     run_case("sizes");
+    run_case("large_tiles");
   endtask
 
   // Limits, with a go while pending and a register port reset while ERROR is set
@@ -494,27 +558,89 @@ module obu_tb;
     join
     if (!go_lost_done)
       fail("go while pending: no frame was pending after a go, so go_lost was not checked");
+    go_lost_wanted = 0;
+    run_case("overflows");
   endtask
 
   task automatic test_tiles();
-    int groups = 0;
-    watchdog_ns = 200000.0;
+    string names [2] = '{"sizes", "tile_counts"};
+    int worst = 0;
+    watchdog_ns = 300000.0;
     note($sformatf("tiles: each group's last tile end held until the output is idle, latency bound %0d cycles",
                    GroupLatencyBound));
     latency_armed = 1;
-    run_case("sizes", 1);
-    for (int frame = 0; frame < frame_count; frame++)
-      if (!frame_dropped[frame])
-        groups += unit_groups[frame];
-    if (latency_checked != groups)
-      fail($sformatf("latency checked on %0d of %0d groups", latency_checked, groups));
+    foreach (names[index]) begin
+      int groups = 0;
+      run_case(names[index], 1);
+      for (int frame = 0; frame < frame_count; frame++)
+        if (!frame_dropped[frame])
+          groups += unit_groups[frame];
+      if (latency_checked != groups)
+        fail($sformatf("case %s: latency checked on %0d of %0d groups", names[index], latency_checked, groups));
+      worst = (latency_worst > worst) ? latency_worst : worst;
+    end
     latency_armed = 0;
-    $display("FIGURE group_latency_max_cycles %0d", latency_worst);
+    $display("FIGURE group_latency_max_cycles %0d", worst);
   endtask
+
+  // Hold out_ready low from before the first go until no link word has been
+  // taken for HoldQuietCycles, so that every lane with a further tile waits for
+  // the packer with its next tile offered. The first beat must still be offered.
+  localparam int FirstBeatCycles = 64;
+  localparam int HoldQuietCycles = 400;
+  localparam int HoldMaxCycles = 40000;
+
+  task automatic run_held_case(string name);
+    longint held_before = u_links.held_cycles;
+    longint waiting_before = u_links.waiting_words;
+    note($sformatf("case %s with out_ready held low from before the first go", name));
+    u_stream.hold_low = 1;
+    fork
+      run_case(name);
+      begin
+        logic [31:0] status;
+        longint go_cycle;
+        longint hold_start;
+        wait (case_running);
+        wait (go_written > 0);
+        go_cycle = cycle;
+        while (out_valid !== 1'b1 && cycle < go_cycle + FirstBeatCycles)
+          @(posedge core_clk);
+        if (out_valid !== 1'b1)
+          fail($sformatf("out_valid still low %0d cycles after the go, with out_ready low", FirstBeatCycles));
+        else
+          note($sformatf("first beat offered %0d cycles after the go was acknowledged, out_ready low",
+                         cycle - go_cycle));
+        hold_start = cycle;
+        while (cycle < u_links.last_take_cycle + HoldQuietCycles && cycle < hold_start + HoldMaxCycles)
+          @(posedge core_clk);
+        u_regs.read(RegStatus, status);
+        if (status !== 32'h0000_0006)
+          fail($sformatf("STATUS %08h while the first frame waits for out_ready, expected busy and hdr_busy",
+                         status));
+        if (out_unit_bytes != 0 || out_valid !== 1'b1)
+          fail("the first beat was withdrawn or taken while out_ready was low");
+        note($sformatf("out_ready raised after %0d cycles, %0d lanes on their next tile held for %0d cycles",
+                       cycle - hold_start, held_lanes(), u_links.held_cycles - held_before));
+        u_stream.hold_low = 0;
+      end
+    join
+    if (u_links.held_cycles == held_before || u_links.waiting_words == waiting_before)
+      fail($sformatf("case %s: holding out_ready low kept no lane from its next tile", name));
+  endtask
+
+  function automatic int held_lanes();
+    int count = 0;
+    for (int lane = 0; lane < LaneCount; lane++)
+      if (sym_valid[lane] && u_links.waiting(lane))
+        count++;
+    return count;
+  endfunction
 
   task automatic test_early_close();
     watchdog_ns = 200000.0;
     run_case("early_close");
+    run_held_case("early_close");
   endtask
 
   task automatic test_stalls();
@@ -529,26 +655,43 @@ module obu_tb;
     run_case("sizes");
   endtask
 
-  // A core reset in mid-traffic with every sym_valid high, a register access in
-  // the first cycle after it, and a full rerun of the case.
-  task automatic test_core_reset();
+  // Cut a case with a core reset while every sym_valid is held high, access a
+  // register in the first cycle after it, and run the whole case again. The cut
+  // comes 16 bytes into the second unit, or once every lane is coding a long
+  // literal while no register write is in flight (a read in flight waits out the
+  // reset and is harmless).
+  localparam int LiteralWaitCycles = 40000;
+
+  task automatic cut_case(string name, bit in_literals);
     logic [31:0] data;
-    string name = "sizes";
-    watchdog_ns = 300000.0;
-    note($sformatf("core reset: case %s cut in its second frame", name));
+    if (in_literals)
+      note($sformatf("core reset: case %s cut while every lane codes a long literal", name));
+    else
+      note($sformatf("core reset: case %s cut in its second frame", name));
     fork
       run_case(name);
       begin
         wait (case_running);
-        wait (out_unit >= 1 && out_unit_bytes >= 16 || out_unit >= frame_count);
+        if (in_literals) begin
+          longint limit = cycle + LiteralWaitCycles;
+          while ((u_links.literal_lanes() < LaneCount || (u_regs.job_valid && u_regs.job_write)) &&
+                 cycle < limit && out_unit < frame_count)
+            @(posedge core_clk);
+          if (u_links.literal_lanes() < LaneCount)
+            fail($sformatf("case %s: only %0d lanes code a long literal at once", name, u_links.literal_lanes()));
+          frames_stop = 1;
+        end else begin
+          wait (out_unit >= 1 && out_unit_bytes >= 16 || out_unit >= frame_count);
+          frames_stop = 1;
+          wait (!frames_running);
+        end
         if (out_unit >= frame_count)
           fail($sformatf("case %s ended before the core reset", name));
-        frames_stop = 1;
-        wait (!frames_running);
         @(posedge core_clk);
         #(0.3 * core_period_ns);
         u_links.reset_hold = 1;
-        note($sformatf("core_rst_n low, sym_valid %04h held high", sym_valid));
+        note($sformatf("core_rst_n low, sym_valid %04h held high, unit %0d, %0d lanes in literals", sym_valid,
+                       out_unit, u_links.literal_lanes()));
         assert_core_reset();
         repeat (12) @(posedge core_clk);
         u_links.reset_hold = 0;
@@ -561,12 +704,18 @@ module obu_tb;
         if (data !== 32'h0)
           fail($sformatf("FRAME_CFG reads %08h in the first access after a core reset", data));
         check_reset_values("after the core reset");
+        wait (!frames_running);
         note($sformatf("case %s: rerun after the core reset", name));
         frames_stop = 0;
         program_frames();
       end
     join
+  endtask
 
+  task automatic test_core_reset();
+    watchdog_ns = 300000.0;
+    cut_case("sizes", 0);
+    cut_case("long_literals", 1);
     test_reset_after_ack();
     run_case("smoke");
   endtask
@@ -666,7 +815,14 @@ module obu_tb;
       note("12 register port resets done while the case ran");
   endtask
 
+  // Cycle k after a change of bist_mode is the one that the k-th core_clk edge
+  // samples. bist_done is first high in cycle BistDoneCycles after bist_mode
+  // rises, and the result is last seen in cycle BistHoldCycles after it falls.
+  localparam int BistDoneCycles = 2588;
+  localparam int BistHoldCycles = 3;
+
   // Memory BIST: March C- on every macro, then a return to functional mode.
+  // Look at bist_done shortly after each edge, so that every edge counts once.
   task automatic run_bist();
     logic [31:0] data;
     int done_cycles = 0;
@@ -677,15 +833,18 @@ module obu_tb;
     start_clocks();
     while (bist_done !== 1'b1 && done_cycles < 10000) begin
       @(posedge core_clk);
+      #(0.1);
       done_cycles++;
+      if (bist_fail !== 1'b0 && bist_done !== 1'b1)
+        fail($sformatf("bist_fail %b before bist_done, %0d cycles into the run", bist_fail, done_cycles));
     end
     if (bist_done !== 1'b1) begin
       fail("bist_done does not rise in 10,000 cycles");
       return;
     end
-    note($sformatf("bist_done after %0d core cycles, bist_fail %b", done_cycles, bist_fail));
-    if (done_cycles < 2000 || done_cycles > 3500)
-      fail($sformatf("BIST took %0d cycles, not about 2,600", done_cycles));
+    note($sformatf("bist_done in cycle %0d, bist_fail %b", done_cycles + 1, bist_fail));
+    if (done_cycles + 1 != BistDoneCycles)
+      fail($sformatf("bist_done rose in cycle %0d after bist_mode, expected %0d", done_cycles + 1, BistDoneCycles));
     if (bist_fail !== 1'b0)
       fail("bist_fail high");
     u_regs.read(RegStatus, data);
@@ -717,7 +876,16 @@ module obu_tb;
       bist_mode = 1'b0;
       test_mode = 1'b0;
       start_clocks();
-      repeat (8) @(posedge core_clk);
+      for (int cycle_after = 2; cycle_after <= 9; cycle_after++) begin
+        @(posedge core_clk);
+        #(0.1);
+        if (session == 0 && cycle_after <= BistHoldCycles && (bist_done !== 1'b1 || bist_fail !== 1'b0))
+          fail($sformatf("bist_done %b bist_fail %b in cycle %0d after bist_mode fell, expected the result to stay",
+                         bist_done, bist_fail, cycle_after));
+        if ((session == 1 || cycle_after > BistHoldCycles) && (bist_done !== 1'b0 || bist_fail !== 1'b0))
+          fail($sformatf("bist_done %b bist_fail %b in cycle %0d after bist_mode fell", bist_done, bist_fail,
+                         cycle_after));
+      end
       if (session == 1) begin
         #(0.3);
         release_core_reset();
@@ -730,9 +898,164 @@ module obu_tb;
     end
   endtask
 
+  //--------------------------------------------------------------------------
+  // shift session watch
+
+  // A pulse of shift_clkc comes at the rising edge of test_clk at which
+  // shift_phase read c just before. Every flop of a partition then runs on its
+  // column's shift clock, so sym_ready of column c may change only at those
+  // pulses, and an idle lane changes it at every pulse of its column. The last
+  // rule, and a core reset carried by shift_clk0, hold only while the flops keep
+  // their function: once scan_out shows chain data, the top's flops shift scan
+  // data instead, so those checks are left out of that session with a note.
+  bit shift_watch = 0;
+  bit scan_seen = 0;
+  int reset_misses = 0;
+  logic [1:0] phase_next = 2'd0;
+  int pulse_column = 0;
+  realtime pulse_ns = -1.0;
+  longint test_edges = 0;
+  int column_pulses [4] = '{0, 0, 0, 0};
+  int ready_changes [LaneCount];
+  longint first_change_edge [LaneCount];
+  int first_change_pulse [LaneCount];
+  logic [15:0] ready_seen = '0;
+
+  always @(negedge test_clk)
+    phase_next = shift_phase;
+
+  always @(posedge test_clk) begin
+    pulse_ns = $realtime;
+    pulse_column = int'(phase_next);
+    test_edges++;
+    if (shift_watch)
+      column_pulses[pulse_column]++;
+  end
+
+  always @(sym_ready)
+    if (shift_watch) begin
+      for (int lane = 0; lane < LaneCount; lane++)
+        if (sym_ready[lane] !== ready_seen[lane]) begin
+          if ($realtime != pulse_ns)
+            fail($sformatf("shift: sym_ready[%0d] changed to %b between test_clk edges", lane, sym_ready[lane]));
+          else if (lane / 4 != pulse_column)
+            fail($sformatf("shift: sym_ready[%0d] changed to %b at a pulse of shift_clk%0d, not shift_clk%0d", lane,
+                           sym_ready[lane], pulse_column, lane / 4));
+          ready_changes[lane]++;
+          if (first_change_edge[lane] < 0) begin
+            first_change_edge[lane] = test_edges;
+            first_change_pulse[lane] = column_pulses[0];
+          end
+        end
+      ready_seen = sym_ready;
+    end
+
+  task automatic start_watch();
+    for (int lane = 0; lane < LaneCount; lane++) begin
+      ready_changes[lane] = 0;
+      first_change_edge[lane] = -1;
+    end
+    for (int column = 0; column < 4; column++)
+      column_pulses[column] = 0;
+    ready_seen = sym_ready;
+    reset_misses = 0;
+    shift_watch = 1;
+  endtask
+
+  // One shift burst of cycles test_clk cycles, starting at phase 0. With
+  // reset_pulses above 0, sym_ready must be low from that many shift_clk0
+  // pulses on.
+  task automatic shift_burst(int burst, int cycles, int reset_pulses = 0);
+    note($sformatf("shift: burst %0d of %0d test_clk cycles, core_rst_n %b, sym_ready %04h",
+                   burst, cycles, core_rst_n, sym_ready));
+    if (shift_phase !== 2'd0)
+      fail($sformatf("burst %0d: shift_phase %0d before the first pulse", burst, shift_phase));
+    start_watch();
+    test_run = 1'b1;
+    for (int count = 0; count < cycles; count++) begin
+      @(posedge test_clk);
+      #(0.1);
+      if (shift_phase !== 2'((count + 1) % 4))
+        fail($sformatf("burst %0d after pulse %0d: shift_phase %0d, expected %0d", burst, count, shift_phase,
+                       (count + 1) % 4));
+      if (shift_phase == 2'd0) begin
+        if (scan_out !== 32'h0)
+          scan_seen = 1;
+        scan_in = $urandom;
+      end
+      if (reset_pulses > 0 && column_pulses[0] >= reset_pulses && sym_ready !== 16'h0) begin
+        if (reset_misses == 0)
+          note($sformatf("burst %0d: sym_ready %04h %0d shift_clk0 pulses into a core reset", burst, sym_ready,
+                         column_pulses[0]));
+        reset_misses++;
+      end
+    end
+    test_run = 1'b0;
+    #(2.0 * test_period_ns);
+    shift_watch = 0;
+    if (reset_misses > 0 && !scan_seen)
+      fail($sformatf("burst %0d: sym_ready high in %0d cycles from %0d shift_clk0 pulses into a core reset", burst,
+                     reset_misses, reset_pulses));
+  endtask
+
+  function automatic bit functional_session(string what);
+    if (scan_seen)
+      note($sformatf("shift: scan_out shows chain data, so %s is not checked in this session", what));
+    return !scan_seen;
+  endfunction
+
+  // Every lane changed sym_ready at every pulse of its column.
+  task automatic check_idle_toggles(int burst);
+    if (!functional_session("the idle lanes' sym_ready"))
+      return;
+    for (int lane = 0; lane < LaneCount; lane++)
+      if (ready_changes[lane] != column_pulses[lane / 4])
+        fail($sformatf("burst %0d: sym_ready[%0d] changed at %0d of %0d pulses of shift_clk%0d", burst, lane,
+                       ready_changes[lane], column_pulses[lane / 4], lane / 4));
+  endtask
+
+  // After a core reset in shift mode every lane starts to change again, no
+  // earlier than ShiftReleasePulses shift_clk0 pulses and all within one shift
+  // period.
+  task automatic check_reset_release();
+    longint first = test_edges;
+    longint last = 0;
+    if (!functional_session("the release of the core reset"))
+      return;
+    for (int lane = 0; lane < LaneCount; lane++) begin
+      if (first_change_edge[lane] < 0) begin
+        fail($sformatf("burst 4: sym_ready[%0d] never changed after the core reset", lane));
+        continue;
+      end
+      first = (first_change_edge[lane] < first) ? first_change_edge[lane] : first;
+      last = (first_change_edge[lane] > last) ? first_change_edge[lane] : last;
+      if (first_change_pulse[lane] < ShiftReleasePulses)
+        fail($sformatf("burst 4: sym_ready[%0d] rose after %0d shift_clk0 pulses out of the core reset", lane,
+                       first_change_pulse[lane]));
+    end
+    if (last - first > 3)
+      fail($sformatf("burst 4: lanes leave the core reset %0d test_clk cycles apart, more than one shift period",
+                     last - first));
+  endtask
+
+  task automatic shift_capture();
+    scan_en = 1'b0;
+    core_run = 1'b1;
+    repeat (2) @(posedge core_clk);
+    core_run = 1'b0;
+    #(2.0 * core_period_ns);
+    scan_en = 1'b1;
+  endtask
+
   // Shift phase generator: cleared with test_mode low, then counting on test_clk.
+  // The partitions run on their column's shift clock and the top's core domain
+  // on shift_clk0, so a core reset reaches the lanes in shift_clk0 pulses: within
+  // eight of them and one shift period after core_rst_n falls, and not before
+  // the third after it rises.
+  localparam int ShiftResetPulses = 9;
+  localparam int ShiftReleasePulses = 3;
+
   task automatic test_shift();
-    int phase = 0;
     watchdog_ns = 100000.0;
     note("shift: clear the phase generator with test_mode low");
     test_run = 1'b1;
@@ -749,30 +1072,19 @@ module obu_tb;
     u_ports.core_armed = 0;
     u_ports.reg_armed = 0;
     for (int burst = 0; burst < 3; burst++) begin
-      note($sformatf("shift: burst %0d of %0d test_clk cycles", burst, 32 + 8 * burst));
-      if (shift_phase !== 2'd0)
-        fail($sformatf("burst %0d: shift_phase %0d before the first pulse", burst, shift_phase));
-      test_run = 1'b1;
-      for (int count = 0; count < 32 + 8 * burst; count++) begin
-        @(posedge test_clk);
-        #(0.1);
-        phase = (phase + 1) % 4;
-        if (shift_phase !== 2'(phase))
-          fail($sformatf("burst %0d after pulse %0d: shift_phase %0d, expected %0d", burst, count, shift_phase, phase));
-        if (phase == 0)
-          scan_in = $urandom;
-      end
-      test_run = 1'b0;
-      #(2.0 * test_period_ns);
-
-      // capture
-      scan_en = 1'b0;
-      core_run = 1'b1;
-      repeat (2) @(posedge core_clk);
-      core_run = 1'b0;
-      #(2.0 * core_period_ns);
-      scan_en = 1'b1;
+      shift_burst(burst, 32 + 8 * burst);
+      check_idle_toggles(burst);
+      shift_capture();
     end
+
+    // core reset through the shift clocks
+    note("shift: core_rst_n low for a burst, then high for a burst");
+    core_rst_n = 1'b0;
+    shift_burst(3, 64, ShiftResetPulses);
+    #(0.7);
+    core_rst_n = 1'b1;
+    shift_burst(4, 64);
+    check_reset_release();
 
     note("shift: back to functional mode, both resets, smoke case");
     #(1.0);

@@ -86,6 +86,8 @@ package obu_tb_pkg;
   int group_offset [MaxFrames][16];
   int group_last_lane [MaxFrames][16];
   longint group_release_cycle [MaxFrames][16];
+  int lane_tile [MaxFrames][LaneCount];
+  int tile_data_start [MaxFrames][LaneCount];
   bit group_latency_done [MaxFrames][16];
   bit latency_armed = 0;
   int latency_checked = 0;
@@ -300,7 +302,50 @@ package obu_tb_pkg;
     return value;
   endfunction
 
-  // Find where each tile group OBU starts in an expected unit.
+  // Find where each tile's data starts in a group OBU whose payload runs from
+  // position to finish. TileSizeBytes of a one-group frame is read back from the
+  // frame header bits at tsb_pos.
+  function automatic void parse_group(int frame, int group, bit frame_obu, int position, int finish);
+    int start = unit_start[frame];
+    int tiles = frame_tiles(frame);
+    int first = (group == 0) ? 0 : group_end(frame, group - 1) + 1;
+    int last = frame_obu ? tiles - 1 : group_end(frame, group);
+    int size_bytes = 2;
+    if (frame_obu) begin
+      int tsb = int'(frame_hdr_cfg[frame][25:16]);
+      int header = start + position;
+      position += int'(frame_hdr_cfg[frame][15:8]);
+      if (tiles > 1) begin
+        size_bytes = 1 + 2 * int'(expect_values[header + tsb / 8][7 - tsb % 8]) +
+                     int'(expect_values[header + (tsb + 1) / 8][7 - (tsb + 1) % 8]);
+        position++;
+      end
+    end else begin
+      position += (frame_cfg[frame][10:8] == 3'd4) ? 2 : 1;
+    end
+    for (int lane = first; lane <= last; lane++) begin
+      int size = 0;
+      int tile = lane_tile[frame][lane];
+      if (lane < last) begin
+        for (int b = 0; b < size_bytes; b++)
+          size |= int'(expect_values[start + position + b][7:0]) << (8 * b);
+        size++;
+        position += size_bytes;
+      end else begin
+        size = finish - position;
+      end
+      tile_data_start[frame][lane] = position;
+      if (tile < 0 || size != tile_size[lane][tile])
+        fail($sformatf("case %s: frame %0d lane %0d: %0d tile bytes in expect.hex, the size model gives %0d",
+                       case_name, frame, lane, size, (tile < 0) ? -1 : tile_size[lane][tile]));
+      position += size;
+    end
+    if (position != finish)
+      fail($sformatf("case %s: frame %0d group %0d: tiles end at byte %0d of the unit, the OBU at %0d",
+                     case_name, frame, group, position, finish));
+  endfunction
+
+  // Find where each tile group OBU and each tile's data starts in an expected unit.
   function automatic void parse_unit(int frame);
     int position = 0;
     int start = unit_start[frame];
@@ -312,8 +357,11 @@ package obu_tb_pkg;
       position++;
       size = read_leb128(start, position);
       if (obu_type == 6 || obu_type == 4) begin
-        if (groups < 16)
+        if (groups < 16) begin
           group_offset[frame][groups] = obu_start;
+          if (position + size <= unit_length[frame])
+            parse_group(frame, groups, obu_type == 6, position, position + size);
+        end
         groups++;
       end
       position += size;
@@ -365,6 +413,10 @@ package obu_tb_pkg;
       frame_group_end[frame] = {frame_words[frame*FrameWords + 3], frame_words[frame*FrameWords + 2]};
       frame_dropped[frame] = frame_words[frame*FrameWords + 4][0];
       frame_overflow_lanes[frame] = '0;
+      for (int lane = 0; lane < LaneCount; lane++) begin
+        lane_tile[frame][lane] = -1;
+        tile_data_start[frame][lane] = -1;
+      end
       for (int group = 0; group < 16; group++) begin
         group_offset[frame][group] = -1;
         group_last_lane[frame][group] = -1;
@@ -397,9 +449,12 @@ package obu_tb_pkg;
         tile_end_cycle[lane][tile] = -1;
       end
       parse_lane(lane);
-      for (int tile = 0; tile < lane_tile_count[lane]; tile++)
+      for (int tile = 0; tile < lane_tile_count[lane]; tile++) begin
         if (tile_overflow[lane][tile])
           frame_overflow_lanes[tile_frame[lane][tile]][lane] = 1'b1;
+        if (tile_frame[lane][tile] < frame_count)
+          lane_tile[tile_frame[lane][tile]][lane] = tile;
+      end
     end
 
     // Check the frame list against the lanes: every frame's lanes close one tile.
@@ -450,6 +505,20 @@ package obu_tb_pkg;
 
     note($sformatf("case %s: %0d link words, %0d frames, %0d expected bytes, %0d symbols",
                    name, link_count, frame_count, expect_count, symbol_total));
+  endfunction
+
+  // Bytes of a lane's tile taken at the output so far
+  function automatic int tile_bytes_taken(int lane, int tile);
+    int frame = tile_frame[lane][tile];
+    int start;
+    if (frame < out_unit)
+      return tile_size[lane][tile];
+    if (frame > out_unit)
+      return 0;
+    start = tile_data_start[frame][lane];
+    if (start < 0 || out_unit_bytes <= start)
+      return 0;
+    return (out_unit_bytes - start < tile_size[lane][tile]) ? out_unit_bytes - start : tile_size[lane][tile];
   endfunction
 
   // Hold the tile end of each group's last lane, so that it closes last and the

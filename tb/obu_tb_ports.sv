@@ -28,9 +28,9 @@ module obu_tb_ports
   localparam int CoreResetFallCycles = 8;
   localparam int CoreResetRiseCycles = 3;
 
-  // reg_clk edges from reg_rst_n falling before reg_ack and reg_irq must be low:
-  // the two-flop synchronizer and the output register
-  localparam int RegResetCycles = 3;
+  // reg_clk edges after reg_rst_n falls before reg_ack and reg_irq are low, so
+  // the edge after them samples both low
+  localparam int RegResetCycles = 2;
 
   // controls
   bit core_armed = 0;
@@ -43,6 +43,7 @@ module obu_tb_ports
   int reg_low_edges = 0;
   bit previous_ack = 0;
   bit previous_req = 0;
+  bit bist_since_reset = 0;
 
   // Count core_clk edges in and after the core reset, and check the link and
   // output ports against them.
@@ -73,6 +74,15 @@ module obu_tb_ports
       if (sym_ready !== 16'hffff)
         fail($sformatf("lanes leave reset in different cycles: sym_ready %04h at the first rise", sym_ready));
     end
+
+    // BIST outputs without a BIST run since the last core reset
+    if (bist_mode === 1'b1)
+      bist_since_reset = 1;
+    else if (core_rst_n === 1'b0)
+      bist_since_reset = 0;
+    if (core_armed && core_rst_n === 1'b1 && !bist_since_reset && (bist_done !== 1'b0 || bist_fail !== 1'b0))
+      fail($sformatf("bist_done %b bist_fail %b, but bist_mode has been low since the last core reset",
+                     bist_done, bist_fail));
 
     if (bist_mode === 1'b1) begin
       if (sym_ready !== 16'h0)

@@ -23,6 +23,8 @@ module obu_tb_regs
   int ticket_next = 0;
   int ticket_serving = 0;
   int access_count = 0;
+  int back_to_back_count = 0;
+  realtime idle_from_ns = -1.0;
 
   // one access at a time, run by the process below
   bit job_valid = 0;
@@ -55,8 +57,13 @@ module obu_tb_regs
     ticket_serving++;
   endtask
 
+  // Start an access that follows another at once, in the first reg_clk cycle
+  // after reg_ack was seen low, as the port allows.
   task automatic request(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
-    step();
+    if ($realtime == idle_from_ns)
+      back_to_back_count++;
+    else
+      step();
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = addr;
@@ -90,6 +97,8 @@ module obu_tb_regs
     end while (reg_ack !== 1'b0 && waited < AckTimeout);
     if (reg_ack !== 1'b0)
       fail($sformatf("register access to %03h: acknowledge stays high after the request fell", addr));
+    else
+      idle_from_ns = $realtime;
   endtask
 
   task automatic drop();
