@@ -291,7 +291,7 @@ The shift phase generator divides ``test_clk`` into four shift clocks of 4 ns,
 cycle in four. Phase ``k+1`` pulses one ``test_clk`` cycle after phase ``k``.
 The partitions in column ``c`` shift on ``shift_clkc``, and the top's own scan
 flip-flops on ``shift_clk0``. ``shift_phase`` gives the phase of the next
-pulse. In shift mode every flip-flop of a partition runs on its column's shift
+pulse, and reads 0 while ``test_mode`` is low. In shift mode every flip-flop of a partition runs on its column's shift
 clock, so ``sym_ready`` of the lanes of column ``c`` changes only at pulses of
 ``shift_clkc``.
 

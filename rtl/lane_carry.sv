@@ -159,12 +159,24 @@ module lane_carry (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start only once reset has been seen, because a random start
+  // leaves the state undefined until then.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // queue never overflows, and a carry always finds a pending byte
-  always_ff @(posedge clk) begin
-    if (!reset && !clear) begin
+  always @(posedge clk) begin
+    if (checks_armed && !reset && !clear) begin
       assert ({1'b0, level} + {3'd0, push_count} <= 5'd8 + {4'd0, pop});
       assert (!(pop && head_carry && !pending_valid));
     end
   end
+`endif
 
 endmodule

@@ -204,9 +204,6 @@ module lane_pair
       end
     end
 
-    // check the buffer never overflows
-    assert property (@(posedge clk) disable iff (reset_q1 !== 1'b0)
-                     !(skid_count[k] == 2'd2 && link_arrive[k] && !lane_take[k]));
   end
 
   // command chain
@@ -373,10 +370,32 @@ module lane_pair
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start only once reset has been seen, because a random start
+  // leaves the state undefined until then.
+  bit link_checks_armed = 1'b0;
+  bit chain_checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_q1 === 1'b1) begin
+      link_checks_armed <= 1'b1;
+    end
+    if (reset_q2 === 1'b1) begin
+      chain_checks_armed <= 1'b1;
+    end
+  end
+
+  // check the skid buffers never overflow
+  assert property (@(posedge clk) disable iff (reset_q1 !== 1'b0 || !link_checks_armed)
+                   !(skid_count[0] == 2'd2 && link_arrive[0] && !lane_take[0])
+                   && !(skid_count[1] == 2'd2 && link_arrive[1] && !lane_take[1]));
+
   // The packer spaces its reads so that no two words meet here.
-  assert property (@(posedge clk) disable iff (reset_q2 !== 1'b0) !(rsp_valid_q && own_word_valid));
-  assert property (@(posedge clk) disable iff (reset_q2 !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset_q2 !== 1'b0 || !chain_checks_armed)
+                   !(rsp_valid_q && own_word_valid));
+  assert property (@(posedge clk) disable iff (reset_q2 !== 1'b0 || !chain_checks_armed)
                    !(lane_rd_data_valid[0] && lane_rd_data_valid[1]));
+`endif
 
   // report chain
 

@@ -72,8 +72,20 @@ module packer_output (
   assign out_group_head = main_beat[136];
   assign empty = !out_valid && !skid_valid;
 
+`ifndef SYNTHESIS
+  // Checks start only once reset has been seen, because a random start
+  // leaves the state undefined until then.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the sequencer offers a beat only into free space
-  beat_fits : assert property (@(posedge clk) disable iff (reset)
+  beat_fits : assert property (@(posedge clk) disable iff (reset || !checks_armed)
       beat_valid |-> beat_space);
+`endif
 
 endmodule

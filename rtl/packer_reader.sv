@@ -224,11 +224,23 @@ module packer_reader
   assign word_group_last = group_last_store[pop[DepthLog2-1:0]];
   assign word_unit_last = unit_last_store[pop[DepthLog2-1:0]];
 
+`ifndef SYNTHESIS
+  // Checks start only once reset has been seen, because a random start
+  // leaves the state undefined until then.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // responses come only for outstanding reads, one row at a time
-  response_expected : assert property (@(posedge clk) disable iff (reset)
+  response_expected : assert property (@(posedge clk) disable iff (reset || !checks_armed)
       rsp_any |-> (alloc != arrive) && rsp_valid[cmd_lane_q[1]] && !(&rsp_valid));
 
-  word_kept : assert property (@(posedge clk) disable iff (reset)
+  word_kept : assert property (@(posedge clk) disable iff (reset || !checks_armed)
       word_pop |-> word_valid);
+`endif
 
 endmodule

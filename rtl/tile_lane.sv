@@ -556,9 +556,20 @@ module tile_lane
 
   assign rpt_size = byte_count;
 
+`ifndef SYNTHESIS
+  // Checks start only once reset has been seen, because a random start
+  // leaves the state undefined until then.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // internal invariants
-  always_ff @(posedge clk) begin
-    if (!reset) begin
+  always @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(issue_symbol && cdf_write));
       assert (!(tile_read && tile_write));
       assert (!((packer_done || overflow_hit) && rpt_valid));
@@ -566,5 +577,6 @@ module tile_lane
       assert (!(take_data && fetch_valid));
     end
   end
+`endif
 
 endmodule

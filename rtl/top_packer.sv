@@ -529,17 +529,29 @@ module top_packer (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start only once reset has been seen, because a random start
+  // leaves the state undefined until then.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each group's first byte leaves within 12 cycles of its last size report, measured while the
   // packer waits for that group with nothing of the frame left to write ahead of it. A cycle with
   // out_ready low or a dropped frame lifts the bound.
   assign group_closed = group_closing && (state == StateWaitGroup) && !frame_overflow;
   assign group_left = (out_valid && out_ready && out_group_head) || !out_ready || frame_overflow;
 
-  group_latency : assert property (@(posedge clk) disable iff (reset)
+  group_latency : assert property (@(posedge clk) disable iff (reset || !checks_armed)
       $past($past(group_closed, 6), 6)
       |-> group_left || $past(group_left, 1) || $past(group_left, 2) || $past(group_left, 3)
           || $past(group_left, 4) || $past(group_left, 5)
           || $past(group_left || $past(group_left, 1) || $past(group_left, 2) || $past(group_left, 3)
                    || $past(group_left, 4) || $past(group_left, 5) || $past(group_left, 6), 6));
+`endif
 
 endmodule

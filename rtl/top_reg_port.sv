@@ -28,6 +28,12 @@ module top_reg_port (
   logic        request_sync;
   logic        core_ack;
   logic        core_ack_sync;
+  logic        core_started;
+  logic        core_issue;
+  logic        core_read_done;
+  logic        core_write;
+  logic [9:0]  core_addr;
+  logic [31:0] core_wdata;
   logic [31:0] core_rdata;
   logic        write_hold;
   logic [9:0]  addr_hold;
@@ -77,17 +83,37 @@ module top_reg_port (
     .data_out (core_ack_sync)
   );
 
-  // run the access once in the core domain
-  assign access_valid = request_sync && !core_ack && !core_reset;
-  assign access_write = write_hold;
-  assign access_addr = addr_hold;
-  assign access_wdata = wdata_hold;
+  // Take the held access into the core domain once per request, run it in
+  // the next cycle, and take the register file's read data the cycle after.
+  // A core reset on the way starts the sequence again once it ends.
+  always_ff @(posedge core_clk) begin
+    if (core_reset || !request_sync) begin
+      core_started <= 1'b0;
+    end else if (!core_ack) begin
+      core_started <= 1'b1;
+    end
+    core_issue <= request_sync && !core_started && !core_ack && !core_reset;
+    core_read_done <= core_issue && !core_reset;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (request_sync && !core_started && !core_ack) begin
+      core_write <= write_hold;
+      core_addr <= addr_hold;
+      core_wdata <= wdata_hold;
+    end
+  end
+
+  assign access_valid = core_issue && !core_reset;
+  assign access_write = core_write;
+  assign access_addr = core_addr;
+  assign access_wdata = core_wdata;
 
   // A core reset clears the acknowledge only once the request has fallen,
   // so an access acknowledged before the reset completes with its data.
   always_ff @(posedge core_clk) begin
-    core_ack <= request_sync && (core_ack || !core_reset);
-    if (access_valid) begin
+    core_ack <= request_sync && (core_ack || (core_read_done && !core_reset));
+    if (core_read_done) begin
       core_rdata <= access_rdata;
     end
   end

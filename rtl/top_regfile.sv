@@ -70,6 +70,7 @@ module top_regfile (
   logic [15:0][31:0]  seq_hdr_words;
   logic [31:0][31:0]  frm_hdr_words;
   logic               write_strobe;
+  logic [31:0]        read_value;
   logic               go;
   logic               go_lost;
   logic               error_write;
@@ -179,27 +180,33 @@ module top_regfile (
     end
   end
 
-  // read
+  // read, registered here because the register port sits at the far edge
   always_comb begin
-    access_rdata = '0;
+    read_value = '0;
     case (access_addr)
-      AddrId: access_rdata = IdValue;
-      AddrStatus: access_rdata = {27'd0, bist_fail, bist_done, hdr_busy, busy, frame_valid};
-      AddrError: access_rdata = {error_lanes, 14'd0, error_go_lost, error_overflow};
-      AddrFrameCfg: access_rdata = {15'd0, seq_hdr, 5'd0, tile_bits, groups_minus_1, tiles_minus_1};
-      AddrHdrCfg: access_rdata = {6'd0, tsb_pos, frm_len, 1'b0, seq_len};
-      AddrGroupEndLo: access_rdata = group_end_lo;
-      AddrGroupEndHi: access_rdata = group_end_hi;
-      AddrBistFailLo: access_rdata = bist_fail_map[31:0];
-      AddrBistFailHi: access_rdata = bist_fail_map[63:32];
-      AddrFrameCount: access_rdata = {frames_dropped, frames_written};
+      AddrId: read_value = IdValue;
+      AddrStatus: read_value = {27'd0, bist_fail, bist_done, hdr_busy, busy, frame_valid};
+      AddrError: read_value = {error_lanes, 14'd0, error_go_lost, error_overflow};
+      AddrFrameCfg: read_value = {15'd0, seq_hdr, 5'd0, tile_bits, groups_minus_1, tiles_minus_1};
+      AddrHdrCfg: read_value = {6'd0, tsb_pos, frm_len, 1'b0, seq_len};
+      AddrGroupEndLo: read_value = group_end_lo;
+      AddrGroupEndHi: read_value = group_end_hi;
+      AddrBistFailLo: read_value = bist_fail_map[31:0];
+      AddrBistFailHi: read_value = bist_fail_map[63:32];
+      AddrFrameCount: read_value = {frames_dropped, frames_written};
       default: ;
     endcase
     if (access_addr[9:4] == AddrSeqHdr[9:4]) begin
-      access_rdata = seq_hdr_words[access_addr[3:0]];
+      read_value = seq_hdr_words[access_addr[3:0]];
     end
     if (access_addr[9:5] == AddrFrmHdr[9:5]) begin
-      access_rdata = frm_hdr_words[access_addr[4:0]];
+      read_value = frm_hdr_words[access_addr[4:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      access_rdata <= read_value;
     end
   end
 

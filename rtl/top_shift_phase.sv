@@ -8,6 +8,7 @@ module top_shift_phase (
 );
 
   logic [1:0] state;
+  logic [1:0] phase;
   logic [3:0] phase_enable;
 
   // step the Johnson counter 00, 01, 11, 10, held clear outside test mode
@@ -21,11 +22,15 @@ module top_shift_phase (
 
   // The gate latches its enable while test_clk is low, so the state set at
   // one rising edge selects the pulse of the next rising edge.
-  assign shift_phase = {state[1], state[1] ^ state[0]};
+  assign phase = {state[1], state[1] ^ state[0]};
+
+  // The counter clears only on test_clk edges, so outside test mode the port
+  // reads 0 rather than a state that may never have been cleared.
+  assign shift_phase = phase & {2{test_mode}};
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      phase_enable[k] = test_mode && shift_phase == 2'(k);
+      phase_enable[k] = test_mode && phase == 2'(k);
     end
   end
 

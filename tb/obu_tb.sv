@@ -190,7 +190,7 @@ module obu_tb;
 
   task automatic power_up();
     note("power-up: both resets low, core and register clocks running");
-    core_rst_n = 1'b0;
+    assert_core_reset();
     reg_rst_n = 1'b0;
     repeat (6) @(posedge reg_clk);
     #(2.3);
