@@ -9,6 +9,7 @@ include tb/pair/pair.mk
 include tb/packer/packer.mk
 include tb/bench.mk
 include flow/flow.mk
+include checks/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
@@ -20,6 +21,7 @@ help:
 	@echo "make units       unit benches of the lane, the partition and the packer"
 	@echo "make bench       top-level testbench, every run"
 	@echo "make place-lane_pair, place-obu_top   synthesis, floorplan and global placement"
+	@echo "make own-checks  the project's own sign-off scripts, after a sign-off run"
 	@echo "make ci          what CI runs"
 
 # unit benches

@@ -1,0 +1,182 @@
+# Static IR drop of the scan shift workload
+
+set script ir_drop
+set level $::env(CHECK_LEVEL)
+set out $::env(CHECK_OUT)
+set volts $::env(CHECK_VOLTS)
+file mkdir $out
+
+foreach library $::env(CHECK_LIBS) {
+  read_liberty $library
+}
+if {![file readable $::env(CHECK_DB)]} {
+  puts "$script: FAIL, no layout at $::env(CHECK_DB)"
+  exit 1
+}
+read_db $::env(CHECK_DB)
+foreach rc_script $::env(CHECK_RC_SCRIPTS) {
+  source $rc_script
+}
+set block [ord::get_db_block]
+
+# Shift mode, on the built clock tree
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  puts "$script: parasitics from $::env(CHECK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "$script: parasitics estimated from the placement"
+}
+
+# Half the scan flops toggle in every shift cycle, which is an activity of
+# 0.5 on every scan flop's output. The other inputs are static.
+set flops [get_cells -filter "ref_name =~ SDFH*" *]
+set clock $::env(CHECK_SHIFT_CLOCK)
+set_power_activity -input -activity 0
+set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -clock $clock
+set_power_activity -pins [get_pins -of_objects $flops -filter "direction == output"] -activity 0.5 -clock $clock
+puts "$script: $level, [llength $flops] scan flops at 0.5 transitions a cycle of $clock"
+
+# SRAMs are idle, and at the top each partition draws its own shift power
+set overrides {}
+foreach macro [get_cells -filter "ref_name == fakeram_256x128" *] {
+  dict set overrides [get_full_name $macro] [expr {$::env(CHECK_SRAM_MW) / 1e3}]
+}
+set partitions [get_cells -filter "ref_name == lane_pair" *]
+if {[llength $partitions] > 0} {
+  set file [open $::env(CHECK_PARTITION_POWER)]
+  set partition_watts [string trim [read $file]]
+  close $file
+  foreach partition $partitions {
+    dict set overrides [get_full_name $partition] $partition_watts
+  }
+}
+# The design's total is the fourth figure and the macros' the twentieth.
+# The macros' Liberty power is taken off, since the figures above replace it.
+set computed [sta::design_power [sta::cmd_scene]]
+set watts [expr {[lindex $computed 3] - [lindex $computed 19]}]
+dict for {name value} $overrides {
+  set_pdnsim_inst_power -inst $name -power $value
+  set watts [expr {$watts + $value}]
+}
+puts [format "%s: %.3f mW of shift power, %d SRAMs at %s mW, %d partitions" $script [expr {$watts * 1e3}] \
+  [llength [get_cells -filter "ref_name == fakeram_256x128" *]] $::env(CHECK_SRAM_MW) [llength $partitions]]
+puts [format "FIGURE shift_power_mw_%s %.3f" $level [expr {$watts * 1e3}]]
+set file [open $out/power_w.txt w]
+puts $file $watts
+close $file
+
+# Sources. A partition is fed at its supply pins. At the top each rail is
+# fed at its bumps, which stand where its M9 and M8 straps cross.
+proc strap_centres {net layer} {
+  set centres {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+      if {[$box getDX] < [$box getDY]} {
+        lappend centres [list x [expr {([$box xMin] + [$box xMax]) / 2}] [$box getDX]]
+      } else {
+        lappend centres [list y [expr {([$box yMin] + [$box yMax]) / 2}] [$box getDY]]
+      }
+    }
+  }
+  return $centres
+}
+
+proc bump_file {net path volts} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set columns {}
+  set rows {}
+  set width 0
+  foreach centre [concat [strap_centres $net M9] [strap_centres $net M8]] {
+    lassign $centre axis position size
+    if {$axis eq "x"} {
+      lappend columns $position
+    } else {
+      lappend rows $position
+    }
+    set width [expr {max($width, $size)}]
+  }
+  set columns [lsort -integer -unique $columns]
+  set rows [lsort -integer -unique $rows]
+  set file [open $path w]
+  foreach x $columns {
+    foreach y $rows {
+      puts $file [format "%.3f, %.3f, %.3f, %s" [expr {double($x) / $units}] [expr {double($y) / $units}] \
+        [expr {double($width) / $units}] $volts]
+    }
+  }
+  close $file
+  list [llength $columns] [llength $rows] [expr {[llength $columns] > 1 ? double([lindex $columns 1] - [lindex $columns 0]) / $units : 0}]
+}
+
+# Drop of one rail from the voltage file, in volts, with its place
+proc worst_drop {path nominal} {
+  set file [open $path]
+  set header [split [gets $file] ,]
+  set x_column [lsearch $header "X location"]
+  set y_column [lsearch $header "Y location"]
+  set v_column [lsearch $header "Voltage"]
+  if {$x_column < 0 || $y_column < 0 || $v_column < 0} {
+    close $file
+    error "no X location, Y location and Voltage columns in $path"
+  }
+  set worst -1.0
+  set place {}
+  set count 0
+  while {[gets $file line] >= 0} {
+    set fields [split $line ,]
+    set drop [expr {abs($nominal - [lindex $fields $v_column])}]
+    incr count
+    if {$drop > $worst} {
+      set worst $drop
+      set place [list [lindex $fields 0] [lindex $fields $x_column] [lindex $fields $y_column]]
+    }
+  }
+  close $file
+  if {$count == 0} {
+    error "no voltages in $path"
+  }
+  list $worst $place $count
+}
+
+set limit $::env(CHECK_LIMIT_PCT)
+set scale $::env(CHECK_SCALE)
+set failures 0
+foreach {net nominal} [list VDD $volts VSS 0.0] {
+  set_pdnsim_net_voltage -net $net -voltage $nominal
+  set voltage_file $out/$net.voltage.csv
+  file delete $voltage_file
+  if {$::env(CHECK_SOURCES) eq "bumps"} {
+    lassign [bump_file [$block findNet $net] $out/$net.bumps.csv $nominal] columns rows pitch
+    if {$columns == 0 || $rows == 0} {
+      puts "$script: FAIL, $net has no M9 and M8 straps to place bumps on"
+      exit 1
+    }
+    puts [format "%s: %s fed at %d bumps, %d columns %.1f um apart on M9" $script $net [expr {$columns * $rows}] \
+      $columns $pitch]
+    analyze_power_grid -net $net -vsrc $out/$net.bumps.csv -voltage_file $voltage_file
+  } else {
+    # The top layer of a partition's grid is its supply pins
+    analyze_power_grid -net $net -source_type FULL -voltage_file $voltage_file
+  }
+  lassign [worst_drop $voltage_file $nominal] drop place count
+  set percent [expr {100.0 * $drop / $volts}]
+  set verdict [expr {$percent <= $limit ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "%s %s/%s: %s, %.3f%% (%.2f mV at %s, %.1f %.1f um) at the shift power, at most %s%%; %.3f%% at %s times it" \
+    $script $level $net $verdict $percent [expr {$drop * 1e3}] [lindex $place 0] [lindex $place 1] [lindex $place 2] \
+    $limit [expr {$percent * $scale}] $scale]
+  puts [format "FIGURE shift_ir_drop_pct_%s_%s %.3f" $level $net $percent]
+}
+
+if {$failures > 0} {
+  puts "$script: FAIL, $level"
+  exit 1
+}
+puts "$script: pass, $level"
