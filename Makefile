@@ -30,7 +30,7 @@ units: lane-test pair-test packer
 # sign-off checks that need only the sources, on the top
 ci-signoff:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/obu_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_obu_top
+	$(SIGNOFF) run signoff/obu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_obu_top
 
 # constraints of every level before routing
 ci-early: place-lane_pair synth-obu_top
