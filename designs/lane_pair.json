@@ -20,7 +20,7 @@
     },
     {
       "port": "shift_clk",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     }
   ],

@@ -677,4 +677,20 @@ module obu_top
     .fail_map  (bist_fail_map)
   );
 
+`ifndef SYNTHESIS
+  // The packer's checks hold only in functional operation. During scan shift
+  // its chain inputs carry scan data, so they are switched off then.
+  always @(test_mode or scan_en) begin
+    if (test_mode === 1'b1 && scan_en === 1'b1) begin
+      $assertoff(0, u_packer);
+    end else begin
+      $asserton(0, u_packer);
+    end
+  end
+
+  // no link word is taken in BIST mode
+  bist_links_closed : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+      bist_mode |-> sym_ready == '0);
+`endif
+
 endmodule
