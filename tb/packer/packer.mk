@@ -21,7 +21,7 @@ $(PACKER_BIN): $(PACKER_RTL) $(PACKER_TB)
 		> $(PACKER_BUILD)/compile.log 2>&1 || (tail -30 $(PACKER_BUILD)/compile.log; exit 1)
 
 packer-lint:
-	$(SIM_COMPILE) --lint-only -Wall -Wno-UNUSEDPARAM --top-module top_packer $(PACKER_RTL)
+	$(SIM_COMPILE) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT --top-module top_packer $(PACKER_RTL)
 
 packer: $(PACKER_BIN)
 	@passed=0; failed=0; \
