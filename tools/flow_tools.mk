@@ -24,10 +24,18 @@ endef
 # $(call pnr,NAME,WORK,TARGETS)
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*
 PNR_REPORT_HOOK = $(abspath tools/hooks/failing_paths.tcl)
+ROUTE_REPAIR_HOOK = $(abspath tools/hooks/route_repair.tcl)
+
+# The tree builder spends skew on timing unless -max_skew bounds it: 40 ps
+# leaves 10 of the partition's 50 for routing, and the top's tree is held
+# to its 40 ps across the partition pins.
+PNR_CTS_ARGS_lane_pair = -sink_clustering_enable -repair_clock_nets -max_skew 40
+PNR_CTS_ARGS_obu_top = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
 define pnr
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
-	  WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_REPORT_HOOK=$(PNR_REPORT_HOOK) \
-	  DONT_USE_CELLS="$(PNR_DONT_USE)" $(3)
+	  WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_REPORT_HOOK=$(PNR_REPORT_HOOK) ROUTE_REPAIR_HOOK=$(ROUTE_REPAIR_HOOK) \
+	  DONT_USE_CELLS="$(PNR_DONT_USE)" CTS_ARGS='$(PNR_CTS_ARGS_$(1)) -buf_list {$$(CTS_BUF_LIST)}' $(3)
 endef
 
 # a script in the router on a saved database
