@@ -28,9 +28,11 @@ if {$mode in {shift flow}} {
 }
 
 if {$mode in {func bist}} {
-  # The phase gates are closed while test_mode is low. Stop test_clk at them,
-  # because the partitions' timing views have no clock mux behind shift_clk.
-  set_sense -type clock -stop_propagation -clocks [get_clocks test_clk] $phase_gates
+  # The phase gates are closed while test_mode is low, so every shift clock
+  # rests low. Hold them at 0: the partitions' timing views have no clock
+  # mux behind shift_clk, and their checks against it would otherwise stand
+  # without a clock.
+  set_case_analysis 0 $phase_gates
 }
 
 if {$mode eq "flow"} {
@@ -144,6 +146,14 @@ if {$mode in {func bist}} {
   set_output_delay {*}$core -min 0 [get_ports scan_out*]
   set_output_delay {*}$test -max 440 [get_ports shift_phase*]
   set_output_delay {*}$test -min 0 [get_ports shift_phase*]
+
+  # The scan inputs reach only the partitions' first scan flops, whose SI
+  # scan_en deselects in these modes. The partitions' views cannot see that
+  # select and time scan_in against core_clk as in shift, so these inputs are
+  # bounded to one shift period, as the static controls are, with no hold
+  # check.
+  set_max_delay 4000 -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
 }
 
 if {$mode in {shift flow}} {
@@ -171,6 +181,16 @@ if {$mode eq "shift"} {
   set_output_delay {*}$phase -min 0 $other_outputs
   set_output_delay {*}$test -max 1000 [get_ports shift_phase*]
   set_output_delay {*}$test -min 0 [get_ports shift_phase*]
+
+  # The links reach only the partitions' first functional flops, which take
+  # SI while scan_en is high, and sym_ready leaves from one. The partitions'
+  # views cannot see that select and time the links against the phase of
+  # each column, so the links are bounded to one shift period, with no hold
+  # check.
+  set_max_delay 4000 -from [get_ports {sym_valid* sym_data*}]
+  set_max_delay 4000 -to [get_ports sym_ready*]
+  set_false_path -hold -from [get_ports {sym_valid* sym_data*}]
+  set_false_path -hold -to [get_ports sym_ready*]
 }
 
 if {$mode eq "flow"} {

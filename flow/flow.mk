@@ -15,6 +15,8 @@ LANE_PAIR_RTL ?= $(call rtl_files,lane_pair)
 OBU_TOP_RTL ?= $(call rtl_files,obu_top)
 
 FAKERAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+PICTURE_WIDTH_lane_pair = 620
+PICTURE_WIDTH_obu_top = 1000
 EQUIV_LIBS = $(foreach flavour,LVT RVT SLVT,$(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*_$(flavour)_SS_*.lib*)) $(FAKERAM_LIB)
 LANE_PAIR_VIEWS = $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
 
@@ -24,7 +26,7 @@ $(FLOW_BUILD)/lane_pair/synth/lane_pair.v: $(LANE_PAIR_RTL) constraints/lane_pai
 	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/lane_pair/synth/cell_count.txt
 
 $(FLOW_BUILD)/obu_top/synth/obu_top.v: $(OBU_TOP_RTL) constraints/obu_top_common.sdc constraints/obu_top_flow.sdc tools/synth.tcl
-	$(call synthesize,obu_top,$(FLOW_BUILD)/obu_top/synth,$(OBU_TOP_RTL),constraints/obu_top_flow.sdc,lane_pair,$(FAKERAM_LIB) $(wildcard $(LANE_PAIR_VIEWS)/lane_pair_slow.lib))
+	$(call synthesize,obu_top,$(FLOW_BUILD)/obu_top/synth,$(OBU_TOP_RTL),constraints/obu_top_flow.sdc,lane_pair,$(FAKERAM_LIB) $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib)
 	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/obu_top/synth/cell_count.txt
 
 # Stages of the layout, each from the database the stage before saved
@@ -47,7 +49,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb flow/$(1)/config.
 
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
 	$$(call pnr,$(1),$$($(1)_WORK),do-place)
 
 $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb flow/scripts/report_place.tcl
@@ -55,13 +57,64 @@ $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb flow/scripts/report_p
 
 place-$(1): $$($(1)_RESULTS)/3_place.def
 
+# Clock tree, with timing repair against the budgets of the built tree
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/scripts/clock_tree_start.tcl \
+    flow/scripts/clock_tree_finish.tcl $$(wildcard flow/scripts/$(1)_clock*.tcl)
+	$$(call pnr,$(1),$$($(1)_WORK),do-cts)
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) scan-chains-$(1)
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+
+# Global route, judged by its overflow before any detailed routing
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/scripts/$(1)_route_layers.tcl)
+	$$(call pnr,$(1),$$($(1)_WORK),do-5_1_grt)
+
+grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+
+# Detailed route, repair of the markers it left, and fill
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb flow/scripts/route_repair.tcl
+	$$(call pnr,$(1),$$($(1)_WORK),do-5_2_route)
+	$$(call pnr,$(1),$$($(1)_WORK),run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair)
+	$$(call pnr,$(1),$$($(1)_WORK),do-5_3_fillcell do-5_route do-5_route.sdc)
+
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist and parasitics
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/5_route.odb
+	$$(call pnr,$(1),$$($(1)_WORK),do-finish)
+
+final-$(1): $$($(1)_RESULTS)/6_final.def
+
+# GDS, with the cells' and blocks' layouts merged in
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
+	$$(call pnr,$(1),$$($(1)_WORK),do-gds)
+
+gds-$(1): $$($(1)_RESULTS)/6_final.gds
+
+# Layout picture of the routed level, drawn by OpenROAD without a window
+.PHONY: picture-$(1)
+picture-$(1): $$($(1)_RESULTS)/6_final.def flow/scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$(abspath $$($(1)_WORK)) \
+	  OPENROAD_EXE=$$(shell command -v openroad) NUM_CORES=$(THREADS) PICTURE_DEF=$$(abspath $$<) \
+	  PICTURE_FILE=$(CURDIR)/doc/$(1)_layout.png PICTURE_WIDTH=$$(PICTURE_WIDTH_$(1)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=picture
+
+# Scan chain definition, traced on the final database
+$$($(1)_WORK)/scan_chains.json: $$($(1)_RESULTS)/6_final.def flow/scripts/scan_chains.tcl
+	$$(call pnr_script,flow/scripts/scan_chains.tcl,CHAIN_DB=$$($(1)_RESULTS)/6_final.odb CHAIN_FILE=$$@ \
+	  PARTITION_CHAINS=$$(if $$(filter obu_top,$(1)),$(FLOW_BUILD)/lane_pair/scan_chains.json))
+
+scan-chains-$(1): $$($(1)_WORK)/scan_chains.json
+
 # Floorplan and scan check, on the floorplan's and on the placed database
 .PHONY: check-$(1)
 check-$(1): $$($(1)_RESULTS)/3_place.odb
 	$$(call pnr,$(1),$$($(1)_WORK),run RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan_check.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=floorplan CHECK_DB=$$(abspath $$($(1)_RESULTS)/2_floorplan.odb))
 	$$(call pnr,$(1),$$($(1)_WORK),run RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan_check.tcl \
-	  RUN_LOG_NAME_STEM=check_place CHECK_STAGE=place CHECK_DB=$$(abspath $$<))
+	  RUN_LOG_NAME_STEM=check_place CHECK_STAGE=place CHECK_DB=$$(abspath $$<) \
+	  $$(if $$(filter obu_top,$(1)),PARTITION_CHAINS=$$(abspath $(FLOW_BUILD)/lane_pair/scan_chains.json)))
 
 # Placed design against its constraints in every mode, macros and supplies
 .PHONY: placed-check-$(1)
@@ -73,21 +126,44 @@ placed-check-$(1): $$($(1)_RESULTS)/3_place.odb
 	done
 endef
 
-# Partition views for the top, from the placed database for now. Each corner
-# is written in a session of its own, from constraints without the driving
-# cells, which the views would otherwise count into every arc.
+# Partition views for the top. Each corner is written in a session of its
+# own, from constraints without the driving cells, which the views would
+# otherwise count into every arc. The top's synthesis reads views of the
+# placed partition, and its layout and sign-off those of the routed one.
 LANE_PAIR_RESULTS = $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
-.PHONY: views-lane_pair
+.PHONY: views-lane_pair placed-views-lane_pair
 views-lane_pair: $(LANE_PAIR_RESULTS)/lane_pair_fast.lib
+placed-views-lane_pair: $(LANE_PAIR_RESULTS)/lane_pair_placed_slow.lib
 
-$(LANE_PAIR_RESULTS)/lane_pair_fast.lib: $(LANE_PAIR_RESULTS)/3_place.odb
-	cp $(LANE_PAIR_RESULTS)/3_place.odb $(LANE_PAIR_RESULTS)/3_9_views.odb
-	grep -v '^set_driving_cell' $(LANE_PAIR_RESULTS)/3_place.sdc > $(LANE_PAIR_RESULTS)/3_9_views.sdc
-	$(call pnr,lane_pair,$(FLOW_BUILD)/lane_pair,do-generate_abstract ABSTRACT_SOURCE=3_9_views CORNERS=slow)
-	$(call pnr,lane_pair,$(FLOW_BUILD)/lane_pair,do-generate_abstract ABSTRACT_SOURCE=3_9_views CORNERS=fast)
-	$(call pnr,lane_pair,$(FLOW_BUILD)/lane_pair,do-generate_abstract ABSTRACT_SOURCE=3_9_views CORNERS=typ)
+# $(call partition_views,STAGE,SUFFIX). Views with a suffix keep only their
+# Liberty. The routed partition's views are kept aside meanwhile, because the
+# views are written under one name, and the GDS merge reads every LEF in the
+# folder and refuses two of one block.
+VIEW_FILES = lane_pair.lef lane_pair_slow.lib lane_pair_fast.lib lane_pair_typ.lib
+define partition_views
+	if [ -n "$(2)" ]; then for file in $(VIEW_FILES); do \
+	  if [ -f $(LANE_PAIR_RESULTS)/$$file ]; then mv $(LANE_PAIR_RESULTS)/$$file $(LANE_PAIR_RESULTS)/$$file.routed; fi; \
+	done; fi
+	cp $(LANE_PAIR_RESULTS)/$(1).odb $(LANE_PAIR_RESULTS)/$(1)_views.odb
+	if [ -f $(LANE_PAIR_RESULTS)/$(1).spef ]; then cp $(LANE_PAIR_RESULTS)/$(1).spef $(LANE_PAIR_RESULTS)/$(1)_views.spef; fi
+	grep -v '^set_driving_cell' $(LANE_PAIR_RESULTS)/$(1).sdc > $(LANE_PAIR_RESULTS)/$(1)_views.sdc
+	for corner in slow fast typ; do \
+	  $(call pnr,lane_pair,$(FLOW_BUILD)/lane_pair,do-generate_abstract ABSTRACT_SOURCE=$(1)_views CORNERS=$$corner) || exit 1; \
+	  if [ -n "$(2)" ]; then mv $(LANE_PAIR_RESULTS)/lane_pair_$$corner.lib $(LANE_PAIR_RESULTS)/lane_pair$(2)_$$corner.lib; fi; \
+	done
+	if [ -n "$(2)" ]; then rm -f $(LANE_PAIR_RESULTS)/lane_pair.lef; for file in $(VIEW_FILES); do \
+	  if [ -f $(LANE_PAIR_RESULTS)/$$file.routed ]; then mv $(LANE_PAIR_RESULTS)/$$file.routed $(LANE_PAIR_RESULTS)/$$file; fi; \
+	done; fi
+endef
 
-$(FLOW_BUILD)/obu_top/synth/obu_top.v: $(LANE_PAIR_RESULTS)/lane_pair_fast.lib
+$(LANE_PAIR_RESULTS)/lane_pair_placed_slow.lib: $(LANE_PAIR_RESULTS)/3_place.odb
+	$(call partition_views,3_place,_placed)
+
+$(LANE_PAIR_RESULTS)/lane_pair_fast.lib: $(LANE_PAIR_RESULTS)/6_final.def
+	$(call partition_views,6_final,)
+
+$(FLOW_BUILD)/obu_top/synth/obu_top.v: $(LANE_PAIR_RESULTS)/lane_pair_placed_slow.lib
+$(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/1_synth.odb: $(LANE_PAIR_RESULTS)/lane_pair_fast.lib $(LANE_PAIR_RESULTS)/6_final.gds
 
 $(eval $(call level_rules,lane_pair))
 $(eval $(call level_rules,obu_top))
@@ -115,3 +191,25 @@ equiv-lane_pair: $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base/3_place.de
 # equivalence of its last netlist
 .PHONY: ci-flow
 ci-flow: place-lane_pair placed-check-lane_pair check-lane_pair equiv-lane_pair
+
+# Sign-off: both levels rebuilt to GDS and views, then the sign-off command
+# on each level, the partition first and never two at once, then the
+# project's own checks (OWN_CHECKS, a make target). Every step runs even
+# after one fails, and the target fails if any did.
+OWN_CHECKS ?= own-checks
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
+.PHONY: signoff
+signoff: gds-lane_pair views-lane_pair scan-chains-lane_pair gds-obu_top scan-chains-obu_top picture-lane_pair picture-obu_top
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_FAILED)
+	@echo "signoff: lane_pair"
+	@$(SIGNOFF) run signoff/lane_pair.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane_pair || touch $(SIGNOFF_FAILED)
+	@echo "signoff: obu_top"
+	@$(SIGNOFF) run signoff/obu_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/obu_top || touch $(SIGNOFF_FAILED)
+	@if [ -z "$(OWN_CHECKS)" ]; then \
+	  echo "signoff: FAIL, OWN_CHECKS names no target, so the project's own checks did not run"; \
+	  touch $(SIGNOFF_FAILED); \
+	fi
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory $(OWN_CHECKS) || touch $(SIGNOFF_FAILED))
+	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: not signed off"; exit 1; fi
+	@echo "signoff: every level and check passed"

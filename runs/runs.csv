@@ -11,3 +11,7 @@ obu_top-07,obu_top,place,-0.368,-59.725,0.008,0.099,not routed,185340
 lane_pair-03,lane_pair,place,0.062,0.000,-0.066,0.099,not routed,16124
 obu_top-08,obu_top,place,-0.329,-29.950,0.006,0.099,not routed,185340
 obu_top-09,obu_top,place,-0.002,-0.002,0.010,0.099,not routed,185353
+lane_pair-04,lane_pair,route,0.041,0.000,0.009,0,0,16124
+lane_pair-05,lane_pair,signoff,0.051,0.000,0.011,0,0,16124
+lane_pair-06,lane_pair,signoff,0.046,0.000,0.007,0,0,16124
+obu_top-10,obu_top,route,0.066,0.000,-0.024,0,0,185353

@@ -60,6 +60,14 @@ load_ff = 10.0
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# SRAM power. An active macro counts 4 mW in the functional workload. Its
+# Liberty view gives 1.345 pJ on each clock edge, 2.42 mW at 900 MHz with the
+# clock running every cycle, 0.13 mW of leakage and at most 0.07 mW on its
+# address and data pins: 2.55 to 2.62 mW an instance in the functional
+# workload's run, the CDF banks highest. The other 1.4 mW is added here.
+[power]
+macro_mw.fakeram_256x128 = 1.4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

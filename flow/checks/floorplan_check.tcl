@@ -180,7 +180,7 @@ if {$design eq "lane_pair"} {
     if {![string match "*$bank/*" $name] || $actual ne $orient} {
       lappend faults "$name $actual at $x (expected $bank $orient)"
     }
-    if {abs($y - [um [$core yMin]]) > 0.001} {
+    if {$y < [um [$core yMin]] || $y - [um [$core yMin]] >= 0.048} {
       lappend faults "$name at y $y, off the south row"
     }
     if {$status ni {FIRM LOCKED COVER}} {
@@ -259,26 +259,56 @@ result keep_outs [expr {[llength $intruders] == 0}] \
 # What drives a net, through buffers and inverters: a port name, an
 # instance, or nothing
 proc net_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [list port [plain_name $bterm]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [plain_name $bterm]]
+      }
     }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
       }
     }
     if {$driver eq ""} {
       return {}
     }
     set master [[$driver getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      return [list inst $driver]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return [list inst $driver $pin]
     }
     set net [[$driver findITerm A] getNet]
   }
   return {}
+}
+
+# Length and input pin of a partition's segment, from the partition's
+# chain definition (PARTITION_CHAINS)
+proc partition_segment {inst pin} {
+  global segments
+  if {![info exists segments]} {
+    set segments {}
+    if {[info exists ::env(PARTITION_CHAINS)] && [file exists $::env(PARTITION_CHAINS)]} {
+      set file [open $::env(PARTITION_CHAINS)]
+      set chain {}
+      foreach line [split [read $file] \n] {
+        if {[regexp {"(scan_in|scan_out|length)": "?([^",]*)"?,?$} $line -> key value]} {
+          dict set chain $key $value
+        }
+        if {[dict size $chain] == 3} {
+          dict set segments [dict get $chain scan_out] [list [dict get $chain length] [dict get $chain scan_in]]
+          set chain {}
+        }
+      }
+      close $file
+    }
+  }
+  if {![dict exists $segments $pin]} {
+    return {}
+  }
+  dict get $segments $pin
 }
 
 set plain {}
@@ -287,7 +317,7 @@ set stitched 0
 set flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
+  if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master] && ![string match u_phase/* [plain_name $inst]]} {
     lappend plain [plain_name $inst]
   }
   if {![string match SDFH* $master]} continue
@@ -295,7 +325,7 @@ foreach inst [$block getInsts] {
   if {[net_source [[$inst findITerm SE] getNet]] ne [list port scan_en]} {
     lappend off_enable [plain_name $inst]
   }
-  if {[net_source [[$inst findITerm SI] getNet]] ne [list inst $inst]} {
+  if {[lrange [net_source [[$inst findITerm SI] getNet]] 0 1] ne [list inst $inst]} {
     incr stitched
   }
 }
@@ -307,17 +337,30 @@ if {$stitched == 0} {
   puts "figure chains: not stitched yet, every SI takes its own flop's QN"
 } else {
   set lengths {}
+  set synchronizer_ends {}
   set chain_count [expr {$design eq "lane_pair" ? 4 : 32}]
   foreach bterm [$block getBTerms] {
     if {![string match scan_out* [plain_name $bterm]]} continue
     set length 0
     set source [net_source [$bterm getNet]]
+    if {[lindex $source 0] eq "inst" && [string match */stage_1* [plain_name [lindex $source 1]]]} {
+      lappend synchronizer_ends [plain_name $bterm]
+    }
     while {[lindex $source 0] eq "inst" && $length <= $flops} {
       set flop [lindex $source 1]
+      if {[[$flop getMaster] isBlock]} {
+        # A partition's segment: its length from the partition's definition
+        set segment [partition_segment $flop [lindex $source 2]]
+        if {$segment eq ""} break
+        lassign $segment segment_length segment_input
+        incr length $segment_length
+        set source [net_source [[$flop findITerm $segment_input] getNet]]
+        continue
+      }
       if {![string match SDFH* [[$flop getMaster] getName]]} break
       incr length
       set source [net_source [[$flop findITerm SI] getNet]]
-      if {$source eq [list inst $flop]} break
+      if {[lrange $source 0 1] eq [list inst $flop]} break
     }
     lappend lengths $length
   }
@@ -326,6 +369,8 @@ if {$stitched == 0} {
   result chains [expr {[llength $lengths] == $chain_count && $shortest > 0 &&
       $longest <= 1.05 * $shortest}] \
     "[llength $lengths] chains of $shortest to $longest flops (within 5%), $stitched of $flops flops stitched"
+  result chain_ends [expr {[llength $synchronizer_ends] == 0}] \
+    "[llength $synchronizer_ends] chains end on a synchronizer's first stage [lrange $synchronizer_ends 0 3]"
 }
 
 puts "Checked $checked items, $failures failed"

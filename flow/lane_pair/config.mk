@@ -36,10 +36,29 @@ export PDN_TCL = $(FLOW_DIR)/scripts/lane_pair_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/lane_pair_route_layers.tcl
 
-# placement
+# placement, then the scan chains stitched by location
 export PLACE_DENSITY_LB_ADDON = 0.15
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# clock tree: the SRAMs' clock pins join the register tree after it is
+# built, and the port budgets are set again from the built tree before
+# timing repair
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_start.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE = $(SDC_FILE)
+
+# SLVT clock buffers: the tree trial on the placed partition reached its
+# farthest register after 280 ps in RVT, 231 in LVT and 196 in SLVT, against
+# the partition's share of 240 ps
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
 # repair
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# layout: the SRAM model has no layout of its own
+export GDS_ALLOW_EMPTY = fakeram_256x128

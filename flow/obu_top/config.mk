@@ -32,9 +32,10 @@ export MACRO_ROWS_HALO_Y = 10.8
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/obu_top_pdn.tcl
 
-# routing layers: signals up to M7, M8 and M9 for supplies only
+# routing layers: signals up to M7, M8 and M9 for supplies only. Clock nets
+# that reach no register, the trunk to the partitions, keep to M6 and M7.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # placement: the links pass straight from the pins to the partitions'
@@ -45,6 +46,35 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.70
 export DONT_BUFFER_PORTS = 1
 
+# scan chains stitched by location, through the partitions' segments
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# clock tree: the port budgets are set again from the built tree before
+# timing repair, and the trunk to the partitions runs at double width and
+# spacing on M6 and M7
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_start.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree_finish.tcl
+export CLOCK_START_TCL = $(FLOW_DIR)/scripts/obu_top_clock_start.tcl
+export CLOCK_LEVEL_TCL = $(FLOW_DIR)/scripts/obu_top_clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_WIRE_LAYER = M6
+export LEVEL_SDC_FILE = $(SDC_FILE)
+
+# SLVT clock buffers, as in the partition, for the 1 mm trunk's share
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
 # repair
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# detailed route: the top's stopped gaining after about 15 rounds, and the
+# routing repair stage mends what stays
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# layout: the partitions' own GDS, and the SRAM model, which has none
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram_256x128
+
+# final report: the platform gives M8 and M9 no resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/obu_top_supply_rc.tcl

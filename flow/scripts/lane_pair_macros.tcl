@@ -40,8 +40,12 @@ if {$channel < 0} {
 puts [format "Macros: pair pitch %.3f um, channel %.3f um" \
   [expr {double($pair_pitch) / $dbu}] [expr {double($channel) / $dbu}]]
 
-# Place each pair, the last one flush with the east edge
-set y [$core yMin]
+# Place each pair, the last one flush with the east edge. The SRAM's M4
+# pins stand on the M4 tracks only when its origin does, every 0.048 um from
+# the die's origin, so the row is raised to the next track above the core's
+# edge. Off the tracks the router finds no access to any SRAM pin.
+set track_pitch [expr {round(0.048 * $dbu)}]
+set y [expr {(([$core yMin] + $track_pitch - 1) / $track_pitch) * $track_pitch}]
 for {set p 0} {$p < 4} {incr p} {
   lassign [lindex $pairs $p] lane west_bank east_bank
   set x_west [expr {[$core xMin] + $p * $pair_pitch}]

@@ -44,6 +44,20 @@ set response {valid data rpt_valid rpt_kind rpt_id rpt_overflow rpt_value}
 set response_in [port_names [lmap field $response {string cat rsp_in_ $field*}]]
 set response_out [port_names [lmap field $response {string cat rsp_out_ $field*}]]
 
+# Keep the M6 pins off the supply straps beside them, which leave the
+# router no way out of a pin on M6: the partition's own, every 5.4 um from
+# 0.369 um above its core's edge, and the top's in the channels, which fall
+# 0.321 um (south row) and 2.385 um (north row) above each multiple of 5.4 um
+# in the partition's frame. Each band is 0.672 um of VDD and VSS, widened by
+# 0.25 um on either side.
+set bands {}
+set core_y1 [expr {[$core yMin] * $um}]
+foreach first [list [expr {$core_y1 + 0.369}] 0.321 2.385] {
+  for {set y $first} {$y < $strip_y2} {set y [expr {$y + 5.4}]} {
+    lappend bands [list [expr {$y - 0.25}] [expr {$y + 0.672 + 0.25}]]
+  }
+}
+dict set ::pin_keepouts M6 $bands
 place_pin_row [concat $command_out $response_in] west $strip_y1 $strip_y2 {M4 M6}
 place_pin_row [concat $command_in $response_out] east $strip_y1 $strip_y2 {M4 M6}
 

@@ -7,6 +7,13 @@ source $::env(OBJECTS_DIR)/obu_top_plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A partition's pins lie on its own M4, M5 and M6 tracks, which meet the
+# top's only where its origin is a multiple of the M5 pitch (0.048 um) in x
+# and of both the M4 and the M6 pitch (0.192 um) in y. Each origin is
+# snapped up to that grid, which widens a channel by less than 0.2 um.
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
 for {set pair 0} {$pair < 8} {incr pair} {
   set inst [$block findInst u_pair_$pair]
   if {$inst eq "NULL"} {
@@ -14,8 +21,8 @@ for {set pair 0} {$pair < 8} {incr pair} {
   }
   set column [expr {$pair % 4}]
   set row [expr {$pair / 4}]
-  set x [expr {$array_x + $column * ($partition_width + $channel)}]
-  set y [expr {$array_y + (1 - $row) * ($partition_height + $channel)}]
+  set x [snap_up [expr {$array_x + $column * ($partition_width + $channel)}] 0.048]
+  set y [snap_up [expr {$array_y + (1 - $row) * ($partition_height + $channel)}] 0.192]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -32,9 +39,12 @@ odb::dbBlockage_create $block \
 # Links pass straight from the north pins to the partitions, and chain hops
 # straight from one partition to the next. Keep the router's repair off
 # these nets: its buffers could stand only in the strips, far off the path.
+# The scan inputs are left to it, because they reach a partition's first
+# flop ahead of its clock and need hold padding.
 set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[string match scan_in* [$net getName]]} continue
   set partitions 0
   set cells 0
   foreach iterm [$net getITerms] {

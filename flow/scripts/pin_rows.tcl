@@ -1,7 +1,12 @@
 # Pin rows
 
+# Bands of an edge, per layer, that pins must keep out of: {low high} in um
+set ::pin_keepouts {}
+
 # Spread pins evenly over a segment of an edge, on the tracks of one layer,
-# or of two layers in turn where one has too few tracks
+# or of two layers in turn where one has too few tracks. A pin that falls in
+# a keep-out band of its layer, or on a track taken already, moves to the
+# nearest free track.
 proc place_pin_row {names edge from to layers} {
   set pitches {M4 0.048 M5 0.048 M6 0.064}
   set offsets {M4 0.012 M5 0.012 M6 0.016}
@@ -26,7 +31,34 @@ proc place_pin_row {names edge from to layers} {
     set offset [dict get $offsets $layer]
     set width [dict get $widths $layer]
     set along [expr {$from + ($i + 0.5) * $step}]
-    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    set track [expr {round(($along - $offset) / $pitch)}]
+    set bands {}
+    if {[dict exists $::pin_keepouts $layer]} {
+      set bands [dict get $::pin_keepouts $layer]
+    }
+    for {set shift 0} {$shift < 200} {incr shift} {
+      set found ""
+      foreach candidate [list [expr {$track + $shift}] [expr {$track - $shift}]] {
+        set position [expr {$offset + $candidate * $pitch}]
+        if {[info exists used($layer,$candidate)] || $position < $from || $position > $to} continue
+        set clear 1
+        foreach band $bands {
+          if {$position > [lindex $band 0] && $position < [lindex $band 1]} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          set found $candidate
+          break
+        }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} {
+      utl::error FLW 913 "No free $layer track for $name on the $edge edge."
+    }
+    set used($layer,$found) 1
+    set along [expr {$offset + $found * $pitch}]
     switch $edge {
       north { set location [list $along $die_y2]; set size [list $width 0.5] }
       south { set location [list $along 0.0]; set size [list $width 0.5] }

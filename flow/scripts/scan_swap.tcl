@@ -4,7 +4,9 @@
 # SDFH has only QN, as the plain flop has, so function is unchanged while
 # scan_en is low and the chains invert from flop to flop. SE takes scan_en,
 # and SI takes the flop's own QN until the chains are stitched after global
-# placement. The masters' pins differ, so each flop is made anew.
+# placement. The masters' pins differ, so each flop is made anew. The shift
+# phase generator's counter stays plain: it runs on test_clk and makes the
+# shift clocks, so it can't shift with them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -19,6 +21,9 @@ set flops {}
 set kept {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[string match u_phase/* [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
   if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $name -> drive flavour]} {
     lappend flops [list $inst SDFHx${drive}_ASAP7_75t_$flavour]
   } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $name]} {

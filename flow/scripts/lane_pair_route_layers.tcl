@@ -1,0 +1,8 @@
+# Global routing layers
+
+# Keep a quarter of M2 to M4 for the ways into pins. M5 and M6 also run over
+# the SRAMs, where they reach no pin, so they keep a tenth.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M6 0.10
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
