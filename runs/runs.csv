@@ -15,3 +15,4 @@ lane_pair-04,lane_pair,route,0.041,0.000,0.009,0,0,16124
 lane_pair-05,lane_pair,signoff,0.051,0.000,0.011,0,0,16124
 lane_pair-06,lane_pair,signoff,0.046,0.000,0.007,0,0,16124
 obu_top-10,obu_top,route,0.066,0.000,-0.024,0,0,185353
+obu_top-11,obu_top,signoff,-0.313,n/a,-0.202,0,0,185390

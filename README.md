@@ -36,7 +36,7 @@ with its figure and cause.
 | Constraints for func, shift and bist | done; the early sign-off run passes on both levels |
 | Partition: scan, tree, route, GDS, views | done, sign-off open on two items that wait for a rerun |
 | Top: scan, tree, route, GDS | done, sign-off open (drop, port buffers, shift timing, gate-level shift run) |
-| Clock insertion through the hierarchy | open: 610 ps against 600 ps, top share 409 ps against 330 ps |
+| Clock insertion through the hierarchy | open: top registers 645 ps against 600 ps, partition clock pins 384 ps against a 330 ps share |
 | Project's own scripts | all written and each seen to fail once; clock, flat timing and reset rows open |
 | RTL freeze | not declared yet |
 
@@ -49,11 +49,11 @@ figures come from the CI run of the same RTL.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput while tiles are open | at least 7.2 symbols/ns | 7.2229 symbols/ns (whole run 4.2677) | testbench, run workload |
-| Setup, slow corner, func and bist | no violation | partition +0.046 ns; top met | lane_pair-06, obu_top-11 |
-| Hold, fast corner, func and bist | no violation | partition +0.007 ns; top met | lane_pair-06, obu_top-11 |
+| Setup, slow corner, func and bist | no violation | partition +0.046 ns; top +0.079 ns | lane_pair-06, obu_top-11 |
+| Hold, fast corner, func and bist | no violation | partition +0.007 ns; top +0.002 ns | lane_pair-06, obu_top-11 |
 | Setup and hold, shift mode | no violation | partition setup +2.340 ns, hold +0.013 ns; top: shift_phase output -0.313 ns, link hold -0.202 ns | lane_pair-06, obu_top-11 |
-| Core clock insertion through the hierarchy | at most 600 ps | 610 ps (top share 409 ps, partition 196 ps), estimated top parasitics | own clock script |
-| Skew through the hierarchy | at most 100 ps | partition 16 ps; across the partition pins 51 ps (budget 40), estimated | lane_pair-06, own clock script |
+| Core clock insertion through the hierarchy | at most 600 ps | top registers 630 to 645 ps; partition clock pins 352 to 384 ps (budget 330) plus at most 209 ps inside (budget 240) | obu_top-11, lane_pair-06 |
+| Skew through the hierarchy | at most 100 ps | partition registers 21 ps (budget 50); across the partition pins 32 ps (budget 40); top registers 38 ps | lane_pair-06, obu_top-11 |
 | SLVT share, every level | at most 28% of cells | 3.13% of 195,032 cells | own Vt script on the final netlists |
 | Partition utilization and outline | 52%, 1:1.5 | 51.8% at the floorplan (sign-off's figure, macros included, 87.6% after routing); core 155.52 x 103.68 um | floorplan check, lane_pair-06 |
 | Channels between partitions | at most 12 um | 10.8 um; die 731.5 x 259.2 um | obu_top-09 |
