@@ -381,6 +381,10 @@ is reported beside it.
      - 163.3 x 24.8 um
      - above the macro row
 
+The first layout derives its core of 155.52 by 103.68 um (1.500) from the
+synthesized cell area, 2,530 um2 with scan flops and taps, at 51.8% by this
+definition. The outline is fixed at RTL freeze.
+
 The eight macros stand in four facing pairs, each an MY macro beside an R0
 macro with their pins (M4, on the west edge of an R0 macro) toward the channel
 between them. That channel holds the pair's interface registers. Lane 0 takes
