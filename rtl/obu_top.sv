@@ -678,12 +678,17 @@ module obu_top
   );
 
 `ifndef SYNTHESIS
-  // The packer's checks hold only in functional operation. During scan shift
-  // its chain inputs carry scan data, so they are switched off then.
+  // The packer's checks hold only in functional operation. Scan shift fills
+  // the chains with scan data, which the capture cycles then take, so the
+  // checks are off from the first shift until the next core reset ends.
   always @(test_mode or scan_en) begin
     if (test_mode === 1'b1 && scan_en === 1'b1) begin
       $assertoff(0, u_packer);
-    end else begin
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    if (!(test_mode === 1'b1 && scan_en === 1'b1)) begin
       $asserton(0, u_packer);
     end
   end
