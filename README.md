@@ -18,10 +18,10 @@ Runs that decided something are recorded in `runs/`.
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the testbench
-and the constraints are complete. The partition has passed every layout,
-timing, power and drop check of the sign-off command in all three modes
-(run lane_pair-06); its two remaining items are fixed in the RTL and design
-file and wait for the next run. The top is routed with no DRC marker and
+and the constraints are complete. The partition's last whole sign-off run, on
+the current RTL but for one check guard, passed every check but the
+gate-level shift run, which the guard of commit 3c4b08a fixes (the
+command's gate-level build, rebuilt by hand on it, passes). The top is routed with no DRC marker and
 meets setup and hold in functional and BIST mode (run obu_top-11), but its
 static drop, port buffers, shift-mode timing, clock insertion share and
 gate-level shift run are open. Every open item stands in `signoff/pending`
@@ -34,7 +34,7 @@ with its figure and cause.
 | RTL, both levels, full size | done; `LanesPerPair` = 2 |
 | Top-level testbench, 12 runs | all pass in 23 s; coverage 99.6% of lines, 99.1% of branches; mutants 28 of 30 and 20 of 20 caught |
 | Constraints for func, shift and bist | done; the early sign-off run passes on both levels |
-| Partition: scan, tree, route, GDS, views | done, sign-off open on two items that wait for a rerun |
+| Partition: scan, tree, route, GDS, views | done; sign-off open on the gate-level shift run, fixed and waiting for a whole rerun |
 | Top: scan, tree, route, GDS | done, sign-off open (drop, port buffers, shift timing, gate-level shift run) |
 | Clock insertion through the hierarchy | open: top registers 645 ps against 600 ps, partition clock pins 384 ps against a 330 ps share |
 | Project's own scripts | all written and each seen to fail once; clock, flat timing and reset rows open |
