@@ -206,6 +206,7 @@ check-scan-chains:
 IR_BUILD = $(CHECKS_BUILD)/ir
 IR_PAIR_DB ?= $(CHECKS_PAIR_RESULTS)/6_final.odb
 IR_TOP_DB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+IR_TOP_DEF ?= $(CHECKS_TOP_RESULTS)/6_final.def
 IR_PAIR_VIEW ?= $(CHECKS_PAIR_RESULTS)/lane_pair_typ.lib
 IR_PAIR_SPEF ?= $(wildcard $(SIGNOFF_OUT)/lane_pair/parasitics/TT.spef)
 IR_TOP_SPEF ?= $(wildcard $(SIGNOFF_OUT)/obu_top/parasitics/TT.spef)
@@ -221,12 +222,14 @@ ir_environment = CHECK_VOLTS=$(IR_SUPPLY_VOLTS) CHECK_SRAM_MW=$(IR_SRAM_IDLE_MW)
   CHECK_SDC=constraints/$(1)_shift.sdc CHECK_LEVEL=$(1) CHECK_OUT=$(IR_BUILD)/$(1)
 
 check-ir-drop:
-	$(call require,$(IR_PAIR_DB) $(IR_TOP_DB) $(IR_PAIR_VIEW) $(IR_TOP_RC))
+	$(call require,$(IR_PAIR_DB) $(IR_TOP_DB) $(IR_TOP_DEF) $(IR_PAIR_VIEW) $(IR_TOP_RC))
 	@failed=""; \
 	checks/run_session.sh "ir_drop lane_pair" $(IR_BUILD)/lane_pair.log \
 	  $(call checks_pnr,checks/ir_drop.tcl,$(call ir_environment,lane_pair) CHECK_LIBS="$(CHECKS_LIBS_typical)" \
 	  CHECK_DB=$(IR_PAIR_DB) CHECK_SPEF=$(IR_PAIR_SPEF) CHECK_RC_SCRIPTS=$(PLATFORM_DIR)/setRC.tcl \
 	  CHECK_SHIFT_CLOCK=shift_clk CHECK_SOURCES=ports CHECK_LIMIT_PCT=$(IR_PAIR_LIMIT_PCT)) || failed="$$failed lane_pair"; \
+	mkdir -p $(IR_BUILD)/obu_top; \
+	python3 flow/scripts/bump_sources.py --csv $(IR_BUILD)/obu_top $(IR_TOP_DEF) || failed="$$failed obu_top/bumps"; \
 	checks/run_session.sh "ir_drop obu_top" $(IR_BUILD)/obu_top.log \
 	  $(call checks_pnr,checks/ir_drop.tcl,$(call ir_environment,obu_top) \
 	  CHECK_LIBS="$(filter-out %/fakeram_256x128.lib,$(CHECKS_LIBS_typical)) $(IR_PAIR_VIEW)" \

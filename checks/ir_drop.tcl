@@ -70,48 +70,8 @@ puts $file $watts
 close $file
 
 # Sources. A partition is fed at its supply pins. At the top each rail is
-# fed at its bumps, which stand where its M9 and M8 straps cross.
-proc strap_centres {net layer} {
-  set centres {}
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-      if {[$box getDX] < [$box getDY]} {
-        lappend centres [list x [expr {([$box xMin] + [$box xMax]) / 2}] [$box getDX]]
-      } else {
-        lappend centres [list y [expr {([$box yMin] + [$box yMax]) / 2}] [$box getDY]]
-      }
-    }
-  }
-  return $centres
-}
-
-proc bump_file {net path volts} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set columns {}
-  set rows {}
-  set width 0
-  foreach centre [concat [strap_centres $net M9] [strap_centres $net M8]] {
-    lassign $centre axis position size
-    if {$axis eq "x"} {
-      lappend columns $position
-    } else {
-      lappend rows $position
-    }
-    set width [expr {max($width, $size)}]
-  }
-  set columns [lsort -integer -unique $columns]
-  set rows [lsort -integer -unique $rows]
-  set file [open $path w]
-  foreach x $columns {
-    foreach y $rows {
-      puts $file [format "%.3f, %.3f, %.3f, %s" [expr {double($x) / $units}] [expr {double($y) / $units}] \
-        [expr {double($width) / $units}] $volts]
-    }
-  }
-  close $file
-  list [llength $columns] [llength $rows] [expr {[llength $columns] > 1 ? double([lindex $columns 1] - [lindex $columns 0]) / $units : 0}]
-}
+# fed at its bumps, whose points the make recipe has written beside the
+# results (flow/scripts/bump_sources.py), the same as sign-off's.
 
 # Drop of one rail from the voltage file, in volts, with its place
 proc worst_drop {path nominal} {
@@ -151,14 +111,16 @@ foreach {net nominal} [list VDD $volts VSS 0.0] {
   set voltage_file $out/$net.voltage.csv
   file delete $voltage_file
   if {$::env(CHECK_SOURCES) eq "bumps"} {
-    lassign [bump_file [$block findNet $net] $out/$net.bumps.csv $nominal] columns rows pitch
-    if {$columns == 0 || $rows == 0} {
-      puts "$script: FAIL, $net has no M9 and M8 straps to place bumps on"
+    set bumps $out/$net.bumps.csv
+    if {![file readable $bumps] || [file size $bumps] == 0} {
+      puts "$script: FAIL, no feed points for $net in $bumps"
       exit 1
     }
-    puts [format "%s: %s fed at %d bumps, %d columns %.1f um apart on M9" $script $net [expr {$columns * $rows}] \
-      $columns $pitch]
-    analyze_power_grid -net $net -vsrc $out/$net.bumps.csv -voltage_file $voltage_file
+    set file [open $bumps]
+    set points [llength [split [string trim [read $file]] "\n"]]
+    close $file
+    puts "$script: $net fed at $points points on the bumps' pads"
+    analyze_power_grid -net $net -vsrc $bumps -voltage_file $voltage_file
   } else {
     # The top layer of a partition's grid is its supply pins
     analyze_power_grid -net $net -source_type FULL -voltage_file $voltage_file

@@ -168,6 +168,11 @@ $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/1_synth.odb: $(LANE_PAIR_RESULT
 $(eval $(call level_rules,lane_pair))
 $(eval $(call level_rules,obu_top))
 
+# Sign-off's feed points at the top's bumps, from its routed layout: a
+# generated file, committed with its generator
+signoff/obu_top_bumps.toml: $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/6_final.def flow/scripts/bump_sources.py
+	python3 flow/scripts/bump_sources.py --toml $@ $<
+
 # The check must fail on a wrong setting: here a partition routed up to M7
 .PHONY: check-test
 check-test: $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base/3_place.odb
@@ -199,7 +204,8 @@ ci-flow: place-lane_pair placed-check-lane_pair check-lane_pair equiv-lane_pair
 OWN_CHECKS ?= own-checks
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
 .PHONY: signoff
-signoff: gds-lane_pair views-lane_pair scan-chains-lane_pair gds-obu_top scan-chains-obu_top picture-lane_pair picture-obu_top
+signoff: gds-lane_pair views-lane_pair scan-chains-lane_pair gds-obu_top scan-chains-obu_top signoff/obu_top_bumps.toml \
+    picture-lane_pair picture-obu_top
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
 	@echo "signoff: lane_pair"

@@ -1,5 +1,7 @@
 # obu_top, with the eight partitions as hardened blocks
-include = "signoff/obu_top.limits.toml"
+# The feed points at the bumps are generated from the routed layout
+# (flow/scripts/bump_sources.py) into signoff/obu_top_bumps.toml.
+include = ["signoff/obu_top.limits.toml", "signoff/obu_top_bumps.toml"]
 design = "designs/obu_top.json"
 
 [files]
@@ -29,53 +31,6 @@ name = "lane_pair"
 lef = "build/flow/lane_pair/results/asap7/lane_pair/base/lane_pair.lef"
 gds = "build/flow/lane_pair/results/asap7/lane_pair/base/6_final.gds"
 lib = { slow = "build/flow/lane_pair/results/asap7/lane_pair/base/lane_pair_slow.lib", typical = "build/flow/lane_pair/results/asap7/lane_pair/base/lane_pair_typ.lib", fast = "build/flow/lane_pair/results/asap7/lane_pair/base/lane_pair_fast.lib" }
-
-# Supplies from the bumps: VDD and VSS each on a 50 um grid on M9, the two
-# grids 25 um apart in both axes. Each bump stands over the crossing of its
-# net's M9 and M8 straps, which the power grid lays at a 50 um pitch from
-# 12.16 um (VSS) and 37.16 um (VDD).
-[power]
-sources.VDD = [
-  ["M9", 37.16, 37.16], ["M9", 87.16, 37.16], ["M9", 137.16, 37.16], ["M9", 187.16, 37.16],
-  ["M9", 237.16, 37.16], ["M9", 287.16, 37.16], ["M9", 337.16, 37.16], ["M9", 387.16, 37.16],
-  ["M9", 437.16, 37.16], ["M9", 487.16, 37.16], ["M9", 537.16, 37.16], ["M9", 587.16, 37.16],
-  ["M9", 637.16, 37.16], ["M9", 687.16, 37.16], ["M9", 37.16, 87.16], ["M9", 87.16, 87.16],
-  ["M9", 137.16, 87.16], ["M9", 187.16, 87.16], ["M9", 237.16, 87.16], ["M9", 287.16, 87.16],
-  ["M9", 337.16, 87.16], ["M9", 387.16, 87.16], ["M9", 437.16, 87.16], ["M9", 487.16, 87.16],
-  ["M9", 537.16, 87.16], ["M9", 587.16, 87.16], ["M9", 637.16, 87.16], ["M9", 687.16, 87.16],
-  ["M9", 37.16, 137.16], ["M9", 87.16, 137.16], ["M9", 137.16, 137.16], ["M9", 187.16, 137.16],
-  ["M9", 237.16, 137.16], ["M9", 287.16, 137.16], ["M9", 337.16, 137.16], ["M9", 387.16, 137.16],
-  ["M9", 437.16, 137.16], ["M9", 487.16, 137.16], ["M9", 537.16, 137.16], ["M9", 587.16, 137.16],
-  ["M9", 637.16, 137.16], ["M9", 687.16, 137.16], ["M9", 37.16, 187.16], ["M9", 87.16, 187.16],
-  ["M9", 137.16, 187.16], ["M9", 187.16, 187.16], ["M9", 237.16, 187.16], ["M9", 287.16, 187.16],
-  ["M9", 337.16, 187.16], ["M9", 387.16, 187.16], ["M9", 437.16, 187.16], ["M9", 487.16, 187.16],
-  ["M9", 537.16, 187.16], ["M9", 587.16, 187.16], ["M9", 637.16, 187.16], ["M9", 687.16, 187.16],
-  ["M9", 37.16, 237.16], ["M9", 87.16, 237.16], ["M9", 137.16, 237.16], ["M9", 187.16, 237.16],
-  ["M9", 237.16, 237.16], ["M9", 287.16, 237.16], ["M9", 337.16, 237.16], ["M9", 387.16, 237.16],
-  ["M9", 437.16, 237.16], ["M9", 487.16, 237.16], ["M9", 537.16, 237.16], ["M9", 587.16, 237.16],
-  ["M9", 637.16, 237.16], ["M9", 687.16, 237.16],
-]
-sources.VSS = [
-  ["M9", 12.16, 12.16], ["M9", 62.16, 12.16], ["M9", 112.16, 12.16], ["M9", 162.16, 12.16],
-  ["M9", 212.16, 12.16], ["M9", 262.16, 12.16], ["M9", 312.16, 12.16], ["M9", 362.16, 12.16],
-  ["M9", 412.16, 12.16], ["M9", 462.16, 12.16], ["M9", 512.16, 12.16], ["M9", 562.16, 12.16],
-  ["M9", 612.16, 12.16], ["M9", 662.16, 12.16], ["M9", 712.16, 12.16], ["M9", 12.16, 62.16],
-  ["M9", 62.16, 62.16], ["M9", 112.16, 62.16], ["M9", 162.16, 62.16], ["M9", 212.16, 62.16],
-  ["M9", 262.16, 62.16], ["M9", 312.16, 62.16], ["M9", 362.16, 62.16], ["M9", 412.16, 62.16],
-  ["M9", 462.16, 62.16], ["M9", 512.16, 62.16], ["M9", 562.16, 62.16], ["M9", 612.16, 62.16],
-  ["M9", 662.16, 62.16], ["M9", 712.16, 62.16], ["M9", 12.16, 112.16], ["M9", 62.16, 112.16],
-  ["M9", 112.16, 112.16], ["M9", 162.16, 112.16], ["M9", 212.16, 112.16], ["M9", 262.16, 112.16],
-  ["M9", 312.16, 112.16], ["M9", 362.16, 112.16], ["M9", 412.16, 112.16], ["M9", 462.16, 112.16],
-  ["M9", 512.16, 112.16], ["M9", 562.16, 112.16], ["M9", 612.16, 112.16], ["M9", 662.16, 112.16],
-  ["M9", 712.16, 112.16], ["M9", 12.16, 162.16], ["M9", 62.16, 162.16], ["M9", 112.16, 162.16],
-  ["M9", 162.16, 162.16], ["M9", 212.16, 162.16], ["M9", 262.16, 162.16], ["M9", 312.16, 162.16],
-  ["M9", 362.16, 162.16], ["M9", 412.16, 162.16], ["M9", 462.16, 162.16], ["M9", 512.16, 162.16],
-  ["M9", 562.16, 162.16], ["M9", 612.16, 162.16], ["M9", 662.16, 162.16], ["M9", 712.16, 162.16],
-  ["M9", 12.16, 212.16], ["M9", 62.16, 212.16], ["M9", 112.16, 212.16], ["M9", 162.16, 212.16],
-  ["M9", 212.16, 212.16], ["M9", 262.16, 212.16], ["M9", 312.16, 212.16], ["M9", 362.16, 212.16],
-  ["M9", 412.16, 212.16], ["M9", 462.16, 212.16], ["M9", 512.16, 212.16], ["M9", 562.16, 212.16],
-  ["M9", 612.16, 212.16], ["M9", 662.16, 212.16], ["M9", 712.16, 212.16],
-]
 
 # Registers are 32-bit words at byte addresses, and the interface ignores
 # the two low address bits

@@ -1,10 +1,15 @@
 # obu_top power grid
 
 # Bumps stand on M9 at a 50 um pitch, VDD and VSS each on its own 50 um grid,
-# the two offset by 25 um. M9 straps run north-south under each column of
-# bumps and M8 straps east-west under each row, so every bump lands on a
-# strap of its net. M7 straps at a 10.8 um pitch reach down to the
-# partitions' M6 supply pins and to the strips' own M6 and M5 straps.
+# the two offset by 25 um, each bump a 16 um pad. M9 straps run north-south
+# and M8 straps east-west, both 2.0 um wide (the kit's widest) with VDD and
+# VSS alternating 3 um apart, so that every pad lies over two or three
+# straps of its net and every 6 um of the die has one strap of each net on
+# each layer. With one 1.6 um strap a net every 50 um the drop from the
+# bumps to the partitions was over 5% (obu_top-11); an analysis of the
+# partitions' power on this grid gave about a sixth of that. M7 straps at a
+# 10.8 um pitch reach down to the partitions' M6 supply pins and to the
+# strips' own M6 and M5 straps.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -21,16 +26,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # east and west edges, where their chain pins lie on M4 and M6. A strap over
 # an edge left its vias among those pins, which the router could not reach.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.97
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 10.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The kit's rules want wider cut pitches above M6 than pdngen's default arrays.
+# The kit's rules want wider cut pitches above M6 than pdngen's default
+# arrays. Between M8 and M9 a cut every 0.456 um keeps each crossing of two
+# 2 um straps to 16 cuts, which carry a few tenths of a milliampere.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.456 0.456}
 
 # Partitions: their M6 supply pins to the M7 straps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lane_pair -halo {0 0 0 0}
