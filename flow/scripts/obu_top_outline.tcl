@@ -6,6 +6,8 @@
 # port front end, and the south strip the clock entry, shift phase
 # generator, reset synchronizers and test pins. Each strip is sized for its
 # own cells at the strip density below; flops count at their scan twin's size.
+# A north strip above the array's top channel holds the links' port buffers
+# under their pins, and the delay cells that hold repair puts on the links.
 set channel 10.8
 set strip_utilization 0.50
 set row_height 0.270
@@ -13,6 +15,7 @@ set site_width 0.054
 set die_margin 2.16
 set south_least 10.8
 set west_least 10.8
+set north_height 5.4
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -63,7 +66,7 @@ set east_width [snap [expr {[dict get $area east] / $strip_utilization / $array_
 set west_width [snap [expr {max($west_least, [dict get $area west] / $strip_utilization / $array_height)}] $site_width]
 set core_width [snap [expr {$west_width + $array_width + $east_width + 2 * $channel}] $site_width]
 set south_height [snap [expr {max($south_least, [dict get $area south] / $strip_utilization / $core_width)}] $row_height]
-set core_height [snap [expr {$south_height + $channel + $array_height + $channel}] $row_height]
+set core_height [snap [expr {$south_height + $channel + $array_height + $channel + $north_height}] $row_height]
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
@@ -83,6 +86,7 @@ puts $plan "set partition_height $partition_height"
 puts $plan "set west_width $west_width"
 puts $plan "set east_width $east_width"
 puts $plan "set south_height $south_height"
+puts $plan "set north_height $north_height"
 close $plan
 
 dict for {strip value} $area {
@@ -90,5 +94,5 @@ dict for {strip value} $area {
 }
 puts [format "Outline: partitions %.3f x %.3f um, array %.3f x %.3f um at %.3f %.3f" \
   $partition_width $partition_height $array_width $array_height $array_x $array_y]
-puts [format "Outline: west %.3f um, east %.3f um, south %.3f um, die %s" \
-  $west_width $east_width $south_height $::env(DIE_AREA)]
+puts [format "Outline: west %.3f um, east %.3f um, south %.3f um, north %.3f um, die %s" \
+  $west_width $east_width $south_height $north_height $::env(DIE_AREA)]
