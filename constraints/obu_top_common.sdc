@@ -27,6 +27,17 @@ if {$mode in {shift flow}} {
   }
 }
 
+if {$mode eq "shift"} {
+  # shift_phase forwards the phase counter to the tester. Bit 0 changes at
+  # every rising edge of test_clk and bit 1 at every second one, so the two
+  # bits are test_clk divided by two and by four, each a generated clock on
+  # its own port, as a port on a divided clock carries it.
+  create_generated_clock -name shift_phase0 -source [get_ports test_clk] -divide_by 2 \
+    [get_ports {shift_phase[0]}]
+  create_generated_clock -name shift_phase1 -source [get_ports test_clk] -divide_by 4 \
+    [get_ports {shift_phase[1]}]
+}
+
 if {$mode in {func bist}} {
   # The phase gates are closed while test_mode is low, so every shift clock
   # rests low. Hold them at 0: the partitions' timing views have no clock
@@ -179,8 +190,6 @@ if {$mode eq "shift"} {
   set_input_delay {*}$phase -min 0 $other_inputs
   set_output_delay {*}$phase -max 1000 $other_outputs
   set_output_delay {*}$phase -min 0 $other_outputs
-  set_output_delay {*}$test -max 1000 [get_ports shift_phase*]
-  set_output_delay {*}$test -min 0 [get_ports shift_phase*]
 
   # The links reach only the partitions' first functional flops, which take
   # SI while scan_en is high, and sym_ready leaves from one. The partitions'

@@ -86,3 +86,16 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func", "bist"]
 reason = "the scan inputs reach only the first scan flops' SI, which scan_en deselects in these modes; the partitions' views time them against core_clk, so the constraints bound them to one shift period"
+
+# shift_phase forwards test_clk divided by two and by four in shift mode
+[[timing.clock]]
+name = ["shift_phase0"]
+modes = ["shift"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["shift_phase1"]
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.030]
