@@ -206,6 +206,20 @@ if {$mode eq "flow"} {
   set_output_delay {*}$test -max 440 [get_ports shift_phase*]
   set_output_delay {*}$test -min 0 [get_ports shift_phase*]
 
+  # The scan outputs carry the last flop of each chain in functional and
+  # BIST mode too, against core_clk with the test pins' budget there.
+  set_output_delay {*}$core -max 440 -add_delay [get_ports scan_out*]
+  set_output_delay {*}$core -min 0 -add_delay [get_ports scan_out*]
+
+  # With both corners in one session the shift phases, clocks generated
+  # behind the phase gates, carry the slow corner's latency at the fast
+  # one, and the flow saw hold met on scan inputs that missed by 5 ps at
+  # sign-off (obu_top-12). Repair pads them for 40 ps more than sign-off asks.
+  for {set chain 0} {$chain < 32} {incr chain} {
+    set phase [at_mean_arrival shift_clk[expr {($chain / 4) % 4}]]
+    set_input_delay {*}$phase -min -40 [get_ports "scan_in\[$chain\]"]
+  }
+
   # The test controls are static: they change only while every clock is
   # stopped, and the sign-off modes hold them by case analysis. Here they
   # stay free so that every clock's paths are repaired. Their paths are
