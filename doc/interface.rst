@@ -318,6 +318,11 @@ You must follow this sequence:
 loses scan bits at the column boundaries, which is why ``shift_phase`` is a
 port.
 
+The launch and capture pulses run the logic from the scan data, so the
+output stream and the register port can show a valid beat or an acknowledge
+in those cycles. You must ignore them from the first shift burst until a
+core reset and a register reset in functional mode have ended.
+
 Memory BIST
 ~~~~~~~~~~~
 

@@ -1069,6 +1069,10 @@ module obu_tb;
     stop_clocks();
     test_mode = 1'b1;
     scan_en = 1'b1;
+
+    // Ignore the output port until reset_all() ends, because the capture pulses
+    // run the packer from scan data, which may offer a beat.
+    u_stream.discard = 1;
     u_ports.core_armed = 0;
     u_ports.reg_armed = 0;
     for (int burst = 0; burst < 3; burst++) begin
