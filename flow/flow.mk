@@ -49,7 +49,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb flow/$(1)/config.
 
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl $$(wildcard flow/scripts/$(1)_global_place.tcl)
 	$$(call pnr,$(1),$$($(1)_WORK),do-place)
 
 $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb flow/scripts/report_place.tcl

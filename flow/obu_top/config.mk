@@ -38,16 +38,16 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
-# placement: the links pass straight from the pins to the partitions'
-# input flops, and the array and channels hold no cells, so ports get no
-# buffers. The strips are far larger than their cells, and a density near
-# that of the partitions keeps each strip's logic together instead of
-# spreading it along the south and west strips.
+# placement: the floorplan gives the ports their buffers, beside the pins,
+# so the flow adds none. The strips are far larger than their cells, and a
+# density near that of the partitions keeps each strip's logic together
+# instead of spreading it along the south and west strips.
 export PLACE_DENSITY = 0.70
 export DONT_BUFFER_PORTS = 1
 
-# scan chains stitched by location, through the partitions' segments
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# scan chains stitched by location, through the partitions' segments, and
+# the port buffers returned to their pins
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/obu_top_global_place.tcl
 
 # clock tree: the port budgets are set again from the built tree before
 # timing repair, and the trunk to the partitions runs at double width and
