@@ -364,7 +364,7 @@ is reported beside it.
      - 8 x 16.72 x 84.0 um
    * - standard cells (plan)
      - 3,400 um2
-     - routed estimate; replaced by the measured figure at RTL freeze
+     - routed estimate of the plan; the measured figure follows below
    * - core area
      - 17,770 um2
      - 3,400 / 0.52 + 11,236
@@ -381,9 +381,35 @@ is reported beside it.
      - 163.3 x 24.8 um
      - above the macro row
 
-The first layout derives its core of 155.52 by 103.68 um (1.500) from the
-synthesized cell area, 2,530 um2 with scan flops and taps, at 51.8% by this
-definition. The outline is fixed at RTL freeze.
+At RTL freeze the outline was derived from the measured cell area of the
+frozen netlist and is fixed from then on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - standard cells (measured)
+     - 2,536.5 um2
+     - synthesized netlist, every flop at its scan twin's size, and 3,048 taps
+   * - partition core
+     - 155.52 x 103.68 um (384 rows)
+     - 2,536.5 / 0.52 + 11,236, at 1:1.5, rounded to rows and sites
+   * - utilization
+     - 51.9%
+     - 2,536.5 / (155.52 x 103.68 - 11,236)
+   * - partition die
+     - 157.68 x 105.84 um, 16,689 um2
+     - core and a 1.08 um margin
+   * - top die
+     - 731.70 x 264.60 um, 0.194 mm2
+     - array of 663.12 x 222.48 um with 10.8 um channels, and the strips
+
+The cell area after routing is larger (the sign-off figure ``cell_area_um2``
+is 2,813 um2 without taps), so the routed partition's utilization by this
+definition is above the placement density. The pair channels are about 5.4 um
+and the logic strip about 19 um high in this outline.
 
 The eight macros stand in four facing pairs, each an MY macro beside an R0
 macro with their pins (M4, on the west edge of an R0 macro) toward the channel
@@ -453,3 +479,12 @@ its own read data one cycle after the read and keeps a sticky fail bit. At the
 end the controller asks every partition for its eight fail bits, which return
 as BIST reports on the report wires, and fills ``BIST_FAIL_LO`` and
 ``BIST_FAIL_HI``.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 3c4b08a, after both levels had
+reached GDS and a whole sign-off run. The partition outline above is fixed
+with it. From freeze on, an RTL change needs a reason from a sign-off report,
+a review finding or a failing test, and its commit message gives that
+reason.

@@ -63,6 +63,18 @@ for {set rows [expr {$ideal_rows - 3}]} {$rows <= $ideal_rows + 3} {incr rows} {
 }
 lassign $best miss rows core_width core_height
 
+# Keep the outline frozen with the RTL, which this derivation gave from the
+# frozen netlist. A later netlist that would give another is only reported.
+set frozen_width 155.520
+set frozen_height 103.680
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+  puts [format "Outline: this netlist would give a core of %.3f x %.3f um; the frozen %.3f x %.3f um is kept" \
+    $core_width $core_height $frozen_width $frozen_height]
+}
+set core_width $frozen_width
+set core_height $frozen_height
+set rows [expr {round($core_height / $row_height)}]
+
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
