@@ -16,3 +16,9 @@ lane_pair-05,lane_pair,signoff,0.051,0.000,0.011,0,0,16124
 lane_pair-06,lane_pair,signoff,0.046,0.000,0.007,0,0,16124
 obu_top-10,obu_top,route,0.066,0.000,-0.024,0,0,185353
 obu_top-11,obu_top,signoff,-0.313,n/a,-0.202,0,0,185390
+lane_pair-07,lane_pair,signoff,0.046,0.000,0.007,0,0,16124
+obu_top-12,obu_top,signoff (timing and clocks only),-0.049,n/a,-0.005,n/a,n/a,189323
+obu_top-13,obu_top,route,n/a,n/a,n/a,n/a,n/a,189323
+obu_top-14,obu_top,route,n/a,n/a,n/a,n/a,n/a,189323
+obu_top-15,obu_top,signoff (timing and electrical only),-0.733,n/a,0.016,n/a,n/a,189323
+lane_pair-08,lane_pair,signoff,0.046,0.000,0.007,0,0,16124
