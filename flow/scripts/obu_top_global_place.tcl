@@ -15,7 +15,8 @@ foreach inst [$block getInsts] {
   set bterm ""
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getBTerms]] > 0} {
       set bterm [lindex [$net getBTerms] 0]
     }
   }
