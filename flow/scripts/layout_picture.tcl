@@ -21,6 +21,13 @@ foreach net [$block getNets] {
     odb::dbSWire_destroy $special
   }
 }
+# Drop the supply pins, which the top lays over the whole die on M9
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} {
     odb::dbInst_destroy $inst
