@@ -36,13 +36,12 @@ odb::dbBlockage_create $block \
   [expr {round(($array_x - $channel) * $dbu)}] [expr {round(($array_y - $channel) * $dbu)}] \
   [expr {round(($array_x2 + $channel) * $dbu)}] [expr {round(($array_y2 + $channel) * $dbu)}]
 
-# Each port that meets only partition pins, the links on the north edge and
-# the scan inputs on the south edge, and each input that fans out to
-# several cells, gets a buffer of its own in the strip
-# under its pin, so that the neighbouring block drives and sees one known
-# cell. The buffers and the nets from the pins to them are kept from the
-# flow's changes, and the nets from the buffers to the partitions are left
-# to its repair, which pads their hold in the same strip.
+# Every port but the clocks and the scan outputs gets a buffer of its own
+# beside its pin, so that the neighbouring block drives and sees one known
+# cell. Buffers from synthesis would not serve, since placement removes them. The links' buffers stand in the north strip under their
+# pins. The buffers and the nets from the pins to them are kept from the
+# flow's changes, and the nets from the buffers on are left to its repair,
+# which pads the links' hold in the same strip.
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 set core [$block getCoreArea]
 set margin [expr {round(0.5 * $dbu)}]
@@ -63,29 +62,26 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] in $clock_ports} continue
   set iterms [$net getITerms]
   if {[llength $iterms] == 0 || [llength [$net getBTerms]] != 1} continue
-  set only_partitions 1
-  foreach iterm $iterms {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set only_partitions 0
-    }
-  }
-  # an input that fans out into the strips' logic gets one as well
-  set fans_out [expr {[$bterm getIoType] eq "INPUT" && [llength $iterms] > 1}]
-  if {!$only_partitions && !$fans_out} continue
   set port [$bterm getName]
   # the scan outputs are stitched anew after placement, each from a buffer
   # of its own
   if {[string match scan_out* $port]} continue
   set stem [string map {[ _ ] {}} $port]
-  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
-    -buffer_name port_buffer_$stem -net_name port_net_$stem
-  # the port's net now reaches the buffer alone
-  set port_net [$bterm getNet]
-  set cells [$port_net getITerms]
-  if {[llength $cells] != 1 || [[[[lindex $cells 0] getInst] getMaster] isBlock]} {
-    utl::error FLW 944 "No buffer was inserted at port $port."
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_buffer_$stem]
+  # the port keeps its net, and the cells move to a new one behind the buffer
+  set port_net $net
+  set inner_net [odb::dbNet_create $block port_net_$stem]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner_net
   }
-  set buffer [[lindex $cells 0] getInst]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation \
     [clamp [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core xMin] + $margin}] [expr {[$core xMax] - $margin}]] \
@@ -95,7 +91,7 @@ foreach bterm [$block getBTerms] {
   $port_net setDoNotTouch 1
   incr buffered
 }
-puts "Partitions: $buffered ports between pins and partitions buffered beside their pins"
+puts "Partitions: $buffered ports buffered beside their pins"
 
 # Chain hops pass straight from one partition to the next. Keep the
 # router's repair off these nets: its buffers could stand only in the
