@@ -223,14 +223,34 @@ proc gather_registers {mux limit} {
 }
 gather_registers $mux 300
 
-# The register port's clock mux stands beside the reg_clk buffer, with the
-# registers behind it
+# The register port's clock mux stands at the centre of its registers, which
+# placement puts beside their core side in the east strip, and the few far
+# ones move beside it. Beside the reg_clk pin with its registers, it put the
+# register port's logic and registers 700 um apart, and the port paths
+# crossed the die twice (obu_top-17).
+proc register_centre {mux} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  list [expr {round($sum_x / max(1, $count))}] [expr {round($sum_y / max(1, $count))}]
+}
 set reg_root [[[[lindex [[[$block findBTerm reg_clk] getNet] getITerms] 0] getInst] findITerm Y] getNet]
+$reg_root setSigType CLOCK
+set reg_muxes {}
 foreach iterm [$reg_root getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set reg_mux [$iterm getInst]
-  set box [[[lindex [[[$block findBTerm reg_clk] getNet] getITerms] 0] getInst] getBBox]
-  lassign [place_fixed $reg_mux [expr {[$box xMax] + round(1.0 * $dbu)}] [$box yMin]] rx ry
+  if {[$iterm isInputSignal]} {
+    lappend reg_muxes [$iterm getInst]
+  }
+}
+foreach reg_mux [lsort -unique $reg_muxes] {
+  lassign [place_fixed $reg_mux {*}[register_centre $reg_mux]] rx ry
   puts [format "Clock: register clock mux %s fixed at %.1f %.1f" [$reg_mux getName] $rx $ry]
   gather_registers $reg_mux 150
 }
@@ -244,16 +264,13 @@ proc driven_net {inst pin} {
   }
   return [$net getName]
 }
-set tree_nets [list [driven_net $mux Y]]
+set tree_nets [list [driven_net $mux Y] [$reg_root getName]]
 proc port_buffer {port} {
   set loads [[[ord::get_db_block] findBTerm $port] getNet]
   return [[lindex [$loads getITerms] 0] getInst]
 }
-set reg_root [[[port_buffer reg_clk] findITerm Y] getNet]
-foreach iterm [$reg_root getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend tree_nets [driven_net [$iterm getInst] Y]
-  }
+foreach reg_mux [lsort -unique $reg_muxes] {
+  lappend tree_nets [driven_net $reg_mux Y]
 }
 lappend tree_nets [driven_net [port_buffer test_clk] Y]
 for {set k 0} {$k < 4} {incr k} {
