@@ -38,10 +38,10 @@ odb::dbBlockage_create $block \
 
 # Every port but the clocks and the scan outputs gets a buffer of its own
 # beside its pin, so that the neighbouring block drives and sees one known
-# cell. Buffers from synthesis would not serve, since placement removes them. The links' buffers stand in the north strip under their
-# pins. The buffers and the nets from the pins to them are kept from the
-# flow's changes, and the nets from the buffers on are left to its repair,
-# which pads the links' hold in the same strip.
+# cell. Buffers from synthesis would not serve, since placement removes them.
+# The links' buffers stand in the north strip under their pins. The buffers
+# and the nets from the pins to them are kept from the flow's changes, and
+# so are the nets from the links' buffers.
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 set core [$block getCoreArea]
 set margin [expr {round(0.5 * $dbu)}]
@@ -62,6 +62,12 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] in $clock_ports} continue
   set iterms [$net getITerms]
   if {[llength $iterms] == 0 || [llength [$net getBTerms]] != 1} continue
+  set only_partitions 1
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set only_partitions 0
+    }
+  }
   set port [$bterm getName]
   # the scan outputs are stitched anew after placement, each from a buffer
   # of its own
@@ -89,6 +95,12 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   $port_net setDoNotTouch 1
+  # A link's buffer drives its partition pin alone: repair had put six
+  # buffers in the north strip on a link into the south row, and it missed
+  # setup by 44 ps (obu_top-18).
+  if {[string match sym_* $port] && $only_partitions} {
+    $inner_net setDoNotTouch 1
+  }
   incr buffered
 }
 puts "Partitions: $buffered ports buffered beside their pins"
