@@ -24,3 +24,4 @@ obu_top-15,obu_top,signoff (timing and electrical only),-0.733,n/a,0.016,n/a,n/a
 lane_pair-08,lane_pair,signoff,0.046,0.000,0.007,0,0,16124
 obu_top-16,obu_top,signoff (stopped after timing),-0.980,n/a,n/a,n/a,n/a,189323
 obu_top-17,obu_top,signoff,-0.862,n/a,0.017,0,0,189323
+obu_top-18,obu_top,signoff (stopped after ir),-0.044,n/a,n/a,0,n/a,189323
