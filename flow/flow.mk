@@ -59,7 +59,7 @@ place-$(1): $$($(1)_RESULTS)/3_place.def
 
 # Clock tree, with timing repair against the budgets of the built tree
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/scripts/clock_tree_start.tcl \
-    flow/scripts/clock_tree_finish.tcl $$(wildcard flow/scripts/$(1)_clock*.tcl)
+    flow/scripts/clock_tree_finish.tcl $$(wildcard flow/scripts/$(1)_clock*.tcl) $$(wildcard flow/scripts/$(1)_reset*.tcl)
 	$$(call pnr,$(1),$$($(1)_WORK),do-cts)
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) scan-chains-$(1)

@@ -163,13 +163,19 @@ foreach side {0 1} {
   lappend halves [trunk_cell core_clk_trunk_half_$side BUFx24_ASAP7_75t_SL $x $strip_y $centre]
 }
 
-# one tap a partition, under its core_clk pin
+# One tap a partition, under its core_clk pin, of two cells. With one cell
+# the partitions' registers came 100 ps before the top's (obu_top-19); the
+# second brings them 20 to 30 ps nearer and still early enough for the
+# links' hold, which has no padding.
 for {set pair 0} {$pair < 8} {incr pair} {
   set pin [[$block findInst u_pair_$pair] findITerm core_clk]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set column [expr {$pair % 4}]
-  set tap [trunk_cell core_clk_tap_$pair BUFx12f_ASAP7_75t_SL $x $strip_y [lindex $halves [expr {$column / 2}]]]
+  set tap [lindex $halves [expr {$column / 2}]]
+  foreach stage {a b} {
+    set tap [trunk_cell core_clk_tap_${pair}_$stage BUFx12f_ASAP7_75t_SL $x $strip_y $tap]
+  }
   $pin disconnect
   $pin connect $tap
 }
@@ -204,7 +210,7 @@ global_connect
 # reset synchronizer and pipeline in the south strip, and stretched the
 # core tree across the die: eight levels and 255 ps behind the mux for
 # registers that sit in one strip (obu_top-14). They move beside their mux.
-proc gather_registers {mux limit} {
+proc gather_registers {mux limit {keep {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [$mux getLocation] mux_x mux_y
@@ -212,6 +218,7 @@ proc gather_registers {mux limit} {
   foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
+    if {[lsearch -exact $keep $inst] >= 0} continue
     lassign [$inst getLocation] x y
     if {abs($x - $mux_x) + abs($y - $mux_y) <= $limit * $dbu} continue
     $inst setLocation [expr {$mux_x - round(2.0 * $dbu)}] [expr {$mux_y + ($moved % 8 - 4) * round(0.27 * $dbu)}]
@@ -222,6 +229,9 @@ proc gather_registers {mux limit} {
   return $moved
 }
 gather_registers $mux 300
+
+# the partitions' reset tree, from the gathered pipeline
+source [file join [file dirname [info script]] obu_top_reset_tree.tcl]
 
 # The register port's clock mux stands at the centre of its registers, which
 # placement puts beside their core side in the east strip, and the few far
