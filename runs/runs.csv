@@ -25,3 +25,6 @@ lane_pair-08,lane_pair,signoff,0.046,0.000,0.007,0,0,16124
 obu_top-16,obu_top,signoff (stopped after timing),-0.980,n/a,n/a,n/a,n/a,189323
 obu_top-17,obu_top,signoff,-0.862,n/a,0.017,0,0,189323
 obu_top-18,obu_top,signoff (stopped after ir),-0.044,n/a,n/a,0,n/a,189323
+obu_top-19,obu_top,signoff (stopped after timing),-0.077,n/a,n/a,0,n/a,189323
+obu_top-20,obu_top,signoff (timing and electrical only),0.035,0.000,0.015,0,n/a,189323
+obu_top-21,obu_top,signoff (timing and electrical only),0.038,0.000,0.016,0,n/a,189323
