@@ -148,8 +148,14 @@ flat_environment = CHECK_LIBS="$(CHECKS_LIBS_$(1))" CHECK_PAIR_NETLIST=$(FLAT_PA
 CHECKS_MODES ?= func shift bist
 CHECKS_CORNERS ?= slow fast
 
-# Flat timing, both levels with each copy's parasitics, every mode and corner
+# Flat timing, both levels with each copy's parasitics, every mode and corner.
+# It runs in OpenSTA: in shift mode the router's timer kept a clock gating
+# check of reg_clk at the register clock mux (-911 ps) and the scan flops'
+# data paths from out_ready, which the mode's case analysis turns off and
+# the sign-off timing does not report (obu_top-19).
 FLAT_BUILD = $(CHECKS_BUILD)/flat
+FLAT_STA ?= sta
+checks_sta = env $(2) $(FLAT_STA) -no_init -exit -threads $(CHECKS_THREADS) $(1)
 FLAT_SDC ?= constraints/obu_top_MODE.sdc
 check-flat-timing:
 	$(call require,$(FLAT_PAIR_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(CHECKS_CORNERS),\
@@ -157,7 +163,7 @@ check-flat-timing:
 	@failed=""; \
 	$(foreach corner,$(CHECKS_CORNERS),$(foreach mode,$(CHECKS_MODES),\
 	checks/run_session.sh "flat_timing $(corner) $(mode)" $(FLAT_BUILD)/$(mode).$(corner).log \
-	  $(call checks_pnr,checks/flat_timing.tcl,$(call flat_environment,$(corner)) CHECK_MODE=$(mode) \
+	  $(call checks_sta,checks/flat_timing.tcl,$(call flat_environment,$(corner)) CHECK_MODE=$(mode) \
 	  CHECK_SDC=$(subst MODE,$(mode),$(FLAT_SDC)) CHECK_REPORTS=$(FLAT_BUILD)) || failed="$$failed $(corner)/$(mode)";)) \
 	echo "flat_timing: summary"; \
 	grep -h "setup WNS" $(FLAT_BUILD)/*.log | sed 's/^/  /'; \

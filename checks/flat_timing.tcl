@@ -9,6 +9,12 @@ set mode $::env(CHECK_MODE)
 set reports $::env(CHECK_REPORTS)
 file mkdir $reports
 
+# Leave the port paths to each level's sign-off. Their budgets count from
+# the mean clock arrival at the level's registers, which flat, with the
+# partitions' registers among them, comes out later than at the top.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
 # Worst and total slack of setup and hold
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
