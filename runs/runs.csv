@@ -28,3 +28,4 @@ obu_top-18,obu_top,signoff (stopped after ir),-0.044,n/a,n/a,0,n/a,189323
 obu_top-19,obu_top,signoff (stopped after timing),-0.077,n/a,n/a,0,n/a,189323
 obu_top-20,obu_top,signoff (timing and electrical only),0.035,0.000,0.015,0,n/a,189323
 obu_top-21,obu_top,signoff (timing and electrical only),0.038,0.000,0.016,0,n/a,189323
+obu_top-22,obu_top,signoff,0.035,0.000,0.015,0,0,189322

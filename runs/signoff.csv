@@ -17,16 +17,16 @@ lane_pair,wire_length_um,216525
 obu_top,bench_group_latency_max_cycles,24
 obu_top,bench_run_symbols_per_ns,4.2677
 obu_top,bench_symbols_per_ns,7.2229
-obu_top,cell_area_um2,4327.14
-obu_top,core_area_um2,185395
-obu_top,die_area_um2,189657
-obu_top,excepted_endpoints,664
-obu_top,exceptions,17
-obu_top,hold_slack_ns,-0.20163
+obu_top,cell_area_um2,4563.1
+obu_top,core_area_um2,189322
+obu_top,die_area_um2,193608
+obu_top,excepted_endpoints,1800
+obu_top,exceptions,21
+obu_top,hold_slack_ns,0.014686
 obu_top,max_delays_ns,16.222
 obu_top,period_ns,1.111
-obu_top,power_mw,309.204
-obu_top,setup_slack_ns,-0.312832
-obu_top,synth_cells,20350
-obu_top,timed_endpoints,38831
-obu_top,wire_length_um,386141
+obu_top,power_mw,310.71
+obu_top,setup_slack_ns,0.035027
+obu_top,synth_cells,20342
+obu_top,timed_endpoints,38829
+obu_top,wire_length_um,389932
