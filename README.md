@@ -17,52 +17,56 @@ Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench
-and the constraints are complete. The partition's last whole sign-off run, on
-the current RTL but for one check guard, passed every check but the
-gate-level shift run, which the guard of commit 3c4b08a fixes (the
-command's gate-level build, rebuilt by hand on it, passes). The top is routed with no DRC marker and
-meets setup and hold in functional and BIST mode (run obu_top-11), but its
-static drop, port buffers, shift-mode timing, clock insertion share and
-gate-level shift run are open. Every open item stands in `signoff/pending`
-with its figure and cause.
+The partition `lane_pair` is **signed off**: its last whole run of the
+sign-off command says SIGNOFF PASS (run lane_pair-08). The top `obu_top` is
+**signed off** as well: its last whole run says SIGNOFF PASS (run obu_top-22),
+and every one of the project's own checks passes on that layout. RTL freeze is declared: the RTL is frozen as it stands at
+commit 3c4b08a, and the partition outline is fixed at a core of 155.52 x
+103.68 um (die 157.68 x 105.84 um). The top's die is 731.70 x 264.60 um.
+`signoff/pending` holds no open item.
 
 | Work | State |
 |---|---|
 | Specification, interface guide, review table | done (`doc/`) |
 | Reference model and 13 test cases | done, self-test and round trips pass |
-| RTL, both levels, full size | done; `LanesPerPair` = 2 |
-| Top-level testbench, 12 runs | all pass in 23 s; coverage 99.6% of lines, 99.1% of branches; mutants 28 of 30 and 20 of 20 caught |
-| Constraints for func, shift and bist | done; the early sign-off run passes on both levels |
-| Partition: scan, tree, route, GDS, views | done; sign-off open on the gate-level shift run, fixed and waiting for a whole rerun |
-| Top: scan, tree, route, GDS | done, sign-off open (drop, port buffers, shift timing, gate-level shift run) |
-| Clock insertion through the hierarchy | open: top registers 645 ps against 600 ps, partition clock pins 384 ps against a 330 ps share |
-| Project's own scripts | all written and each seen to fail once; clock, flat timing and reset rows open |
-| RTL freeze | not declared yet |
+| RTL, both levels, full size | frozen at commit 3c4b08a; `LanesPerPair` = 2 |
+| Top-level testbench, 12 runs | all pass in 23 s; coverage 99.6% of lines, 99.1% of branches; mutants 28 of 30 (93.3%) and all control mutants caught |
+| Constraints for func, shift and bist | done |
+| Partition: scan, tree, route, GDS, views | done; SIGNOFF PASS (lane_pair-08) |
+| Top: scan, tree, route, GDS | done; SIGNOFF PASS (obu_top-22) |
+| Clock insertion through the hierarchy | met (project's clock script) |
+| Project's own scripts | all pass on obu_top-22 and lane_pair-08; each seen to fail once on a bad input |
+| RTL freeze | declared, commit 3c4b08a; outline fixed |
 
-Layout figures come from the runs named in the table, whose netlists were
-synthesized from the RTL of commit 8bb8fed. Testbench, coverage and mutant
-figures come from the CI run of the same RTL.
+Layout figures come from the runs named in the tables, both built from the
+frozen RTL: lane_pair-08 with the partition's flow as it stands, and
+obu_top-22 with the top's flow of commit f6af154, which later commits leave
+unchanged. The project's own checks ran with the scripts of commit bec02a8.
+Testbench, coverage and mutant figures come from the same sign-off runs.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput while tiles are open | at least 7.2 symbols/ns | 7.2229 symbols/ns (whole run 4.2677) | testbench, run workload |
-| Setup, slow corner, func and bist | no violation | partition +0.046 ns; top +0.079 ns | lane_pair-06, obu_top-11 |
-| Hold, fast corner, func and bist | no violation | partition +0.007 ns; top +0.002 ns | lane_pair-06, obu_top-11 |
-| Setup and hold, shift mode | no violation | partition setup +2.340 ns, hold +0.013 ns; top: shift_phase output -0.313 ns, link hold -0.202 ns | lane_pair-06, obu_top-11 |
-| Core clock insertion through the hierarchy | at most 600 ps | top registers 630 to 645 ps; partition clock pins 352 to 384 ps (budget 330) plus at most 209 ps inside (budget 240) | obu_top-11, lane_pair-06 |
-| Skew through the hierarchy | at most 100 ps | partition registers 21 ps (budget 50); across the partition pins 32 ps (budget 40); top registers 38 ps | lane_pair-06, obu_top-11 |
-| SLVT share, every level | at most 28% of cells | 3.13% of 195,032 cells | own Vt script on the final netlists |
-| Partition utilization and outline | 52%, 1:1.5 | 51.8% at the floorplan (sign-off's figure, macros included, 87.6% after routing); core 155.52 x 103.68 um | floorplan check, lane_pair-06 |
-| Channels between partitions | at most 12 um | 10.8 um; die 731.5 x 259.2 um | obu_top-09 |
+| Setup, slow corner, func and bist | no violation | partition +0.046 ns; top +0.041 ns | lane_pair-08, obu_top-22 |
+| Hold, fast corner, every mode | no violation | partition +0.007 ns; top +0.015 ns | lane_pair-08, obu_top-22 |
+| Setup, shift mode | no violation | partition +2.340 ns; top +0.035 ns | lane_pair-08, obu_top-22 |
+| Flat timing across both levels, every mode and corner | no violation | setup +40.5 ps slow, hold +15.8 ps fast, in func, shift and bist; port paths left to each level's sign-off | own flat timing script on obu_top-22 |
+| Core clock insertion through the hierarchy | at most 600 ps | 497 ps slow, 362 ps fast, to the latest register | own clock script on obu_top-22 |
+| Top tree to the partition clock pins | at most 330 ps, 40 ps across the pins | 259 ps to the latest pin, 13 ps across them (slow) | own clock script on obu_top-22 |
+| Partition tree | at most 240 ps, 50 ps of skew | 222 ps, 15 ps of skew (slow, worst copy) | own clock script on obu_top-22 |
+| Skew through the hierarchy | at most 100 ps | 65 ps slow, 54 ps fast, over every register of both levels | own clock script on obu_top-22 |
+| SLVT share, every level | at most 28% of cells | 3.29% of 199,579 cells | own Vt script on the final netlists |
+| Partition utilization and outline | 52%, 1:1.5 | 51.9% at the floorplan (sign-off's figure, macros included, 87.6% after routing); core 155.52 x 103.68 um | floorplan check, lane_pair-08 |
+| Channels between partitions | at most 12 um | 10.80 to 10.90 um; die 731.70 x 264.60 um | floorplan check, obu_top-22 |
 | Layers | partition M1 to M6, top M7, M8 and M9 supplies | met | routing check of both runs |
-| Static drop, functional workload | partition 0.6%, top 1.8% (2.4% in all) | partition 0.49%; top 5.48% VDD, 5.95% VSS | lane_pair-06, obu_top-11 |
-| Static drop, shift workload | the same | partition 0.19%, top 0.98% (estimated top parasitics) | own drop script |
-| Scan chains | 32, lengths within 5% | 32 of 840 to 842 flops (0.24%), shift simulation passes every chain | own chain and shift scripts |
-| DRC and LVS | no marker beyond a stock block's | partition: 0 router markers, DRC and LVS pass; top: 0 router markers, no DRC or LVS item open | lane_pair-06, obu_top-11 |
-| Cells | about 207,000 and 64 macros | 154,276 synthesized (partition 16,685, top 20,796), 195,032 after layout | synthesis, own Vt script |
+| Static drop, functional workload | partition 0.6%, top 1.8% (2.4% in all) | partition 0.49%; top 1.20% VDD, 1.48% VSS | lane_pair-08, obu_top-22 |
+| Static drop, shift workload | the same | partition 0.18%, top 0.26% VDD and 0.20% VSS (0.32% and 0.25% at 1.25 times the power) | own drop script on obu_top-22 |
+| Scan chains | 32, lengths within 5% | 32 of 842 to 844 flops; the shift simulation passes every chain | own chain and shift scripts on obu_top-22 |
+| Memory BIST on the final netlist | every macro passes; a stuck bit is found and named | every macro passes in 2,588 cycles; the stuck bit of macro 46 is found and named | own BIST simulation on obu_top-22 |
+| DRC and LVS | no marker beyond a stock block's | partition and top: 0 router markers, DRC and LVS pass | lane_pair-08, obu_top-22 |
+| Cells | about 207,000 and 64 macros | 154,876 over both levels in sign-off's count (partition 16,817, top's own 20,340), 199,579 after layout | synthesis, own Vt script |
 
 ## Using the repository
 
@@ -82,4 +86,5 @@ each step, with their versions, are listed in `tools/README.rst`, and every
 command that names them is in `tools/`. The project also needs the sign-off
 command `signoff` (1.6 or later), which judges the design: only its verdict
 SIGNOFF PASS counts as signed off. Verilator, OpenROAD-flow-scripts with the
-ASAP7 platform, and KLayout must be installed as well.
+ASAP7 platform, OpenSTA (`sta`, for the flat timing check) and KLayout must
+be installed as well.
