@@ -345,6 +345,14 @@ generator, the reset synchronizers and the test pins. The links of the south
 row run on M7 over the north row. Plain channels between partitions are at most
 12 um.
 
+In the layout, a 5.4 um strip of rows above the array holds a buffer under
+each link pin, and every other port but the clocks and the scan outputs also
+has a buffer of its own beside its pin. The register port's pins, their
+buffers and its clock entry are at the west edge, but its registers sit with
+its core side in the east strip, next to the register file: placed at the
+west edge, they pulled the core side with them, and the register file's
+paths crossed the die.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
@@ -451,9 +459,19 @@ partition pin costs about 324 ps at 0.41 ps/um, which is why the top's trunk
 runs at double width on M6 and M7 and the top's share is 330 ps. A tree trial on
 the first placed partition confirms the split.
 
+The top's trunk is built of fixed BUFx24 cells in the south strip: from the
+entry to the array's centre, split to each half and to a tap under every
+partition's clock pin, and a branch of its own along the south strip and up
+the east strip to the core clock mux, which stands at the centre of the top's
+registers. The tree builder builds only the trees behind the clock muxes and
+the phase gates. The partitions' reset, from the last reset pipeline stage
+beside the mux, is distributed the same way beside the trunk.
+
 The drops of the two levels add, so the limit is shared between them. The
 bumps carry VDD and VSS each on a 50 um grid on M9, offset by 25 um from each
-other. M8 and M9 carry supplies only.
+other, each a 16 um pad. M8 and M9 carry supplies only, in 2.0 um straps of
+each net every 6 um, and each partition has M7 straps of its own over it,
+pairs every 5.4 um with one pair beside the middle of its M6 supply pins.
 
 Scan
 ----
