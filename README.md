@@ -25,9 +25,9 @@ commit 3c4b08a, and the partition outline is fixed at a core of 155.52 x
 103.68 um (die 157.68 x 105.84 um). The top's die is 731.70 x 264.60 um.
 `signoff/pending` holds no open item.
 
-Still open: `make signoff` has not yet been run end to end in one clean
-checkout (both levels were built by its targets step by step, and the
-sign-off runs and own checks ran on those results). Known weaknesses:
+`make signoff` was run end to end in a clean checkout of commit ea428ef at
+eight threads: it rebuilt both levels to GDS, both sign-off runs said
+SIGNOFF PASS, and every own check passed (1 h 37 min). Known weaknesses:
 synthesis infers no clock gates, because every register is behind a clock
 mux; two mutants of the BIST fail map survive, since the map cannot be
 exercised from the ports; the literal-counter reset mutant is caught on 15 of
