@@ -33,3 +33,10 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: the frozen netlist's cells at 52% utilization
+# outside the macros, core 1:1.5 landscape, die 157.68 x 105.84 um
+[[goal]]
+figure = "die_area_um2"
+min = 16650
+max = 16730
