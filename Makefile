@@ -10,6 +10,9 @@ include tb/packer/packer.mk
 include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
+include flow/handoff_liberty.mk
+include flow/handoff_test.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff

@@ -1,0 +1,1 @@
+# Timing models of both levels for the hand-off

@@ -1,0 +1,1 @@
+# Scan definition and IR maps for the hand-off
