@@ -4,6 +4,9 @@ ifeq ($(origin SIM),undefined)
 include tools/tools.mk
 endif
 include tools/checks_tools.mk
+ifeq ($(origin stamp),undefined)
+include stamps.mk
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -52,7 +55,7 @@ export CHECKS_QUIET = $(CHECKS_PNR_QUIET)
 # in the same time step.
 CHECKS_MODELS = $(CHECKS_BUILD)/models
 CHECKS_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
-$(CHECKS_MODELS)/models.f: checks/checks.mk
+$(CHECKS_MODELS)/models.f: $(call stamp,checks/checks.mk)
 	@mkdir -p $(CHECKS_MODELS)
 	@rm -f $(CHECKS_MODELS)/*.v
 	@for file in $(filter-out %/dff.v,$(wildcard $(CHECKS_CELL_MODELS)/*.v)); do \

@@ -4,6 +4,9 @@ ifeq ($(origin SYNTH),undefined)
 include tools/tools.mk
 endif
 include tools/flow_tools.mk
+ifeq ($(origin stamp),undefined)
+include stamps.mk
+endif
 
 FLOW_BUILD ?= build/flow
 
@@ -21,11 +24,13 @@ EQUIV_LIBS = $(foreach flavour,LVT RVT SLVT,$(wildcard $(SYNTH_LIB_DIR)/asap7sc7
 LANE_PAIR_VIEWS = $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
 
 # Synthesis of each level
-$(FLOW_BUILD)/lane_pair/synth/lane_pair.v: $(LANE_PAIR_RTL) constraints/lane_pair_common.sdc constraints/lane_pair_flow.sdc tools/synth.tcl
+$(FLOW_BUILD)/lane_pair/synth/lane_pair.v: \
+    $(call stamp,$(LANE_PAIR_RTL) constraints/lane_pair_common.sdc constraints/lane_pair_flow.sdc tools/synth.tcl)
 	$(call synthesize,lane_pair,$(FLOW_BUILD)/lane_pair/synth,$(LANE_PAIR_RTL),constraints/lane_pair_flow.sdc,,$(FAKERAM_LIB))
 	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/lane_pair/synth/cell_count.txt
 
-$(FLOW_BUILD)/obu_top/synth/obu_top.v: $(OBU_TOP_RTL) constraints/obu_top_common.sdc constraints/obu_top_flow.sdc tools/synth.tcl
+$(FLOW_BUILD)/obu_top/synth/obu_top.v: \
+    $(call stamp,$(OBU_TOP_RTL) constraints/obu_top_common.sdc constraints/obu_top_flow.sdc tools/synth.tcl)
 	$(call synthesize,obu_top,$(FLOW_BUILD)/obu_top/synth,$(OBU_TOP_RTL),constraints/obu_top_flow.sdc,lane_pair,$(FAKERAM_LIB) $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib)
 	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/obu_top/synth/cell_count.txt
 
@@ -43,36 +48,37 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_WORK)/synth/$(1).v
 	echo "source $(CURDIR)/constraints/$(1)_flow.sdc" > $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$(call pnr,$(1),$$($(1)_WORK),do-1_synth)
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb flow/$(1)/config.mk $$(wildcard flow/scripts/$(1)_*.tcl) \
-    flow/scripts/pin_rows.tcl flow/scripts/scan_swap.tcl flow/scripts/taps.tcl
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(call stamp,flow/$(1)/config.mk \
+    $$(wildcard flow/scripts/$(1)_*.tcl) flow/scripts/pin_rows.tcl flow/scripts/scan_swap.tcl flow/scripts/taps.tcl)
 	$$(call pnr,$(1),$$($(1)_WORK),do-floorplan)
 
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl $$(wildcard flow/scripts/$(1)_global_place.tcl)
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb \
+    $$(call stamp,flow/scripts/scan_stitch.tcl $$(wildcard flow/scripts/$(1)_global_place.tcl))
 	$$(call pnr,$(1),$$($(1)_WORK),do-place)
 
-$$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb flow/scripts/report_place.tcl
+$$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb $$(call stamp,flow/scripts/report_place.tcl)
 	$$(call pnr,$(1),$$($(1)_WORK),run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place)
 
 place-$(1): $$($(1)_RESULTS)/3_place.def
 
 # Clock tree, with timing repair against the budgets of the built tree
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/scripts/clock_tree_start.tcl \
-    flow/scripts/clock_tree_finish.tcl $$(wildcard flow/scripts/$(1)_clock*.tcl) $$(wildcard flow/scripts/$(1)_reset*.tcl)
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(call stamp,flow/scripts/clock_tree_start.tcl \
+    flow/scripts/clock_tree_finish.tcl $$(wildcard flow/scripts/$(1)_clock*.tcl) $$(wildcard flow/scripts/$(1)_reset*.tcl))
 	$$(call pnr,$(1),$$($(1)_WORK),do-cts)
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) scan-chains-$(1)
 cts-$(1): $$($(1)_RESULTS)/4_cts.odb
 
 # Global route, judged by its overflow before any detailed routing
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/scripts/$(1)_route_layers.tcl)
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(call stamp,$$(wildcard flow/scripts/$(1)_route_layers.tcl))
 	$$(call pnr,$(1),$$($(1)_WORK),do-5_1_grt)
 
 grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
 
 # Detailed route, repair of the markers it left, and fill
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb flow/scripts/route_repair.tcl
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(call stamp,flow/scripts/route_repair.tcl)
 	$$(call pnr,$(1),$$($(1)_WORK),do-5_2_route)
 	$$(call pnr,$(1),$$($(1)_WORK),run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair)
 	$$(call pnr,$(1),$$($(1)_WORK),do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -93,7 +99,7 @@ gds-$(1): $$($(1)_RESULTS)/6_final.gds
 
 # Layout picture of the routed level, drawn by OpenROAD without a window
 .PHONY: picture-$(1)
-picture-$(1): $$($(1)_RESULTS)/6_final.def flow/scripts/layout_picture.tcl
+picture-$(1): $$($(1)_RESULTS)/6_final.def $$(call stamp,flow/scripts/layout_picture.tcl)
 	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$(abspath $$($(1)_WORK)) \
 	  OPENROAD_EXE=$$(shell command -v openroad) NUM_CORES=$(THREADS) PICTURE_DEF=$$(abspath $$<) \
@@ -101,7 +107,7 @@ picture-$(1): $$($(1)_RESULTS)/6_final.def flow/scripts/layout_picture.tcl
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=picture
 
 # Scan chain definition, traced on the final database
-$$($(1)_WORK)/scan_chains.json: $$($(1)_RESULTS)/6_final.def flow/scripts/scan_chains.tcl
+$$($(1)_WORK)/scan_chains.json: $$($(1)_RESULTS)/6_final.def $$(call stamp,flow/scripts/scan_chains.tcl)
 	$$(call pnr_script,flow/scripts/scan_chains.tcl,CHAIN_DB=$$($(1)_RESULTS)/6_final.odb CHAIN_FILE=$$@ \
 	  PARTITION_CHAINS=$$(if $$(filter obu_top,$(1)),$(FLOW_BUILD)/lane_pair/scan_chains.json))
 
@@ -170,7 +176,8 @@ $(eval $(call level_rules,obu_top))
 
 # Sign-off's feed points at the top's bumps, from its routed layout: a
 # generated file, committed with its generator
-signoff/obu_top_bumps.toml: $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/6_final.def flow/scripts/bump_sources.py
+signoff/obu_top_bumps.toml: $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/6_final.def \
+    $(call stamp,flow/scripts/bump_sources.py)
 	python3 flow/scripts/bump_sources.py --toml $@ $<
 
 # The check must fail on a wrong setting: here a partition routed up to M7

@@ -3,6 +3,9 @@
 ifndef SIM_COMPILE
 include tools/tools.mk
 endif
+ifeq ($(origin stamp),undefined)
+include stamps.mk
+endif
 
 BENCH_BUILD := build/bench
 BENCH_JOBS := 4
@@ -19,7 +22,7 @@ BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps \
 	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
 	--top-module obu_tb --Mdir $(BENCH_BUILD)/obj -o obu_tb
 
-$(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_TB) tb/bench.mk
+$(BENCH_PROGRAM): $(call stamp,$(BENCH_RTL) $(BENCH_TB) tb/bench.mk)
 	@mkdir -p $(BENCH_BUILD)
 	@echo "bench: building $(BENCH_PROGRAM)"
 	@$(SIM_COMPILE) $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_BUILD)/build.log 2>&1 \

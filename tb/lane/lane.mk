@@ -3,6 +3,9 @@
 ifndef SIM_COMPILE
 include tools/tools.mk
 endif
+ifeq ($(origin stamp),undefined)
+include stamps.mk
+endif
 
 PYTHON ?= python3
 LANE_THREADS ?= 4
@@ -29,13 +32,13 @@ lane-stimulus:
 			--out $(LANE_BUILD)/cases/$$name/expect.hex || exit 1; \
 	done
 
-$(LANE_BUILD)/obj/tb_lane: $(LANE_SOURCES)
+$(LANE_BUILD)/obj/tb_lane: $(call stamp,$(LANE_SOURCES))
 	@mkdir -p $(LANE_BUILD)
 	$(SIM_COMPILE) --binary --timing --assert -j $(LANE_THREADS) --timescale 1ns/1ps --top-module tb \
 		-Mdir $(LANE_BUILD)/obj -o tb_lane $(LANE_SOURCES) > $(LANE_BUILD)/compile.log 2>&1 \
 		|| (cat $(LANE_BUILD)/compile.log; exit 1)
 
-$(LANE_BUILD)/files.f: $(LANE_SOURCES)
+$(LANE_BUILD)/files.f: $(call stamp,$(LANE_SOURCES))
 	@mkdir -p $(LANE_BUILD)
 	@printf '%s\n' $(abspath $(LANE_SOURCES)) > $@
 

@@ -1,5 +1,9 @@
 # Packer unit testbench
 
+ifeq ($(origin stamp),undefined)
+include stamps.mk
+endif
+
 PACKER_BUILD := build/packer
 PACKER_THREADS := 4
 PACKER_RTL := rtl/luzon_pkg.sv rtl/packer_resolver.sv rtl/packer_reader.sv rtl/packer_output.sv \
@@ -14,7 +18,7 @@ PACKER_READY := 100 55 15
 
 .PHONY: packer packer-lint packer-4state
 
-$(PACKER_BIN): $(PACKER_RTL) $(PACKER_TB)
+$(PACKER_BIN): $(call stamp,$(PACKER_RTL) $(PACKER_TB))
 	@mkdir -p $(PACKER_BUILD)
 	$(SIM_COMPILE) --binary --timing --assert -Wno-fatal -j $(PACKER_THREADS) \
 		--Mdir $(PACKER_BUILD)/obj --top-module packer_tb -o packer_tb $(PACKER_RTL) $(PACKER_TB) \
