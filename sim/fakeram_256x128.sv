@@ -1,5 +1,16 @@
 // Simulation model of fakeram_256x128
 
+// Stuck read bits for testbenches. Add the end of an instance's hierarchical
+// name to macros, and every read of that instance returns stuck_value in bit
+// stuck_bit. Names are matched without backslashes and spaces, so that they
+// find the instance both in the RTL and in a flattened netlist, whose names
+// are escaped.
+package fakeram_256x128_fault;
+  string macros [$];
+  int stuck_bit = 0;
+  bit stuck_value = 1'b0;
+endpackage
+
 // A write replaces the word, and a read returns the word as it was before the
 // edge. The output holds its value in cycles without an access.
 module fakeram_256x128 (
@@ -12,6 +23,25 @@ module fakeram_256x128 (
 );
 
   logic [127:0] memory [256];
+  string path = "";
+  string name = "";
+
+  // keep the instance name without escapes
+  initial begin
+    path = $sformatf("%m");
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ")
+        name = {name, path.substr(i, i)};
+  end
+
+  function automatic bit faulty();
+    foreach (fakeram_256x128_fault::macros[index]) begin
+      string target = {".", fakeram_256x128_fault::macros[index]};
+      if (name.len() > target.len() && name.substr(name.len() - target.len(), name.len() - 1) == target)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -19,6 +49,9 @@ module fakeram_256x128 (
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
+      if (faulty()) begin
+        rd_out[fakeram_256x128_fault::stuck_bit] <= fakeram_256x128_fault::stuck_value;
+      end
     end
   end
 

@@ -188,6 +188,17 @@ module obu_tb;
     u_stream.discard = 0;
   endtask
 
+  // ERROR is clear from power-up until the first case, so reg_irq must stay
+  // low as the register port leaves reset.
+  task automatic check_quiet_irq();
+    for (int cycle_after = 1; cycle_after <= 8; cycle_after++) begin
+      @(posedge reg_clk);
+      #(0.1);
+      if (reg_irq !== 1'b0)
+        fail($sformatf("reg_irq %b in cycle %0d after reg_rst_n rose, with ERROR clear", reg_irq, cycle_after));
+    end
+  endtask
+
   task automatic power_up();
     note("power-up: both resets low, core and register clocks running");
     assert_core_reset();
@@ -195,6 +206,9 @@ module obu_tb;
     repeat (6) @(posedge reg_clk);
     #(2.3);
     reg_rst_n = 1'b1;
+    fork
+      check_quiet_irq();
+    join_none
     repeat (3) @(posedge core_clk);
     #(0.37);
     release_core_reset();
@@ -821,43 +835,117 @@ module obu_tb;
   localparam int BistDoneCycles = 2588;
   localparam int BistHoldCycles = 3;
 
-  // Memory BIST: March C- on every macro, then a return to functional mode.
-  // Look at bist_done shortly after each edge, so that every edge counts once.
-  task automatic run_bist();
+  // With bist_mode held high through a core reset, a new run starts as the
+  // core leaves reset. The top's own reset ends six cycles after core_rst_n
+  // rises, and the run then counts as if bist_mode had risen there. The
+  // interface guide gives no figure for this case yet.
+  localparam int BistResetDoneCycles = 6 + BistDoneCycles;
+
+  // Stuck read bit of the fault phase, first in macro 43 (lane 0's high tile
+  // buffer in u_pair_5) and then in one macro of every partition, each at
+  // another place in its partition, so that every partition's report must
+  // land in its own byte of the fail map.
+  localparam int FaultMacro = 43;
+  localparam int FaultBit = 77;
+
+  // Macro 8p+m is macro m of u_pair_p: 0 and 1 are lane 0's CDF bank, 2 and 3
+  // its tile buffer, and 4 to 7 the same for lane 1.
+  function automatic string macro_path(int macro);
+    string banks [4] = '{"u_cdf_lo", "u_cdf_hi", "u_tile_lo", "u_tile_hi"};
+    string lane = "u_lane_0";
+    if (macro % 8 >= 4)
+      lane = "g_lane_1.u_lane_1";
+    return $sformatf("u_pair_%0d.%s.%s.u_macro", macro / 8, lane, banks[macro % 4]);
+  endfunction
+
+  function automatic logic [63:0] partition_faults();
+    logic [63:0] map = '0;
+    for (int pair = 0; pair < 8; pair++)
+      map[8 * pair + 7 - pair] = 1'b1;
+    return map;
+  endfunction
+
+  task automatic place_faults(logic [63:0] map);
+    fakeram_256x128_fault::macros.delete();
+    fakeram_256x128_fault::stuck_bit = FaultBit;
+    fakeram_256x128_fault::stuck_value = 1'b0;
+    for (int macro = 0; macro < 64; macro++)
+      if (map[macro])
+        fakeram_256x128_fault::macros.push_back(macro_path(macro));
+  endtask
+
+  // Wait for bist_done and give the cycle that first samples it high. Look
+  // shortly after each edge, so that every edge counts once.
+  task automatic wait_bist_done(output int cycles);
+    int edges = 0;
+    while (bist_done !== 1'b1 && edges < 10000) begin
+      @(posedge core_clk);
+      #(0.1);
+      edges++;
+      if (bist_fail !== 1'b0 && bist_done !== 1'b1)
+        fail($sformatf("bist_fail %b before bist_done, %0d cycles into the run", bist_fail, edges));
+    end
+    cycles = edges + 1;
+  endtask
+
+  // Result of a finished run at the pins and in STATUS and the fail map
+  task automatic check_bist_result(logic [63:0] expected_map);
     logic [31:0] data;
-    int done_cycles = 0;
+    if (bist_fail !== (expected_map != '0))
+      fail(expected_map == '0 ? "bist_fail high" : $sformatf("bist_fail %b with a failing macro", bist_fail));
+    u_regs.read(RegStatus, data);
+    if (expected_map == '0 && data !== 32'h0000_0008)
+      fail($sformatf("STATUS %08h after BIST, expected bist_done alone", data));
+    if (expected_map != '0 && data !== 32'h0000_0018)
+      fail($sformatf("STATUS %08h after BIST, expected bist_done and bist_fail", data));
+    u_regs.check(RegBistFailLo, expected_map[31:0], "BIST_FAIL_LO");
+    u_regs.check(RegBistFailHi, expected_map[63:32], "BIST_FAIL_HI");
+  endtask
+
+  // Memory BIST: March C- on every macro, then a return to functional mode.
+  task automatic run_bist(logic [63:0] expected_map = '0);
+    int done_cycles;
     stop_clocks();
     note($sformatf("bist mode with sym_ready %04h, out_valid %b", sym_ready, out_valid));
     test_mode = 1'b1;
     bist_mode = 1'b1;
     start_clocks();
-    while (bist_done !== 1'b1 && done_cycles < 10000) begin
-      @(posedge core_clk);
-      #(0.1);
-      done_cycles++;
-      if (bist_fail !== 1'b0 && bist_done !== 1'b1)
-        fail($sformatf("bist_fail %b before bist_done, %0d cycles into the run", bist_fail, done_cycles));
-    end
+    wait_bist_done(done_cycles);
     if (bist_done !== 1'b1) begin
       fail("bist_done does not rise in 10,000 cycles");
       return;
     end
-    note($sformatf("bist_done in cycle %0d, bist_fail %b", done_cycles + 1, bist_fail));
-    if (done_cycles + 1 != BistDoneCycles)
-      fail($sformatf("bist_done rose in cycle %0d after bist_mode, expected %0d", done_cycles + 1, BistDoneCycles));
-    if (bist_fail !== 1'b0)
-      fail("bist_fail high");
-    u_regs.read(RegStatus, data);
-    if (data !== 32'h0000_0008)
-      fail($sformatf("STATUS %08h after BIST, expected bist_done alone", data));
-    u_regs.check(RegBistFailLo, 32'h0, "BIST_FAIL_LO");
-    u_regs.check(RegBistFailHi, 32'h0, "BIST_FAIL_HI");
+    note($sformatf("bist_done in cycle %0d, bist_fail %b", done_cycles, bist_fail));
+    if (done_cycles != BistDoneCycles)
+      fail($sformatf("bist_done rose in cycle %0d after bist_mode, expected %0d", done_cycles, BistDoneCycles));
+    check_bist_result(expected_map);
     repeat (200) @(posedge core_clk);
     if (bist_done !== 1'b1)
       fail("bist_done fell while bist_mode is high");
   endtask
 
+  // Lower bist_mode with the clocks stopped, then check that the result stays
+  // for BistHoldCycles and clears after.
+  task automatic leave_bist(logic expected_fail);
+    stop_clocks();
+    bist_mode = 1'b0;
+    test_mode = 1'b0;
+    start_clocks();
+    for (int cycle_after = 2; cycle_after <= 9; cycle_after++) begin
+      @(posedge core_clk);
+      #(0.1);
+      if (cycle_after <= BistHoldCycles && (bist_done !== 1'b1 || bist_fail !== expected_fail))
+        fail($sformatf("bist_done %b bist_fail %b in cycle %0d after bist_mode fell, expected the result to stay",
+                       bist_done, bist_fail, cycle_after));
+      if (cycle_after > BistHoldCycles && (bist_done !== 1'b0 || bist_fail !== 1'b0))
+        fail($sformatf("bist_done %b bist_fail %b in cycle %0d after bist_mode fell", bist_done, bist_fail,
+                       cycle_after));
+    end
+  endtask
+
   task automatic test_bist();
+    int done_cycles;
+    logic [63:0] spread_map = partition_faults();
     watchdog_ns = 100000.0;
     for (int session = 0; session < 2; session++) begin
       if (session == 0)
@@ -865,28 +953,25 @@ module obu_tb;
       else
         note("BIST: second run, ended by a core reset");
       run_bist();
-      if (session == 1) begin
+      if (session == 0) begin
+        leave_bist(1'b0);
+      end else begin
         #(0.45);
         assert_core_reset();
         repeat (8) @(posedge core_clk);
         if (bist_done !== 1'b0)
           fail("bist_done still high 8 cycles after core_rst_n fell");
-      end
-      stop_clocks();
-      bist_mode = 1'b0;
-      test_mode = 1'b0;
-      start_clocks();
-      for (int cycle_after = 2; cycle_after <= 9; cycle_after++) begin
-        @(posedge core_clk);
-        #(0.1);
-        if (session == 0 && cycle_after <= BistHoldCycles && (bist_done !== 1'b1 || bist_fail !== 1'b0))
-          fail($sformatf("bist_done %b bist_fail %b in cycle %0d after bist_mode fell, expected the result to stay",
-                         bist_done, bist_fail, cycle_after));
-        if ((session == 1 || cycle_after > BistHoldCycles) && (bist_done !== 1'b0 || bist_fail !== 1'b0))
-          fail($sformatf("bist_done %b bist_fail %b in cycle %0d after bist_mode fell", bist_done, bist_fail,
-                         cycle_after));
-      end
-      if (session == 1) begin
+        stop_clocks();
+        bist_mode = 1'b0;
+        test_mode = 1'b0;
+        start_clocks();
+        for (int cycle_after = 2; cycle_after <= 9; cycle_after++) begin
+          @(posedge core_clk);
+          #(0.1);
+          if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+            fail($sformatf("bist_done %b bist_fail %b in cycle %0d after bist_mode fell", bist_done, bist_fail,
+                           cycle_after));
+        end
         #(0.3);
         release_core_reset();
         repeat (12) @(posedge core_clk);
@@ -896,6 +981,58 @@ module obu_tb;
       u_regs.check(RegStatus, 32'h0, "STATUS after leaving bist mode");
       run_case(session == 0 ? "early_close" : "smoke");
     end
+
+    // fault in one macro
+    note($sformatf("BIST: third run, bit %0d of macro %0d (%s) stuck at 0", FaultBit, FaultMacro,
+                   macro_path(FaultMacro)));
+    place_faults(64'(1) << FaultMacro);
+    run_bist(64'(1) << FaultMacro);
+
+    // lift the fault and reset the core with bist_mode held high
+    note("BIST: fault lifted, core reset with bist_mode held high");
+    place_faults('0);
+    #(0.45);
+    assert_core_reset();
+    repeat (8) @(posedge core_clk);
+    #(0.1);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b bist_fail %b 8 cycles after core_rst_n fell", bist_done, bist_fail));
+    @(posedge core_clk);
+    #(0.3);
+    release_core_reset();
+
+    // fourth run from the end of the reset, with the fail map cleared meanwhile
+    note("BIST: fourth run, started by the end of the core reset");
+    fork
+      wait_bist_done(done_cycles);
+      begin
+        repeat (20) @(posedge core_clk);
+        u_regs.check(RegStatus, 32'h0, "STATUS in the run after the core reset");
+        u_regs.check(RegBistFailLo, 32'h0, "BIST_FAIL_LO in the run after the core reset");
+        u_regs.check(RegBistFailHi, 32'h0, "BIST_FAIL_HI in the run after the core reset");
+      end
+    join
+    if (bist_done !== 1'b1) begin
+      fail("bist_done does not rise in 10,000 cycles after the core reset");
+      return;
+    end
+    note($sformatf("bist_done in cycle %0d after core_rst_n rose, bist_fail %b", done_cycles, bist_fail));
+    if (done_cycles != BistResetDoneCycles)
+      fail($sformatf("bist_done rose in cycle %0d after core_rst_n, expected %0d", done_cycles, BistResetDoneCycles));
+    check_bist_result('0);
+    leave_bist(1'b0);
+
+    // fault in every partition at once
+    note($sformatf("BIST: fifth run, bit %0d stuck at 0 in macros %016h", FaultBit, spread_map));
+    place_faults(spread_map);
+    run_bist(spread_map);
+    leave_bist(1'b1);
+    place_faults('0);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail("bist_done or bist_fail high after leaving bist mode");
+    u_regs.check(RegStatus, 32'h0, "STATUS after leaving bist mode");
+    u_regs.check(RegBistFailLo, spread_map[31:0], "BIST_FAIL_LO after leaving bist mode");
+    u_regs.check(RegBistFailHi, spread_map[63:32], "BIST_FAIL_HI after leaving bist mode");
   endtask
 
   //--------------------------------------------------------------------------
