@@ -7,7 +7,3 @@ handoff_pnr = env $(2) $(PNR) -exit -no_init -threads $(THREADS) $(1)
 # The router's warnings and errors, by their tags. Any of them on a view
 # that the read-back reads fails the read-back.
 HANDOFF_PNR_FAULTS = ^\[(WARNING|ERROR|CRITICAL) |^Error
-
-# The router's first lines, which name its build, kept out of the logs'
-# summaries
-HANDOFF_PNR_QUIET = ^(generated-by|read |\[INFO ORD-0030\])
