@@ -467,6 +467,25 @@ registers. The tree builder builds only the trees behind the clock muxes and
 the phase gates. The partitions' reset, from the last reset pipeline stage
 beside the mux, is distributed the same way beside the trunk.
 
+The insertion cap is there so that the chip can balance this block's clock
+against the tokenizer that feeds it. It therefore applies to the delay from
+the ``core_clk`` pin of ``obu_top`` to the clock pins of every register and
+SRAM of both levels, at the slow corner, with the parasitics of the final
+layouts. The driving cell that the constraints put on the port (BUFx2, about
+9 ps at the slow corner with the port wire) belongs to the chip and is left
+out. The cap and the 100 ps skew are judged on the nominal arrival, the
+midpoint of the early (0.95) and late (1.05) derated arrivals, and again on
+the late-derated arrival, which is what the chip's timing sees on the
+block's late side. The split into the top tree and the partition tree is
+judged on the nominal arrival at the partition clock pins.
+
+The sign-off command's clock figures measure something else: for each clock
+and mode, the mean nominal arrival at the registers that the ports reach,
+counted from the clock's source ahead of the driving cell. Its largest value
+(``clock_latency_ns``) is the shift clock in shift mode, which reaches the
+core registers from ``test_clk`` through the phase logic and the core clock
+mux, so it says nothing about the core clock's insertion.
+
 The drops of the two levels add, so the limit is shared between them. The
 bumps carry VDD and VSS each on a 50 um grid on M9, offset by 25 um from each
 other, each a 16 um pad. M8 and M9 carry supplies only, in 2.0 um straps of

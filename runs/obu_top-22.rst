@@ -29,7 +29,7 @@ clock came out as in obu_top-20.
      - +0.041 / +0.035 ns
    * - Hold slack, fast: func and bist / shift
      - +0.015 / +0.016 ns
-   * - Clock latency (mean at the top's registers, slow), skew, slew
+   * - Clock latency (the largest mean arrival at port registers: shift_clk0 in shift mode, slow), skew, slew
      - 0.564 ns, 0.021 ns, 22 ps
    * - Port skew
      - 0.017 ns
