@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Judge the log of one read-back session."""
+
+import os
+import re
+import sys
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: handoff_judge.py NAME LOG FAULTS")
+    name, log, faults = sys.argv[1:]
+    fault = re.compile(faults)
+
+    # Sessions mark each file they read as a view or as the kit's, so that
+    # the kit's own warnings are shown but never fail a view
+    mark = re.compile(r"^handoff: reading (view|kit) (\S+)")
+    section, source = "kit", "session start"
+    views, on_views, on_kit = [], [], []
+    finished = False
+    try:
+        lines = open(log, errors="replace").read().splitlines()
+    except OSError as error:
+        sys.exit("%s: FAIL, no log (%s)" % (name, error))
+
+    for line in lines:
+        found = mark.match(line)
+        if found:
+            section, source = found.groups()
+            if section == "view":
+                views.append(source)
+            continue
+        if line.startswith("handoff: done"):
+            finished = True
+        if fault.search(line):
+            (on_views if section == "view" else on_kit).append((source, line.strip()))
+
+    if on_kit:
+        print("%s: %d warnings on the kit's own files, not judged, for example:" % (name, len(on_kit)))
+        for source, line in on_kit[:2]:
+            print("  %s" % line[:160])
+    if not views:
+        print("%s: FAIL, the session read no view" % name)
+        sys.exit(1)
+    if on_views:
+        print("%s: FAIL, warnings or errors on the views (%d lines):" % (name, len(on_views)))
+        for source, line in on_views[:10]:
+            print("  %s: %s" % (source, line[:200]))
+        sys.exit(1)
+    if not finished:
+        print("%s: FAIL, the session ended before its last step; see %s" % (name, log))
+        sys.exit(1)
+    print("%s: pass, no warning on %s" % (name, ", ".join(os.path.basename(view) for view in views)))
+
+
+if __name__ == "__main__":
+    main()
