@@ -129,16 +129,17 @@ handoff-read-gds-$(1):
 	$$(HANDOFF_PYTHON) flow/scripts/handoff_gds.py check $$(VIEWS_OUT_$(1))/gds/$(1).gds $(1) $$(VIEWS_FINAL_$(1))/6_final.def \
 	  $$(if $$(filter obu_top,$(1)),lane_pair) fakeram_256x128
 
-# Abstracts and the netlist with supplies in the router, then the abstract
-# against the routed level
+# Abstracts, the netlist with supplies and the slow timing model, where it
+# is built yet, in the router, then the abstract against the routed level
 handoff-read-lef-$(1):
 	$$(call views_require,$$(VIEWS_OUT_$(1))/lef/$(1).lef $$(VIEWS_OUT_$(1))/netlist/$(1)_pwr.v \
 	  $$(if $$(filter obu_top,$(1)),$(HANDOFF)/lane_pair/lef/lane_pair.lef $$(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib))
 	@$$(call views_session,handoff_read $(1) abstracts,$$(VIEWS_LOGS_$(1))/read_views.log,\
 	  $$(call handoff_pnr,flow/scripts/handoff_read_views.tcl,HANDOFF_LEVEL=$(1) HANDOFF_KIT_LEFS="$(HANDOFF_KIT_LEFS)" \
 	  HANDOFF_VIEW_LEFS="$$(if $$(filter obu_top,$(1)),$(HANDOFF)/lane_pair/lef/lane_pair.lef) $$(VIEWS_OUT_$(1))/lef/$(1).lef" \
-	  HANDOFF_KIT_LIBS="$$(HANDOFF_KIT_LIBS_slow) $$(if $$(filter obu_top,$(1)),$$(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib)" \
-	  HANDOFF_NETLIST=$$(VIEWS_OUT_$(1))/netlist/$(1)_pwr.v),$(HANDOFF_PNR_FAULTS))
+	  HANDOFF_KIT_LIBS="$$(HANDOFF_KIT_LIBS_slow)" \
+	  HANDOFF_BLOCK_LIBS="$$(if $$(filter obu_top,$(1)),$$(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib)" \
+	  HANDOFF_NETLIST=$$(VIEWS_OUT_$(1))/netlist/$(1)_pwr.v HANDOFF_VIEW_LIBS="$$(wildcard $$(HANDOFF_LIBS_$(1))/$(1)_slow.lib)"),$(HANDOFF_PNR_FAULTS))
 	python3 flow/scripts/handoff_lef.py $$(VIEWS_OUT_$(1))/lef/$(1).lef $$(VIEWS_FINAL_$(1))/6_final.def $(1) \
 	  $$(if $$(filter obu_top,$(1)),--bumps)
 

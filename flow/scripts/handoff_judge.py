@@ -43,7 +43,8 @@ def main():
         print("%s: FAIL, the session read no view" % name)
         sys.exit(1)
     if on_views:
-        print("%s: FAIL, warnings or errors on the views (%d lines):" % (name, len(on_views)))
+        count = "a warning or error" if len(on_views) == 1 else "%d warnings or errors" % len(on_views)
+        print("%s: FAIL, %s on the views:" % (name, count))
         for source, line in on_views[:10]:
             print("  %s: %s" % (source, line[:200]))
         sys.exit(1)

@@ -45,13 +45,11 @@ if {[llength $abstracts]} {
   }
 }
 
-# Read the timing models
-read_files view read_liberty [setting HANDOFF_VIEW_LIBS]
-
 # Link the netlist with supplies against the abstracts and the kit's cells
 set netlist [setting HANDOFF_NETLIST]
 if {$netlist ne ""} {
   read_files kit read_liberty [setting HANDOFF_KIT_LIBS]
+  read_files view read_liberty [setting HANDOFF_BLOCK_LIBS]
 
   # The kit has no timing for fill, decap and tap cells, and the router
   # warns of every such master at the link. The check below names any
@@ -82,5 +80,9 @@ if {$netlist ne ""} {
   }
   puts "handoff_read: [llength [$block getInsts]] instances linked, each with timing but fill, decaps and taps"
 }
+
+# Read the timing models, after the link, since a model of the level
+# itself would otherwise stand for its netlist
+read_files view read_liberty [setting HANDOFF_VIEW_LIBS]
 
 puts "handoff: done"
