@@ -227,7 +227,7 @@ define views_expect_failure
 	  echo "handoff-selftest $(1): FAIL, the read-back passed a damaged view; see $(VIEWS_SELFTEST)/$(1).log"; exit 1; \
 	elif grep -q -E '$(3)' $(VIEWS_SELFTEST)/$(1).log; then \
 	  echo "handoff-selftest $(1): pass, the read-back failed as it must:"; \
-	  grep -m 1 -B 2 -A 1 -E '$(3)' $(VIEWS_SELFTEST)/$(1).log | sed 's/^/  /'; \
+	  grep -m 1 -B 1 -E '$(3)' $(VIEWS_SELFTEST)/$(1).log | sed 's/^/  /'; \
 	else \
 	  echo "handoff-selftest $(1): FAIL, the read-back failed for another reason; see $(VIEWS_SELFTEST)/$(1).log"; \
 	  tail -5 $(VIEWS_SELFTEST)/$(1).log; exit 1; \
@@ -244,15 +244,25 @@ handoff-selftest: handoff-views-obu_top handoff-views-lane_pair
 	  $(HANDOFF)/obu_top/lef/obu_top.lef > $(VIEWS_SELFTEST)/lef/obu_top/lef/obu_top.lef
 	@echo "handoff-selftest lef: obu_top.lef without the RECT of pin out_valid"
 	$(call views_expect_failure,lef,handoff-read-lef-obu_top HANDOFF=$(VIEWS_SELFTEST)/lef \
-	  HANDOFF_WORK=$(VIEWS_SELFTEST)/lef_logs,handoff_read obu_top abstracts: FAIL)
+	  HANDOFF_WORK=$(VIEWS_SELFTEST)/lef_logs,obu_top has pins without a shape: out_valid)
 
 	$(call views_damaged_copy,$(VIEWS_SELFTEST)/spef,spef)
 	@rm $(VIEWS_SELFTEST)/spef/obu_top/spef/obu_top_slow.spef
 	@head -c 20000000 $(HANDOFF)/obu_top/spef/obu_top_slow.spef > $(VIEWS_SELFTEST)/spef/obu_top/spef/obu_top_slow.spef
 	@echo "handoff-selftest spef: obu_top_slow.spef cut off after 20 MB"
 	$(call views_expect_failure,spef,handoff-read-timing-obu_top HANDOFF=$(VIEWS_SELFTEST)/spef \
-	  HANDOFF_WORK=$(VIEWS_SELFTEST)/spef_logs HANDOFF_MODES=func HANDOFF_CORNERS=slow,handoff_timing obu_top func slow: FAIL)
+	  HANDOFF_WORK=$(VIEWS_SELFTEST)/spef_logs HANDOFF_MODES=func HANDOFF_CORNERS=slow,obu_top_slow.spef line [0-9]+. syntax error)
+
+	$(call views_require,$(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib)
+	@mkdir -p $(VIEWS_SELFTEST)/lib
+	@sed -E 's/pin *\( *"?bist_mode"? *\)/pin("bist_modx")/' $(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib \
+	  > $(VIEWS_SELFTEST)/lib/lane_pair_slow.lib
+	@grep -q bist_modx $(VIEWS_SELFTEST)/lib/lane_pair_slow.lib \
+	  || { echo "handoff-selftest lib: FAIL, no pin bist_mode to rename"; exit 1; }
+	@echo "handoff-selftest lib: lane_pair_slow.lib with pin bist_mode renamed bist_modx"
+	$(call views_expect_failure,lib,handoff-read-lef-lane_pair HANDOFF_LIBS_lane_pair=$(abspath $(VIEWS_SELFTEST)/lib) \
+	  HANDOFF_WORK=$(VIEWS_SELFTEST)/lib_logs,and its abstract differ. model only: bist_modx)
 
 	@echo "handoff-selftest sdc: the project's own func constraints, which source their common file"
-	$(call views_expect_failure,sdc,handoff-sdc-check HANDOFF_SDC_CHECKED=constraints/obu_top_func.sdc,handoff_sdc: FAIL)
+	$(call views_expect_failure,sdc,handoff-sdc-check HANDOFF_SDC_CHECKED=constraints/obu_top_func.sdc,obu_top_func.sdc names a path)
 	@echo "handoff-selftest: pass, every damaged view was refused"

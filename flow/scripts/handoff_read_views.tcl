@@ -16,6 +16,7 @@ proc setting {name} {
 
 # Read the kit's layers and cells, then the abstracts
 set abstracts [setting HANDOFF_VIEW_LEFS]
+set masters {}
 if {[llength $abstracts]} {
   read_files kit read_lef [setting HANDOFF_KIT_LEFS]
   set before [llength [[ord::get_db] getLibs]]
@@ -24,6 +25,7 @@ if {[llength $abstracts]} {
   # Check that every pin of an abstract has a shape
   foreach library [lrange [[ord::get_db] getLibs] $before end] {
     foreach master [$library getMasters] {
+      lappend masters $master
       set bare {}
       foreach mterm [$master getMTerms] {
         set shapes 0
@@ -84,5 +86,27 @@ if {$netlist ne ""} {
 # Read the timing models, after the link, since a model of the level
 # itself would otherwise stand for its netlist
 read_files view read_liberty [setting HANDOFF_VIEW_LIBS]
+
+# Check that each model has exactly the signal pins of its abstract
+foreach master $masters {
+  set signals {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend signals [$mterm getName]
+    }
+  }
+  set signals [lsort $signals]
+  foreach cell [get_lib_cells -quiet */[$master getName]] {
+    set modelled [lsort [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]]
+    if {$modelled ne $signals} {
+      set only_model [lmap pin $modelled {expr {$pin in $signals ? [continue] : $pin}}]
+      set only_abstract [lmap pin $signals {expr {$pin in $modelled ? [continue] : $pin}}]
+      puts "handoff_read: FAIL, [get_full_name $cell] and its abstract differ, model only:\
+        [lrange $only_model 0 4], abstract only: [lrange $only_abstract 0 4]"
+      exit 1
+    }
+    puts "handoff_read: [get_full_name $cell] has the [llength $signals] signal pins of its abstract"
+  }
+}
 
 puts "handoff: done"
