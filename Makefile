@@ -17,7 +17,7 @@ include flow/handoff_test.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help units ci ci-signoff ci-early signoff
+.PHONY: help units ci ci-signoff ci-early ci-early-lane_pair ci-early-obu_top signoff
 
 help:
 	@echo "make model       reference model self-test and test cases"
@@ -25,22 +25,80 @@ help:
 	@echo "make bench       top-level testbench, every run"
 	@echo "make place-lane_pair, place-obu_top   synthesis, floorplan and global placement"
 	@echo "make own-checks  the project's own sign-off scripts, after a sign-off run"
-	@echo "make ci          what CI runs"
+	@echo "make ci          what CI runs, one step after another (make -j 3 -k ci runs them side by side)"
 
 # unit benches
 units: lane-test pair-test packer
 
-# sign-off checks that need only the sources, on the top
-ci-signoff:
+# sign-off checks that need only the sources, on the top. The mutants run
+# apart from the rest, so that CI can run them side by side.
+.PHONY: ci-signoff-top ci-signoff-mutants
+ci-signoff: ci-signoff-top ci-signoff-mutants
+
+ci-signoff-top:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/obu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_obu_top
+	$(SIGNOFF) run signoff/obu_top.toml --only lock,design,bench,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/ci_obu_top
+
+ci-signoff-mutants:
+	$(SIGNOFF) run signoff/obu_top.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_obu_top_mutants
 
 # constraints of every level before routing
-ci-early: place-lane_pair synth-obu_top
-	$(SIGNOFF) run signoff/lane_pair.toml --early $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base/3_place.def \
-	  --out $(SIGNOFF_OUT)/early_lane_pair
-	$(SIGNOFF) run signoff/obu_top.toml --early $(FLOW_BUILD)/obu_top/synth/obu_top.v \
-	  --out $(SIGNOFF_OUT)/early_obu_top
+ci-early: ci-early-lane_pair ci-early-obu_top
 
-ci: model-check units ci-signoff ci-flow check-test ci-early
+ci-early-lane_pair: place-lane_pair
+	$(SIGNOFF) run signoff/lane_pair.toml --early $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base/3_place.def \
+	  -j $(THREADS) --out $(SIGNOFF_OUT)/early_lane_pair
+
+ci-early-obu_top: synth-obu_top
+	$(SIGNOFF) run signoff/obu_top.toml --early $(FLOW_BUILD)/obu_top/synth/obu_top.v \
+	  -j $(THREADS) --out $(SIGNOFF_OUT)/early_obu_top
+
+# CI steps, each logged by .ci/step into CI_LOGS. A step runs its own make
+# with -j 1, because the flow's stage targets call make on several steps at
+# once and would run them side by side. The steps after the partition's
+# placement wait for it, so that nothing is built twice.
+CI_LOGS ?= build/ci
+ci_step = CI_LOGS=$(CI_LOGS) .ci/step $(1) $(MAKE) --no-print-directory -j 1 $(2)
+CI_STEPS ?= top-mutants pair-place model units top-signoff top-synth top-early pair-early pair-equivalence pair-checks \
+  check-test
+.PHONY: ci-steps ci-step-top-mutants ci-step-pair-place ci-step-model ci-step-units ci-step-top-signoff ci-step-top-synth \
+  ci-step-top-early ci-step-pair-early ci-step-pair-equivalence ci-step-pair-checks ci-step-check-test
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-step-model:
+	@$(call ci_step,model,model-check)
+
+ci-step-units:
+	@$(call ci_step,units,units)
+
+ci-step-top-signoff:
+	@$(call ci_step,top-signoff,ci-signoff-top)
+
+ci-step-top-mutants:
+	@$(call ci_step,top-mutants,ci-signoff-mutants)
+
+ci-step-pair-place:
+	@$(call ci_step,pair-place,place-lane_pair)
+
+ci-step-pair-checks: ci-step-pair-place
+	@$(call ci_step,pair-checks,placed-check-lane_pair check-lane_pair)
+
+ci-step-pair-equivalence: ci-step-pair-place
+	@$(call ci_step,pair-equivalence,equiv-lane_pair)
+
+ci-step-check-test: ci-step-pair-place
+	@$(call ci_step,check-test,check-test)
+
+ci-step-pair-early: ci-step-pair-place
+	@$(call ci_step,pair-early,ci-early-lane_pair)
+
+ci-step-top-synth: ci-step-pair-place
+	@$(call ci_step,top-synth,synth-obu_top)
+
+ci-step-top-early: ci-step-top-synth
+	@$(call ci_step,top-early,ci-early-obu_top)
+
+ci: $(addprefix ci-step-,$(CI_STEPS))
 	@echo "ci: every step passed"
