@@ -192,8 +192,8 @@ bit on each ``scan_in`` and sample each ``scan_out`` before the rising edge of
 ``test_clk``. A burst that starts at another phase loses bits at the column
 boundaries.
 
-One load takes as many groups as the longest chain has cells (844 at the top,
-3,376 ``test_clk`` cycles). The bit that you drive in the last group ends in
+One load takes as many groups as the longest chain has cells: 844 at the top
+(3,376 ``test_clk`` cycles), and 670 in a partition on its own. The bit that you drive in the last group ends in
 cell 0, and the bit driven ``k`` groups earlier ends in cell ``k``. On a
 shorter chain the first bits fall out of it and can be anything. To leave the
 value ``v`` in a cell, drive ``v`` at ``scan_in`` if the cell is upright, and
