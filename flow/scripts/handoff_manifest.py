@@ -50,7 +50,7 @@ def commit():
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     changed = subprocess.run(["git", "status", "--porcelain", "--", "Makefile", "flow", "constraints", "tools"],
                              capture_output=True, text=True, check=True).stdout.strip()
-    return head + (" (work tree dirty)" if changed else "")
+    return head + ("-dirty" if changed else "")
 
 
 def main():
@@ -58,6 +58,17 @@ def main():
         sys.exit("usage: handoff_manifest.py HANDOFF_FOLDER")
     folder = sys.argv[1]
     readme(folder)
+
+    # A file whose content the last manifest lists keeps the commit it was
+    # built from there, since make leaves unchanged views as they are
+    manifest = os.path.join(folder, "MANIFEST")
+    built = {}
+    if os.path.isfile(manifest):
+        for line in open(manifest):
+            fields = line.split()
+            if len(fields) == 4 and not line.startswith("#"):
+                built[(fields[3], fields[1])] = fields[2]
+    current = commit()
 
     # List every file but the manifest itself
     entries = []
@@ -72,11 +83,12 @@ def main():
             with open(path, "rb") as content:
                 for block in iter(lambda: content.read(1 << 20), b""):
                     digest.update(block)
-            entries.append((relative, os.path.getsize(path), digest.hexdigest()))
+            digest = digest.hexdigest()
+            entries.append((relative, os.path.getsize(path), digest, built.get((relative, digest), current)))
 
-    text = "# Built from commit %s\n# size_bytes sha256 path\n" % commit()
-    text += "".join("%d %s %s\n" % (size, digest, path) for path, size, digest in entries)
-    manifest = os.path.join(folder, "MANIFEST")
+    text = "# Hand-off at commit %s (-dirty: the work tree differed from it)\n" % current
+    text += "# size_bytes sha256 built_from_commit path\n"
+    text += "".join("%d %s %s %s\n" % (size, digest, source, path) for path, size, digest, source in entries)
     if os.path.isfile(manifest) and open(manifest).read() == text:
         print("handoff_manifest: %s unchanged, %d files" % (manifest, len(entries)))
         return
