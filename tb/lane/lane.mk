@@ -21,7 +21,7 @@ LANE_SOURCES := $(LANE_RTL) tb/lane/tb_lane.sv
 # luzon_pkg also holds constants of other units, which the lane does not use,
 # and the checks' armed flags start at 0 by their declaration on purpose
 lane-lint:
-	$(SIM_COMPILE) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT --top-module tile_lane $(LANE_RTL)
+	$(SIM_COMPILE) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT --top-module tile_lane tb/lane/lint.vlt $(LANE_RTL)
 
 # write the stimulus, then the expected tiles from the reference model
 lane-stimulus:
