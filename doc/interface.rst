@@ -342,6 +342,11 @@ output idle. Macro ``8p+m`` is macro ``m`` of ``u_pair_p``: 0 and 1 are lane 0's
 CDF bank (entries 0 to 7 and 8 to 15), 2 and 3 its tile buffer (words 0 to
 255 and 256 to 511), and 4 to 7 the same for lane 1.
 
+To see a failing run in simulation, use the top-level testbench's ``bist``
+run. It makes one read bit stick in macro 43 through the simulation model of
+``fakeram_256x128``, and later in one macro of every partition, and checks
+``bist_fail``, ``STATUS`` and the fail map against this section.
+
 Registers
 ---------
 
