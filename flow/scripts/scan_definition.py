@@ -175,7 +175,7 @@ def read_table(path):
     return rows
 
 
-def check(chains_file, folder):
+def check(chains_file, folder, partition_folder=None):
     """The written definition against the traced chains"""
     traced = load_json(chains_file, "traced chains")
     definition = load_json(os.path.join(folder, "scan_definition.json"), "scan chain definition")
@@ -214,12 +214,33 @@ def check(chains_file, folder):
         if table.get(index) != (ends[0], ends[1], length, chain.get("output_inverted")):
             faults.append(f"chain {index} table row {table.get(index)} differs from the traced chain")
 
+    # Compare each partition segment with the partition's own chain
+    if partition_folder:
+        partition = load_json(os.path.join(partition_folder, "scan_definition.json"), "partition definition")
+        own = partition.get("chains", [])
+        for entry in defined:
+            for segment in entry.get("segments", []):
+                if segment.get("kind") != "partition":
+                    continue
+                index = entry["index"] % 4
+                if index >= len(own):
+                    faults.append(f"chain {entry['index']} has no partition chain {index}")
+                    continue
+                first = segment["first"]
+                cells = entry["cells"][first:first + segment["length"]]
+                names = [cell["name"].split("/", 1)[-1] for cell in cells]
+                flips = {cell["inverted"] ^ theirs["inverted"] for cell, theirs in zip(cells, own[index]["cells"])}
+                if names != [cell["name"] for cell in own[index]["cells"]] or len(flips) != 1:
+                    faults.append(f"chain {entry['index']} segment {segment['block']} is not partition chain {index}")
+
     if faults:
         for fault in faults[:10]:
             print(f"scan_definition: {fault}")
         fail(f"{len(faults)} differences between {folder} and {chains_file}")
     cells = sum(len(chain["cells"]) for chain in chains)
     print(f"scan_definition: pass, {len(chains)} chains and {cells} cells agree with {chains_file}")
+    if partition_folder:
+        print(f"scan_definition: pass, every partition segment is its partition's chain in {partition_folder}")
 
 
 def damage(chains_file, output, chain, cells):
@@ -242,6 +263,7 @@ def main():
     verify = commands.add_parser("check")
     verify.add_argument("--chains", required=True)
     verify.add_argument("--definition", required=True)
+    verify.add_argument("--partition", help="the partition's definition, to compare the top's segments with")
     cut = commands.add_parser("damage")
     cut.add_argument("--chains", required=True)
     cut.add_argument("--out", required=True)
@@ -258,7 +280,7 @@ def main():
         print(f"scan_definition: {definition['design']}, {len(definition['chains'])} chains of "
               f"{definition['shortest']} to {definition['longest']} cells written to {arguments.out}")
     elif arguments.command == "check":
-        check(arguments.chains, arguments.definition)
+        check(arguments.chains, arguments.definition, arguments.partition)
     else:
         os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
         damage(arguments.chains, arguments.out, arguments.chain, arguments.cells)
