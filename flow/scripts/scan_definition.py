@@ -45,7 +45,7 @@ def read_clocks(path):
 
 
 def expected_clock(design, block):
-    """The clock that the specification gives a segment"""
+    """Shift clock of a segment: its column's phase in a partition, phase 0 at the top"""
     match = PARTITION.match(block)
     if design == "lane_pair":
         return "shift_clk"
@@ -85,7 +85,7 @@ def build(chains_file, clocks_file):
             on = clocks.get(name, set())
             if len(on) != 1:
                 fail(f"chain {index} cell {position} {name} is on shift clocks {sorted(on) or 'none'}")
-            clock = on.pop()
+            (clock,) = on
             block = cell["block"]
             if not segments or segments[-1]["block"] != block:
                 kind = "top" if block == design and design != "lane_pair" else "partition"
