@@ -40,14 +40,20 @@ HANDOFF_NETLISTS_obu_top = $(HANDOFF_PAIR_NETLIST) $(HANDOFF_TOP_NETLIST)
 HANDOFF_CHAINS_lane_pair ?= $(FLOW_BUILD)/lane_pair/scan_chains.json
 HANDOFF_CHAINS_obu_top ?= $(FLOW_BUILD)/obu_top/scan_chains.json
 
+# The protocol goes with its pictures, so that its copy shows them
+HANDOFF_PROTOCOL_PICTURES = doc/obu_top_strips.png $(foreach level,lane_pair obu_top,\
+  $(foreach net,VDD VSS,$(foreach workload,functional shift,doc/ir/$(level).$(net).$(workload).png)))
+
 # The top's partition segments are compared with the partition's own chains
 HANDOFF_SCAN_BEFORE_obu_top = handoff-scan-lane_pair
 HANDOFF_SCAN_PARTITION_obu_top = --partition $(HANDOFF_BUILD)/lane_pair/scan
 
 define handoff_scan_rules
 handoff-scan-$(1): scan-chains-$(1) $$(HANDOFF_SCAN_BEFORE_$(1))
-	$$(call handoff_require,$$(HANDOFF_CHAINS_$(1)) $$(HANDOFF_NETLISTS_$(1)) $$(HANDOFF_SCAN_LIBS) doc/test_protocol.rst)
-	@mkdir -p $(HANDOFF_BUILD)/$(1)/scan
+	$$(call handoff_require,$$(HANDOFF_CHAINS_$(1)) $$(HANDOFF_NETLISTS_$(1)) $$(HANDOFF_SCAN_LIBS) \
+	  doc/test_protocol.rst $$(HANDOFF_PROTOCOL_PICTURES))
+	@mkdir -p $(HANDOFF_BUILD)/$(1)/scan/ir
+	@rm -f $(HANDOFF_TEST_WORK)/$(1)/scan_clocks.txt
 	$$(call handoff_logged,scan_clocks,$(HANDOFF_TEST_WORK)/$(1)/scan_clocks.log,\
 	  $$(call handoff_test_pnr,flow/scripts/scan_clocks.tcl,SCAN_LIBS="$$(HANDOFF_SCAN_LIBS)" \
 	  SCAN_NETLISTS="$$(HANDOFF_NETLISTS_$(1))" SCAN_TOP=$(1) SCAN_SDC=constraints/$(1)_shift.sdc \
@@ -56,7 +62,8 @@ handoff-scan-$(1): scan-chains-$(1) $$(HANDOFF_SCAN_BEFORE_$(1))
 	  --clocks $(HANDOFF_TEST_WORK)/$(1)/scan_clocks.txt --out $(HANDOFF_BUILD)/$(1)/scan
 	@python3 flow/scripts/scan_definition.py check --chains $$(HANDOFF_CHAINS_$(1)) \
 	  --definition $(HANDOFF_BUILD)/$(1)/scan $$(HANDOFF_SCAN_PARTITION_$(1))
-	@cp doc/test_protocol.rst $(HANDOFF_BUILD)/$(1)/scan/
+	@cp doc/test_protocol.rst doc/obu_top_strips.png $(HANDOFF_BUILD)/$(1)/scan/
+	@cp doc/ir/*.png $(HANDOFF_BUILD)/$(1)/scan/ir/
 	@echo "handoff-scan-$(1): definition and test protocol in $(HANDOFF_BUILD)/$(1)/scan"
 endef
 $(eval $(call handoff_scan_rules,lane_pair))
