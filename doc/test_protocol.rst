@@ -212,6 +212,10 @@ Capture
 #. Send the launch and capture pulses on ``core_clk``.
 #. Stop ``core_clk`` low, and raise ``scan_en`` for the next load.
 
+``reg_clk`` stays stopped through capture, so the cells of the register
+port's front end, which run on it, keep the bits shifted into them and
+unload them unchanged.
+
 The pulses run the logic from the scan data, so ``out_valid`` and
 ``reg_ack`` may show a beat or an acknowledge from the first shift burst on.
 Ignore both until a core reset and a register reset in functional mode have
