@@ -59,13 +59,13 @@ ci-early-obu_top: synth-obu_top
 # placement wait for it, so that nothing is built twice.
 CI_LOGS ?= build/ci
 ci_step = CI_LOGS=$(CI_LOGS) .ci/step $(1) $(MAKE) --no-print-directory -j 1 $(2)
-CI_STEPS ?= top-mutants pair-place model units top-signoff top-synth top-early pair-early pair-equivalence pair-checks \
-  check-test
-.PHONY: ci-steps ci-step-top-mutants ci-step-pair-place ci-step-model ci-step-units ci-step-top-signoff ci-step-top-synth \
+CI_STEPS ?= top-mutants pair-place model units top-signoff top-early pair-early pair-equivalence pair-checks check-test
+.PHONY: ci-steps ci-step-top-mutants ci-step-pair-place ci-step-model ci-step-units ci-step-top-signoff \
   ci-step-top-early ci-step-pair-early ci-step-pair-equivalence ci-step-pair-checks ci-step-check-test
 
+# names of the steps, as the table shows them
 ci-steps:
-	@echo $(CI_STEPS)
+	@echo $(CI_STEPS:top-early=top-synth top-early)
 
 ci-step-model:
 	@$(call ci_step,model,model-check)
@@ -94,10 +94,10 @@ ci-step-check-test: ci-step-pair-place
 ci-step-pair-early: ci-step-pair-place
 	@$(call ci_step,pair-early,ci-early-lane_pair)
 
-ci-step-top-synth: ci-step-pair-place
+# The top's early run follows its synthesis in the same slot, because make
+# would otherwise give the slot to a later step first.
+ci-step-top-early: ci-step-pair-place
 	@$(call ci_step,top-synth,synth-obu_top)
-
-ci-step-top-early: ci-step-top-synth
 	@$(call ci_step,top-early,ci-early-obu_top)
 
 ci: $(addprefix ci-step-,$(CI_STEPS))
