@@ -2,9 +2,9 @@
 
 // Stuck read bits for testbenches. Add the end of an instance's hierarchical
 // name to macros, and every read of that instance returns stuck_value in bit
-// stuck_bit. Names are matched without backslashes and spaces, so that they
-// find the instance both in the RTL and in a flattened netlist, whose names
-// are escaped.
+// stuck_bit. Names are compared without backslashes and spaces and with "/"
+// read as ".", and only by their end, so that the same name finds the
+// instance in the RTL and in netlists, which escape, join and prefix names.
 package fakeram_256x128_fault;
   string macros [$];
   int stuck_bit = 0;
@@ -30,14 +30,16 @@ module fakeram_256x128 (
   initial begin
     path = $sformatf("%m");
     for (int i = 0; i < path.len(); i++)
-      if (path[i] != "\\" && path[i] != " ")
+      if (path[i] == "/")
+        name = {name, "."};
+      else if (path[i] != "\\" && path[i] != " ")
         name = {name, path.substr(i, i)};
   end
 
   function automatic bit faulty();
     foreach (fakeram_256x128_fault::macros[index]) begin
-      string target = {".", fakeram_256x128_fault::macros[index]};
-      if (name.len() > target.len() && name.substr(name.len() - target.len(), name.len() - 1) == target)
+      string target = fakeram_256x128_fault::macros[index];
+      if (name.len() >= target.len() && name.substr(name.len() - target.len(), name.len() - 1) == target)
         return 1'b1;
     end
     return 1'b0;
