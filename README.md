@@ -87,9 +87,46 @@ Testbench, coverage and mutant figures come from the same sign-off runs.
 | `make bench` | the top-level testbench, every run |
 | `make place-lane_pair`, `make place-obu_top` | synthesis, floorplan and global placement of a level |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
-| `make ci` | what CI runs |
+| `make ci` | what CI runs, one step after another; `make -j 3 -k ci` runs three steps at a time, as CI does |
 
 The test command is `bash .ci/run`.
+
+CI runs the steps of `make ci` three at a time, with each tool run pinned to
+four threads, and writes the log of each step to `build/ci/`. Its log ends
+with a table of the steps, their start and end in minutes from the start of
+CI, their results and their logs. A step that fails fails CI, and the steps
+that wait on it are listed as not run. You can see this with
+`CI_STEPS="model pair-place pair-checks" SYNTH=false bash .ci/run`, in which
+synthesis fails, the partition's checks are not run, and CI exits 1.
+
+Two clean clones took 10.6 minutes (commit 0ae6a5a) and 8.9 minutes (commit
+f1bd595) at four threads, with other work on the machine. The same checks one
+after another took 16.9 minutes at commit 97863b4, when the sign-off command
+still took all 15 cores. The top's mutant check sets the time, and the other
+steps finish beside it, as the table of the f1bd595 run shows (minutes from
+the start of CI).
+
+| Step | What it runs | Start | End | Minutes |
+|---|---|---|---|---|
+| top-mutants | the top's mutant check | 0.0 | 8.9 | 8.9 |
+| pair-place | the partition's synthesis, floorplan and global placement | 0.0 | 0.8 | 0.8 |
+| model | the model's test cases against the committed ones | 0.0 | 0.2 | 0.2 |
+| units | the unit benches | 0.2 | 0.6 | 0.4 |
+| top-signoff | lock, design, bench and coverage of the top | 0.6 | 2.7 | 2.1 |
+| top-synth | the placed partition's views and the top's synthesis | 0.8 | 1.4 | 0.6 |
+| top-early | the top's early sign-off run | 1.4 | 4.5 | 3.1 |
+| pair-early | the partition's early sign-off run | 2.7 | 5.7 | 3.0 |
+| pair-equivalence | the placed partition against its RTL | 4.5 | 4.7 | 0.2 |
+| pair-checks | the partition's placed checks in every mode and its floorplan check | 4.7 | 4.9 | 0.2 |
+| check-test | the floorplan check on a wrong layer setting | 4.9 | 4.9 | 0.0 |
+
+Synthesis, the layout stages and the benches' programs follow the content of
+the project's files rather than their dates. Each file that a stage reads has
+a SHA-256 stamp in `build/stamps/`, which is written again only when the hash
+changes, so a fresh checkout over a kept build folder redoes nothing that its
+sources have not changed. After `git ls-files | xargs touch`, `make -n
+place-lane_pair` prints only the stamp checks, and a changed constraint file
+redoes synthesis and each stage after it. Files of the kit keep their dates.
 
 Build results go to `build/`, which is never committed. The tools that run
 each step, with their versions, are listed in `tools/README.rst`, and every
