@@ -520,6 +520,7 @@ module obu_tb;
     check_register_map();
     check_back_to_back();
     run_case("smoke");
+    run_case(BurstCase);
   endtask
 
   task automatic test_contexts();

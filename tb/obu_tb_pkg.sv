@@ -374,9 +374,331 @@ package obu_tb_pkg;
                      case_name, frame, groups, frame_groups(frame)));
   endfunction
 
+  // Range coder of the specification, for the bench's own tile
+  longint coder_low;
+  int coder_rng;
+  int coder_cnt;
+  int coder_values [$];
+  logic [7:0] coder_bytes [$];
+
+  function automatic void coder_start();
+    coder_low = 0;
+    coder_rng = 32'h8000;
+    coder_cnt = -9;
+    coder_values.delete();
+  endfunction
+
+  function automatic void coder_interval(input int fl, input int fh, input int last, input int value,
+                                         output int increment, output int width);
+    int v = (((coder_rng >> 8) * (fh >> 6)) >> 1) + 4 * (last - value);
+    int u = (((coder_rng >> 8) * (fl >> 6)) >> 1) + 4 * (last - value + 1);
+    increment = (value > 0) ? coder_rng - u : 0;
+    width = (value > 0) ? u - v : coder_rng - v;
+  endfunction
+
+  function automatic void coder_code(int fl, int fh, int last, int value);
+    int increment;
+    int width;
+    longint low;
+    int shift;
+    int bits;
+    coder_interval(fl, fh, last, value, increment, width);
+    low = coder_low + longint'(increment);
+    shift = 15 - floor_log2(width);
+    bits = coder_cnt + shift;
+    if (bits >= 0) begin
+      int c = coder_cnt + 16;
+      if (bits >= 8) begin
+        coder_values.push_back(int'(low >> c));
+        low = low & ((longint'(1) << c) - 1);
+        c -= 8;
+      end
+      coder_values.push_back(int'(low >> c));
+      low = low & ((longint'(1) << c) - 1);
+      bits = c + shift - 24;
+    end
+    coder_low = low << shift;
+    coder_rng = width << shift;
+    coder_cnt = bits;
+  endfunction
+
+  function automatic void coder_bit(int value);
+    coder_code(value ? 16384 : 32768, value ? 0 : 16384, 1, value);
+  endfunction
+
+  // Flush, then add each value's carry into the bytes before it.
+  function automatic void coder_finish();
+    longint mask = 64'h3fff;
+    longint e = ((coder_low + mask) & ~mask) | (mask + 1);
+    int bits = coder_cnt + 10;
+    int c = coder_cnt + 16;
+    int carry = 0;
+    while (bits > 0) begin
+      coder_values.push_back(int'(e >> c));
+      e = e & ((longint'(1) << c) - 1);
+      bits -= 8;
+      c -= 8;
+    end
+    coder_bytes.delete();
+    for (int index = coder_values.size() - 1; index >= 0; index--) begin
+      int total = coder_values[index] + carry;
+      coder_bytes.push_front(total[7:0]);
+      carry = total >> 8;
+    end
+  endfunction
+
+  // The last chunk that the carry resolver hands to the packer is the last byte
+  // that is not 0xFF and the run of 0xFF bytes behind it. It spills when it
+  // crosses a 16-byte word of the tile buffer.
+  function automatic bit last_chunk_spills();
+    int size = coder_bytes.size();
+    int run = 0;
+    while (run < size - 1 && coder_bytes[size - 1 - run] == 8'hff)
+      run++;
+    return run >= 1 && run <= 15 && (size - 1 - run) % 16 + run + 1 > 16;
+  endfunction
+
+  // Tile of the bench's own for lane 1, put in place of that lane's tile in the
+  // smoke case. Each episode ends a steered run of 0xFF bytes with a smaller
+  // byte, and the carry resolver then drains the run for several cycles while
+  // it holds every new value. Symbols of a flat row take 13 bits each, and the
+  // value queue fills until only the issue credit keeps it from overflowing.
+  // The tail is chosen so that the last chunk crosses into a further word of
+  // the tile buffer, which the packer must write after the flush.
+  localparam string BurstCase = "drain_burst";
+  localparam string BurstBase = "smoke";
+  localparam int BurstLane = 1;
+  localparam int BurstEpisodes = 12;
+  localparam int BurstRunBytes = 100;
+  localparam int BurstSymbols = 12;
+  localparam int TailTries = 400000;
+  localparam logic [7:0] FlatContext = 8'ha5;
+  localparam logic [7:0] TailContext = 8'h5a;
+  localparam int TailRow [7] = '{30000, 26000, 21000, 15000, 9000, 4000, 1000};
+
+  logic [31:0] burst_words [$];
+
+  function automatic int next_random(int value);
+    return (value * 1103515245 + 12345) & 32'h7fff_ffff;
+  endfunction
+
+  function automatic logic [31:0] symbol_word(logic [7:0] row_context, int value, int size);
+    return {2'b00, 13'h0, 1'b0, 4'(size - 1), 4'(value), row_context};
+  endfunction
+
+  function automatic void push_row(logic [7:0] row_context, int row [7], int fill);
+    burst_words.push_back({2'b10, 22'h0, row_context});
+    for (int k = 0; k < 8; k++) begin
+      int low_entry = (2 * k < 7) ? row[2 * k] : fill;
+      int high_entry = (2 * k + 1 < 7) ? row[2 * k + 1] : (2 * k + 1 == 15) ? 0 : fill;
+      burst_words.push_back({16'(high_entry), 16'(low_entry)});
+    end
+  endfunction
+
+  // Code the burst tile into coder_bytes and its link words into burst_words.
+  function automatic bit build_burst_tile();
+    int bits [$];
+    int delta;
+    int start;
+    int random = 1;
+    int saved_rng;
+    longint saved_low;
+    int saved_cnt;
+    int saved_size;
+    int flat [7] = '{16384, 16384, 16384, 16384, 16384, 16384, 16384};
+    burst_words.delete();
+    coder_start();
+
+    // load both rows
+    push_row(FlatContext, flat, 16384);
+    push_row(TailContext, TailRow, 0);
+
+    // Repeat the run and the burst at other run lengths, because only the
+    // first issue after the queue fills can overflow it.
+    for (int episode = 0; episode < BurstEpisodes; episode++) begin
+      int run_bytes = BurstRunBytes + 9 * episode;
+      bits.delete();
+
+      // steer low towards the next multiple of 2**15 with literal bits
+      delta = 32'h8000 - int'(coder_low & 64'h7fff);
+      while (delta >= coder_rng) begin
+        bits.push_back(0);
+        coder_bit(0);
+        delta = 32'h8000 - int'(coder_low & 64'h7fff);
+      end
+      start = coder_values.size();
+      forever begin
+        int increment [2];
+        int width [2];
+        int pick = -1;
+        coder_interval(32768, 16384, 1, 0, increment[0], width[0]);
+        coder_interval(16384, 0, 1, 1, increment[1], width[1]);
+        if (coder_values.size() - start >= run_bytes + 2) begin
+          for (int value = 1; value >= 0; value--)
+            if (increment[value] + width[value] <= delta)
+              pick = value;
+          if (pick >= 0) begin
+            bits.push_back(pick);
+            coder_bit(pick);
+            break;
+          end
+        end
+        for (int value = 1; value >= 0; value--)
+          if (increment[value] < delta && delta < increment[value] + width[value])
+            pick = value;
+        if (pick < 0) begin
+          fail($sformatf("case %s: the steered run met an interval edge", BurstCase));
+          return 0;
+        end
+        bits.push_back(pick);
+        coder_bit(pick);
+        delta = (delta - increment[pick]) << (15 - floor_log2(width[pick]));
+      end
+
+      // pack the bits into literals of up to 16 bits, first bit highest
+      for (int first = 0; first < bits.size(); first += 16) begin
+        int count = (bits.size() - first < 16) ? bits.size() - first : 16;
+        logic [15:0] value = '0;
+        for (int k = 0; k < count; k++)
+          value[count - 1 - k] = 1'(bits[first + k]);
+        burst_words.push_back({2'b01, 10'h0, 4'(count - 1), value});
+      end
+
+      // 13-bit symbols: every entry equal leaves a range of 4
+      for (int k = 0; k < BurstSymbols; k++) begin
+        int value;
+        random = next_random(random);
+        value = 1 + (random >> 16) % 14;
+        burst_words.push_back(symbol_word(FlatContext, value, 16));
+        coder_code(16384, 16384, 15, value);
+      end
+    end
+
+    // try tails until the last chunk spills
+    saved_low = coder_low;
+    saved_rng = coder_rng;
+    saved_cnt = coder_cnt;
+    saved_size = coder_values.size();
+    for (int seed = 1; seed <= TailTries; seed++) begin
+      int count = 12 + seed % 16;
+      coder_low = saved_low;
+      coder_rng = saved_rng;
+      coder_cnt = saved_cnt;
+      while (coder_values.size() > saved_size)
+        void'(coder_values.pop_back());
+      random = seed;
+      for (int k = 0; k < count; k++) begin
+        int value;
+        random = next_random(random);
+        value = (random >> 16) % 8;
+        coder_code((value == 0) ? 32768 : TailRow[value - 1], (value == 7) ? 0 : TailRow[value], 7, value);
+      end
+      coder_finish();
+      if (last_chunk_spills()) begin
+        random = seed;
+        for (int k = 0; k < count; k++) begin
+          random = next_random(random);
+          burst_words.push_back(symbol_word(TailContext, (random >> 16) % 8, 8));
+        end
+        burst_words.push_back({2'b11, 30'h0});
+        note($sformatf("case %s: %0d words, %0d bytes, tail seed %0d", BurstCase, burst_words.size(),
+                       coder_bytes.size(), seed));
+        return 1;
+      end
+    end
+    fail($sformatf("case %s: no tail in %0d tries ends with a chunk that spills", BurstCase, TailTries));
+    return 0;
+  endfunction
+
+  // Put the burst tile on its lane and rebuild the expected unit around it. The
+  // base case is one frame of two tiles in one group, written as one frame OBU
+  // that ends the unit.
+  function automatic void derive_burst_case();
+    logic [7:0] unit [$];
+    logic [7:0] payload [$];
+    int position = 0;
+    int obu_start = -1;
+    int payload_start = 0;
+    int size;
+    int frm_len = int'(frame_hdr_cfg[0][15:8]);
+    int tsb = int'(frame_hdr_cfg[0][25:16]);
+    int size_bytes;
+    int first_size = 0;
+    int new_bytes;
+    if (frame_count != 1 || frame_tiles(0) != 2 || frame_groups(0) != 1) begin
+      fail($sformatf("case %s: base case %s is not one frame of two tiles in one group", BurstCase, BurstBase));
+      return;
+    end
+    if (!build_burst_tile())
+      return;
+    link_count += burst_words.size() - lane_word_count[BurstLane];
+    lane_word_count[BurstLane] = burst_words.size();
+    foreach (burst_words[index])
+      lane_words[BurstLane][index] = burst_words[index];
+
+    // find the frame OBU
+    for (int index = 0; index < expect_count; index++)
+      unit.push_back(expect_values[index][7:0]);
+    while (position < unit.size() && obu_start < 0) begin
+      int start = position;
+      int type_code = int'(unit[position][6:3]);
+      position++;
+      size = read_leb128(0, position);
+      if (type_code == 6) begin
+        obu_start = start;
+        payload_start = position;
+      end
+      position += size;
+    end
+    if (obu_start < 0 || position != unit.size()) begin
+      fail($sformatf("case %s: the unit of %s does not end with a frame OBU", BurstCase, BurstBase));
+      return;
+    end
+
+    // header, tile group header and first tile as before
+    size_bytes = 1 + 2 * int'(unit[payload_start + tsb / 8][7 - tsb % 8]) +
+                 int'(unit[payload_start + (tsb + 1) / 8][7 - (tsb + 1) % 8]);
+    position = payload_start + frm_len + 1;
+    for (int b = 0; b < size_bytes; b++)
+      first_size |= int'(unit[position + b]) << (8 * b);
+    first_size++;
+    position += size_bytes;
+
+    // TileSizeBytes counts the last tile too
+    new_bytes = coder_bytes.size();
+    size_bytes = (first_size <= 256 && new_bytes <= 256) ? 1 : 2;
+    for (int index = payload_start; index < payload_start + frm_len + 1; index++)
+      payload.push_back(unit[index]);
+    for (int k = 0; k < 2; k++) begin
+      int place = tsb + k;
+      logic [7:0] data = payload[place / 8];
+      data[7 - place % 8] = (k == 0) ? 1'b0 : 1'(size_bytes - 1);
+      payload[place / 8] = data;
+    end
+    for (int b = 0; b < size_bytes; b++)
+      payload.push_back(8'((first_size - 1) >> (8 * b)));
+    for (int index = position; index < position + first_size; index++)
+      payload.push_back(unit[index]);
+    foreach (coder_bytes[index])
+      payload.push_back(coder_bytes[index]);
+
+    // unit up to the OBU header, the new size, the payload
+    expect_count = 0;
+    for (int index = 0; index <= obu_start; index++)
+      expect_values[expect_count++] = {4'h0, unit[index]};
+    size = payload.size();
+    do begin
+      expect_values[expect_count++] = {4'h0, (size > 127) ? 1'b1 : 1'b0, 7'(size)};
+      size = size >> 7;
+    end while (size > 0);
+    foreach (payload[index])
+      expect_values[expect_count++] = {4'h0, payload[index]};
+    expect_values[expect_count - 1][8] = 1'b1;
+  endfunction
+
   // Read tests/cases/NAME and derive everything the drivers and checkers use.
   function automatic void load_case(string name);
-    string folder = {"tests/cases/", name, "/"};
+    string folder = {"tests/cases/", (name == BurstCase) ? BurstBase : name, "/"};
     int unit = 0;
     int lane;
     case_name = name;
@@ -443,6 +765,8 @@ package obu_tb_pkg;
       lane_words[lane][lane_word_count[lane]] = link_lines[line][31:0];
       lane_word_count[lane]++;
     end
+    if (name == BurstCase)
+      derive_burst_case();
     for (lane = 0; lane < LaneCount; lane++) begin
       for (int tile = 0; tile < MaxLaneTiles; tile++) begin
         tile_end_held[lane][tile] = 0;
@@ -455,6 +779,13 @@ package obu_tb_pkg;
         if (tile_frame[lane][tile] < frame_count)
           lane_tile[tile_frame[lane][tile]][lane] = tile;
       end
+    end
+
+    if (name == BurstCase) begin
+      symbol_total = 0;
+      for (lane = 0; lane < LaneCount; lane++)
+        for (int tile = 0; tile < lane_tile_count[lane]; tile++)
+          symbol_total += tile_symbols[lane][tile];
     end
 
     // Check the frame list against the lanes: every frame's lanes close one tile.
