@@ -334,7 +334,8 @@ rises. ``bist_done`` rises 2,588 cycles after ``bist_mode``, and ``bist_fail``
 shows whether any macro failed. Both stay until the third cycle
 after ``bist_mode`` falls, or until a core reset. The failing macros are in
 ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``, which hold until the next run or a core
-reset.
+reset. Each run reports only the macros that fail in that run, even when no
+core reset came after an earlier failing run.
 
 While ``bist_mode`` is high, every ``sym_ready`` is low, and from the third
 cycle after it rises no beat leaves. Enter BIST only with the links and the

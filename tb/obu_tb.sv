@@ -1034,6 +1034,13 @@ module obu_tb;
     u_regs.check(RegStatus, 32'h0, "STATUS after leaving bist mode");
     u_regs.check(RegBistFailLo, spread_map[31:0], "BIST_FAIL_LO after leaving bist mode");
     u_regs.check(RegBistFailHi, spread_map[63:32], "BIST_FAIL_HI after leaving bist mode");
+
+    // Run once more without a core reset: every fail flag of the last run must clear.
+    note("BIST: sixth run, faults lifted, no core reset since the failing run");
+    run_bist('0);
+    leave_bist(1'b0);
+    u_regs.check(RegBistFailLo, 32'h0, "BIST_FAIL_LO after a clean run that followed a failing one");
+    u_regs.check(RegBistFailHi, 32'h0, "BIST_FAIL_HI after a clean run that followed a failing one");
   endtask
 
   //--------------------------------------------------------------------------
