@@ -520,7 +520,6 @@ module obu_tb;
     check_register_map();
     check_back_to_back();
     run_case("smoke");
-    run_case(BurstCase);
   endtask
 
   task automatic test_contexts();
@@ -535,6 +534,11 @@ module obu_tb;
     run_case("carries");
     run_case("sizes");
     run_case("large_tiles");
+
+    // Keep the burst tile right after large_tiles. Its spilled bytes are 0xFF,
+    // so a missing last write shows only where lane 1's buffer still holds
+    // other bytes, and memories that start as all ones would hide it.
+    run_case(BurstCase);
   endtask
 
   // Limits, with a go while pending and a register port reset while ERROR is set

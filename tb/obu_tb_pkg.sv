@@ -426,19 +426,22 @@ package obu_tb_pkg;
     coder_code(value ? 16384 : 32768, value ? 0 : 16384, 1, value);
   endfunction
 
-  // Flush, then add each value's carry into the bytes before it.
-  function automatic void coder_finish();
+  function automatic void coder_flush();
     longint mask = 64'h3fff;
     longint e = ((coder_low + mask) & ~mask) | (mask + 1);
     int bits = coder_cnt + 10;
     int c = coder_cnt + 16;
-    int carry = 0;
     while (bits > 0) begin
       coder_values.push_back(int'(e >> c));
       e = e & ((longint'(1) << c) - 1);
       bits -= 8;
       c -= 8;
     end
+  endfunction
+
+  // Add each value's carry into the bytes before it.
+  function automatic void coder_resolve();
+    int carry = 0;
     coder_bytes.delete();
     for (int index = coder_values.size() - 1; index >= 0; index--) begin
       int total = coder_values[index] + carry;
@@ -449,11 +452,19 @@ package obu_tb_pkg;
 
   // The last chunk that the carry resolver hands to the packer is the last byte
   // that is not 0xFF and the run of 0xFF bytes behind it. It spills when it
-  // crosses a 16-byte word of the tile buffer.
+  // crosses a 16-byte word of the tile buffer. A carry only moves towards the
+  // start, so the last bytes follow from the last values alone.
   function automatic bit last_chunk_spills();
-    int size = coder_bytes.size();
+    int size = coder_values.size();
     int run = 0;
-    while (run < size - 1 && coder_bytes[size - 1 - run] == 8'hff)
+    int carry = 0;
+    logic [7:0] tail [17];
+    for (int k = 0; k < 17 && k < size; k++) begin
+      int total = coder_values[size - 1 - k] + carry;
+      tail[k] = total[7:0];
+      carry = total >> 8;
+    end
+    while (run < 16 && run < size - 1 && tail[run] == 8'hff)
       run++;
     return run >= 1 && run <= 15 && (size - 1 - run) % 16 + run + 1 > 16;
   endfunction
@@ -468,8 +479,8 @@ package obu_tb_pkg;
   localparam string BurstCase = "drain_burst";
   localparam string BurstBase = "smoke";
   localparam int BurstLane = 1;
-  localparam int BurstEpisodes = 12;
-  localparam int BurstRunBytes = 100;
+  localparam int BurstEpisodes = 5;
+  localparam int BurstRunBytes = 160;
   localparam int BurstSymbols = 12;
   localparam int TailTries = 400000;
   localparam logic [7:0] FlatContext = 8'ha5;
@@ -514,7 +525,8 @@ package obu_tb_pkg;
     push_row(TailContext, TailRow, 0);
 
     // Repeat the run and the burst at other run lengths, because only the
-    // first issue after the queue fills can overflow it.
+    // first issue after the queue fills can overflow it. Runs below about 160
+    // bytes end their drain before the queue is full.
     for (int episode = 0; episode < BurstEpisodes; episode++) begin
       int run_bytes = BurstRunBytes + 9 * episode;
       bits.delete();
@@ -580,7 +592,7 @@ package obu_tb_pkg;
     saved_cnt = coder_cnt;
     saved_size = coder_values.size();
     for (int seed = 1; seed <= TailTries; seed++) begin
-      int count = 12 + seed % 16;
+      int count = 12 + seed % 128;
       coder_low = saved_low;
       coder_rng = saved_rng;
       coder_cnt = saved_cnt;
@@ -593,8 +605,9 @@ package obu_tb_pkg;
         value = (random >> 16) % 8;
         coder_code((value == 0) ? 32768 : TailRow[value - 1], (value == 7) ? 0 : TailRow[value], 7, value);
       end
-      coder_finish();
+      coder_flush();
       if (last_chunk_spills()) begin
+        coder_resolve();
         random = seed;
         for (int k = 0; k < count; k++) begin
           random = next_random(random);
