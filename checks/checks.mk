@@ -155,7 +155,8 @@ CHECKS_CORNERS ?= slow fast
 # It runs in OpenSTA: in shift mode the router's timer kept a clock gating
 # check of reg_clk at the register clock mux (-911 ps) and the scan flops'
 # data paths from out_ready, which the mode's case analysis turns off and
-# the sign-off timing does not report (obu_top-19).
+# the sign-off timing does not report (obu_top-19). The three modes of a
+# corner run side by side.
 FLAT_BUILD = $(CHECKS_BUILD)/flat
 FLAT_STA ?= sta
 checks_sta = env $(2) $(FLAT_STA) -no_init -exit -threads $(CHECKS_THREADS) $(1)
@@ -163,14 +164,19 @@ FLAT_SDC ?= constraints/obu_top_MODE.sdc
 check-flat-timing:
 	$(call require,$(FLAT_PAIR_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(CHECKS_CORNERS),\
 	  $(FLAT_PAIR_PARASITICS)/$(CHECKS_SPEF_$(corner)).spef $(FLAT_TOP_PARASITICS)/$(CHECKS_SPEF_$(corner)).spef))
-	@failed=""; \
-	$(foreach corner,$(CHECKS_CORNERS),$(foreach mode,$(CHECKS_MODES),\
-	checks/run_session.sh "flat_timing $(corner) $(mode)" $(FLAT_BUILD)/$(mode).$(corner).log \
+	@mkdir -p $(FLAT_BUILD)
+	@rm -f $(FLAT_BUILD)/failed.txt
+	@$(foreach corner,$(CHECKS_CORNERS),\
+	sessions=""; \
+	$(foreach mode,$(CHECKS_MODES),\
+	{ checks/run_session.sh "flat_timing $(corner) $(mode)" $(FLAT_BUILD)/$(mode).$(corner).log \
 	  $(call checks_sta,checks/flat_timing.tcl,$(call flat_environment,$(corner)) CHECK_MODE=$(mode) \
-	  CHECK_SDC=$(subst MODE,$(mode),$(FLAT_SDC)) CHECK_REPORTS=$(FLAT_BUILD)) || failed="$$failed $(corner)/$(mode)";)) \
+	  CHECK_SDC=$(subst MODE,$(mode),$(FLAT_SDC)) CHECK_REPORTS=$(FLAT_BUILD)) \
+	  || echo "$(corner)/$(mode)" >> $(FLAT_BUILD)/failed.txt; } & sessions="$$sessions $$!";) \
+	wait $$sessions;) \
 	echo "flat_timing: summary"; \
 	grep -h "setup WNS" $(FLAT_BUILD)/*.log | sed 's/^/  /'; \
-	[ -z "$$failed" ] || { echo "flat_timing: FAIL in$$failed"; exit 1; }; \
+	if [ -s $(FLAT_BUILD)/failed.txt ]; then echo "flat_timing: FAIL in" $$(cat $(FLAT_BUILD)/failed.txt); exit 1; fi; \
 	echo "flat_timing: pass in every mode at every corner"
 
 # Core clock insertion and skew through the hierarchy, and their split
@@ -283,9 +289,11 @@ check-utilization:
 	[ -z "$$failed" ] || { echo "utilization: FAIL in$$failed"; exit 1; }; \
 	echo "utilization: pass"
 
-# Every check, run to the end whatever fails on the way
-OWN_CHECK_TARGETS = check-shift-sim check-reset-sim check-bist-sim check-flat-timing check-clock-tree \
-  check-vt-mix check-scan-chains check-ir-drop check-utilization
+# Every check, run to the end whatever fails on the way. The first group
+# reads only the layouts, the second the sign-off runs' parasitics and drop.
+OWN_CHECKS_LAYOUT = check-shift-sim check-reset-sim check-bist-sim check-vt-mix check-scan-chains check-utilization
+OWN_CHECKS_SIGNOFF = check-flat-timing check-clock-tree check-ir-drop
+OWN_CHECK_TARGETS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECK_TARGETS); do \

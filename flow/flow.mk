@@ -204,25 +204,50 @@ equiv-lane_pair: $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base/3_place.de
 .PHONY: ci-flow
 ci-flow: place-lane_pair placed-check-lane_pair check-lane_pair equiv-lane_pair
 
-# Sign-off: both levels rebuilt to GDS and views, then the sign-off command
-# on each level, the partition first and never two at once, then the
-# project's own checks (OWN_CHECKS, a make target). Every step runs even
-# after one fails, and the target fails if any did.
-OWN_CHECKS ?= own-checks
+# Sign-off: both levels rebuilt to GDS and views, the sign-off command on
+# each level, and the project's own checks. The partition's run goes beside
+# the top's layout, and the top's beside the own checks that read only the
+# layouts; the checks that read the sign-off runs' parasitics and drop come
+# last. The top's run starts only once the partition's has ended, because it
+# judges the partition by that run. Every step runs even after one fails,
+# and the target fails if any did. SIGNOFF_FLAGS=--release applies the
+# release bars.
+SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
+signoff_step = echo "signoff: $(1) at $$(date -u +%H:%M:%S)"
+signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) \
+  > $(SIGNOFF_LOGS)/$(1).log 2>&1 || touch $(SIGNOFF_FAILED)
+# Lines that start a sign-off run in the background name make through
+# sub_make, so that make -n prints them instead of running them.
+sub_make = $(MAKE) --no-print-directory
+own_checks = $(sub_make) own-checks OWN_CHECK_TARGETS="$(1)" || touch $(SIGNOFF_FAILED)
 .PHONY: signoff
-signoff: gds-lane_pair views-lane_pair scan-chains-lane_pair gds-obu_top scan-chains-obu_top signoff/obu_top_bumps.toml \
-    picture-lane_pair picture-obu_top
-	@mkdir -p $(SIGNOFF_OUT)
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_FAILED)
-	@echo "signoff: lane_pair"
-	@$(SIGNOFF) run signoff/lane_pair.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane_pair || touch $(SIGNOFF_FAILED)
-	@echo "signoff: obu_top"
-	@$(SIGNOFF) run signoff/obu_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/obu_top || touch $(SIGNOFF_FAILED)
-	@if [ -z "$(OWN_CHECKS)" ]; then \
-	  echo "signoff: FAIL, OWN_CHECKS names no target, so the project's own checks did not run"; \
-	  touch $(SIGNOFF_FAILED); \
-	fi
-	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory $(OWN_CHECKS) || touch $(SIGNOFF_FAILED))
+	@$(call signoff_step,lane_pair layout)
+	$(MAKE) --no-print-directory gds-lane_pair views-lane_pair placed-views-lane_pair scan-chains-lane_pair picture-lane_pair
+	@$(call signoff_step,lane_pair sign-off beside the top's layout; log in $(SIGNOFF_LOGS)/lane_pair.log)
+	@{ $(call signoff_run,lane_pair); } & partition=$$!; \
+	$(sub_make) gds-obu_top scan-chains-obu_top signoff/obu_top_bumps.toml picture-obu_top \
+	  || touch $(SIGNOFF_OUT)/layout_failed; \
+	wait $$partition; \
+	cat $(SIGNOFF_LOGS)/lane_pair.log
+	@if [ -f $(SIGNOFF_OUT)/layout_failed ]; then rm -f $(SIGNOFF_OUT)/layout_failed; echo "signoff: the top's layout failed"; exit 1; fi
+	@$(call signoff_step,obu_top sign-off beside the own checks of the layouts; log in $(SIGNOFF_LOGS)/obu_top.log)
+	@{ $(call signoff_run,obu_top); } & top=$$!; \
+	$(call own_checks,$(OWN_CHECKS_LAYOUT)); \
+	wait $$top; \
+	cat $(SIGNOFF_LOGS)/obu_top.log
+	@$(call signoff_step,own checks of the sign-off runs)
+	@$(call own_checks,$(OWN_CHECKS_SIGNOFF))
+	@$(call signoff_step,end)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: not signed off"; exit 1; fi
 	@echo "signoff: every level and check passed"
+
+# Release: the sign-off above with the release bars, then the hand-off views
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff
