@@ -63,10 +63,10 @@ Testbench, coverage and mutant figures come from the same sign-off runs.
 | Hold, fast corner, every mode | no violation | partition +0.007 ns; top +0.015 ns | lane_pair-08, obu_top-22 |
 | Setup, shift mode | no violation | partition +2.340 ns; top +0.035 ns | lane_pair-08, obu_top-22 |
 | Flat timing across both levels, every mode and corner | no violation | setup +40.5 ps slow, hold +15.8 ps fast, in func, shift and bist; port paths left to each level's sign-off | own flat timing script on obu_top-22 |
-| Core clock insertion through the hierarchy | at most 600 ps | 497 ps slow, 362 ps fast, to the latest register | own clock script on obu_top-22 |
-| Top tree to the partition clock pins | at most 330 ps, 40 ps across the pins | 259 ps to the latest pin, 13 ps across them (slow) | own clock script on obu_top-22 |
-| Partition tree | at most 240 ps, 50 ps of skew | 222 ps, 15 ps of skew (slow, worst copy) | own clock script on obu_top-22 |
-| Skew through the hierarchy | at most 100 ps | 65 ps slow, 54 ps fast, over every register of both levels | own clock script on obu_top-22 |
+| Core clock insertion through the hierarchy | at most 600 ps, from the `core_clk` pin at the slow corner | 488.0 ps nominal, 527.6 ps late-derated (slow); 357.4 and 384.9 ps (fast); to the latest register or SRAM clock pin | own clock script of commit 8c1122b on obu_top-22 |
+| Top tree to the partition clock pins | at most 330 ps, 40 ps across the pins | 249.6 ps to the latest pin (265.7 late-derated), 12.9 ps across them (slow) | own clock script of commit 8c1122b on obu_top-22 |
+| Partition tree | at most 240 ps, 50 ps of skew | 222.5 ps, 15.7 ps of skew (slow, worst copy, SRAMs included) | own clock script of commit 8c1122b on obu_top-22 |
+| Skew through the hierarchy | at most 100 ps | 65.1 ps nominal, 72.3 ps late-derated (slow); 53.8 and 59.2 ps (fast); over every register and SRAM of both levels | own clock script of commit 8c1122b on obu_top-22 |
 | SLVT share, every level | at most 28% of cells | 3.29% of 199,579 cells | own Vt script on the final netlists |
 | Partition utilization and outline | 52%, 1:1.5 | 51.9% at the floorplan (sign-off's figure, macros included, 87.6% after routing); core 155.52 x 103.68 um | floorplan check, lane_pair-08 |
 | Channels between partitions | at most 12 um | 10.80 to 10.90 um; die 731.70 x 264.60 um | floorplan check, obu_top-22 |
@@ -75,8 +75,43 @@ Testbench, coverage and mutant figures come from the same sign-off runs.
 | Static drop, shift workload | the same | partition 0.18%, top 0.26% VDD and 0.20% VSS (0.32% and 0.25% at 1.25 times the power) | own drop script on obu_top-22 |
 | Scan chains | 32, lengths within 5% | 32 of 842 to 844 flops; the shift simulation passes every chain | own chain and shift scripts on obu_top-22 |
 | Memory BIST on the final netlist | every macro passes; a stuck bit is found and named | every macro passes in 2,588 cycles; the stuck bit of macro 46 is found and named | own BIST simulation on obu_top-22 |
-| DRC and LVS | no marker beyond a stock block's | partition and top: 0 router markers, DRC and LVS pass | lane_pair-08, obu_top-22 |
+| DRC | no rule broken beyond those a stock block breaks | no marker outside those rules; the deck's markers in them are counted below | lane_pair-08, obu_top-22 |
+| LVS | every pin and port on its net | pass at both levels (wires traced to the cells' pins; no device extraction in the kit) | lane_pair-08, obu_top-22 |
 | Cells | about 207,000 and 64 macros | 154,876 over both levels in sign-off's count (partition 16,817, top's own 20,340), 199,579 after layout | synthesis, own Vt script |
+
+## DRC, LVS, antennas and checks that do not apply
+
+The kit has no sign-off DRC deck. The sign-off command runs the flow's
+KLayout deck (258 rules) on 10 um windows of the GDS, 36 of the partition's
+176 and 400 of the top's 1,998, and fails on any marker in a rule that the
+kit's stock blocks do not break. The markers in rules that stock blocks also
+break are counted and not judged. In run lane_pair-08 the deck left 12,853
+such markers in 10 rules (V5.M6.AUX.2 4,160, V4.M5.AUX.2 3,987, V2.M3.AUX.2
+1,424, LIG.S.4-5 1,220, M1.S.2 1,203, M4.S.5 688, M5.S.5 128, GATE.S.1 33,
+M4.S.3 9, M4.S.4 1), and in run obu_top-22 466,319 in 14 rules
+(V7.M8.AUX.2 309,364, V6.M7.AUX.2 55,886, V4.M5.AUX.2 34,883, V5.M6.AUX.2
+30,144, V2.M3.AUX.2 11,814, M1.S.2 9,032, LIG.S.4-5 8,973, M4.S.5 3,724,
+M5.S.5 1,060, LIG.LISD.S.7 876, GATE.S.1 264, V0.S.1 219, M4.S.3 61, M4.S.4
+19). No marker lay in any other rule, and the router left no violation. The
+markers are listed in `build/signoff/LEVEL/drc/violations.txt` after a
+sign-off run. The kit has no LVS deck either, so LVS traces the GDS's metal
+and vias to the pins of every cell, supplies included, and extracts no
+device; at the top the partitions are traced to their pins and checked
+inside by their own run.
+
+The sign-off command reports some checks as not applicable, each with its
+reason. These are its reasons in the release runs of this commit's layouts
+(lane_pair-09 and obu_top-23):
+
+| Check | Level | Reason |
+|---|---|---|
+| antenna | both | The kit's technology LEF has no antenna rules, so there is nothing to check. |
+| frozen | both | No ECO was made, so the configuration freezes no database. |
+| rebuilt | both | No view is committed: the hand-off views are built by `make handoff` and never committed. |
+| faults | both | No fault special to this project is listed. The command's general faults were tried on the command itself, and each of the project's own checks is seen to fail on a bad input by `make checks-selftest`. |
+| levels | lane_pair | The partition holds no hardened block, only the SRAM, which is a black box with its LEF and Liberty. |
+| goals | lane_pair | Not applicable before the outline goal joined the limits at RTL freeze (lane_pair-08); the release run judges `die_area_um2` and passes. |
+| record | obu_top | Not applicable only in obu_top-22, which wrote its figures with `--record`; the release run compares them and passes. |
 
 ## Using the repository
 
