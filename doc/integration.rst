@@ -1,0 +1,239 @@
+Luzon-OBU integration notes
+===========================
+
+Luzon-OBU (``obu_top``) is a hard macro of 731.70 x 264.60 um in ASAP7. It
+holds eight copies of the hardened partition ``lane_pair`` and the top's own
+logic, and it is signed off at 900 MHz at the slow corner. This page is for
+the engineer who places it in the chip. What the block does at its ports is
+in the interface guide, and why it is built so is in the specification.
+
+Views
+-----
+
+``make handoff`` builds every view of both levels from the routed layouts
+into ``build/handoff/LEVEL/``, with a manifest of every file, its size, its
+SHA-256 and the commit it was built from in ``build/handoff/MANIFEST``. Each
+view is read back once by the program that would use it, and the target
+fails on any error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``gds/``
+     - GDS, with the cells', the partitions' and the SRAM abstract's layouts merged in
+   * - ``lef/``
+     - LEF abstract: signal pins, the top's VDD and VSS bump pins on M9, and
+       obstructions over every layer that the level routes on
+   * - ``lib/``
+     - Liberty timing models at the slow, fast and typical corners; the top's
+       model times the eight partitions through their own models
+   * - ``netlist/``
+     - final netlist without supply pins, and with them (``_pwr``)
+   * - ``spef/``
+     - parasitics of the final layout at the slow (maximum RC) and the fast
+       (minimum RC) corner
+   * - ``sdc/``
+     - constraints for ``func``, ``shift`` and ``bist``, written standalone
+       from the final database, with every port delay as a number
+   * - ``scan/``
+     - scan chain definition and the test protocol
+   * - ``ir/``
+     - static drop maps of both workloads, per rail, and the worst drop per rail
+
+Note that the kit ships one set of extraction rules, so the slow and the fast
+SPEF come from the same extraction. The SRAM (fakeram_256x128) has a typical
+view only, which the slow and the fast models also use, and no layout: its
+GDS cell holds the outline, pins and labels of its LEF and must be replaced
+by the memory's own layout. The netlist with supply pins also holds the
+fill, tap and decap cells, which the plain netlist leaves out.
+
+Outline and pins
+----------------
+
+The die is 731.70 x 264.60 um (0.194 mm2). The partitions form a two-by-four
+array, with strips on the south, east and north sides for the top's own
+logic. The block routes signals on M2 to M7 and uses M8 and M9 for its
+supplies alone. M9 is the kit's top layer, so no chip wiring passes over
+the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Side
+     - Layer
+   * - symbol links ``sym_valid``, ``sym_ready``, ``sym_data`` (lanes 0 to 15)
+     - north, each column's four lanes above that column
+     - M5
+   * - output stream ``out_*``
+     - east
+     - M4 and M6
+   * - register port ``reg_*``, with ``reg_clk``
+     - west
+     - M4 and M6
+   * - ``core_clk``, ``core_rst_n``
+     - south, at the southwest corner
+     - M5
+   * - test pins: ``test_clk``, ``test_mode``, ``scan_en``, ``bist_mode``,
+       ``shift_phase``, ``bist_done``, ``bist_fail``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+
+Every port but the clocks and the scan outputs has a buffer of its own next
+to its pin, so the chip sees one buffer input per input port.
+
+Clocks
+------
+
+``core_clk`` enters at the southwest corner. Its insertion delay, from the
+``core_clk`` pin to the clock pins of every register and SRAM of both levels,
+is what you balance against the tokenizer that feeds the links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, nominal
+     - Insertion, late-derated
+     - Skew, nominal
+     - Skew, late-derated
+   * - slow
+     - 488.0 ps
+     - 527.6 ps
+     - 65.1 ps
+     - 72.3 ps
+   * - fast
+     - 357.4 ps
+     - 384.9 ps
+     - 53.8 ps
+     - 59.2 ps
+
+These come from the project's clock script on the layouts of runs
+lane_pair-08 and obu_top-22. The limits are 600 ps of insertion and 100 ps of
+skew. The nominal arrival is the midpoint of the early (0.95) and late (1.05)
+derated arrivals. The driving cell ahead of the pin is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``, ``scan_en``, ``bist_mode``
+     - Clocks
+   * - ``func``
+     - 0, 0, 0
+     - ``core_clk`` 1.111 ns, ``reg_clk`` 10 ns (asynchronous to it)
+   * - ``shift``
+     - 1, 1, 0
+     - ``test_clk`` 1.0 ns, divided inside into four shift clocks of 4 ns
+   * - ``bist``
+     - 1, 0, 1
+     - ``core_clk`` 1.111 ns, ``reg_clk`` 10 ns
+
+Port budgets
+------------
+
+Each budget is the time outside the block that the block's constraints
+allow. It counts from the clock's arrival at the block's own port registers,
+not from the clock pin: the constraints name a reference register whose
+clock arrives near the mean of those registers (``-reference_pin``). So the
+chip must clock the registers on the far side of each interface at that
+time, which is what the insertion figure above is for. The inputs are driven
+by a BUFx2 and each output carries 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``sym_*``
+     - func, bist
+     - 0, 0.50 ns
+     - 0, 0.50 ns
+   * - ``out_*``
+     - func, bist
+     - 0, 0.44 ns
+     - 0, 0.44 ns
+   * - ``reg_*``
+     - func, bist
+     - 0, 5.0 ns
+     - 0, 5.0 ns
+   * - every other port
+     - func, bist
+     - 0, 0.44 ns
+     - 0, 0.44 ns
+   * - every port
+     - shift
+     - 0, 1.0 ns
+     - 0, 1.0 ns
+
+The exact constraints are the SDC files in ``sdc/``.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is
+synchronized in its own domain by two flip-flops. Hold each low for at least
+four cycles of its clock, with the clock running. At power-up, hold both low
+together until each has seen four cycles of its clock. Either reset can be
+used alone. The interface guide, section "Resets", gives what each does at
+the ports.
+
+Power
+-----
+
+The block is fed from bumps on M9: VDD and VSS each on a 50 um grid, the two
+nets offset by 25 um, each bump a 16 um pad. M8 and M9 carry 2.0 um straps
+of each net every 6 um. The LEF abstract gives the bump pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Static drop, top (VDD, VSS)
+     - Static drop, partition
+   * - functional, all sixteen lanes at full rate
+     - 311 mW (estimate)
+     - 1.20%, 1.48%
+     - 0.49%
+   * - shift, half the scan flops toggling
+     - 58.9 mW (estimate)
+     - 0.26%, 0.20%
+     - 0.18%
+
+The functional figures are the sign-off command's on runs obu_top-22 and
+lane_pair-08, and the shift figures the project's drop script on the same
+layouts. The drop limit of 2.4% of 0.7 V inside the block is shared: 1.8%
+from the bumps to the partition pins and 0.6% inside a partition. The chip's
+own drop to the bumps comes on top of that.
+
+Test
+----
+
+The scan chain definition in ``scan/`` lists the 32 chains, their scan-in and
+scan-out ports, the shift phase of each segment, the length and the cells in
+shift order with their polarity. The test protocol, which is also in
+``doc/test_protocol.rst``, gives the sequence: ``test_clk`` started with
+``test_mode`` low, bursts from phase 0 to phase 3, capture on ``core_clk``,
+and the memory BIST with its fail map.
+
+Known limits
+------------
+
+- The SRAM has a typical view only. SRAM timing, power and drop are estimates.
+- The kit has no sign-off DRC deck. The flow's deck reports markers in rules
+  that stock blocks also break (12,853 in the partition and 466,319 in the
+  top), and sign-off allows no other rule.
+- The kit has no antenna rules, so antennas are not checked.
+- No clock gates are inferred, so the clock tree toggles in every cycle.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, ``make signoff`` builds both levels to GDS and runs
+sign-off and the project's own checks, and ``make handoff`` then writes every
+view. The tools and their versions are listed in ``tools/README.rst``.
