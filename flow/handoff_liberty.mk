@@ -35,11 +35,14 @@ handoff-liberty-lane_pair: views-lane_pair
 	python3 flow/scripts/handoff_liberty_check.py lane_pair $(LIBERTY_PAIR_RESULTS)/lane_pair.lef \
 	  $(foreach corner,$(LIBERTY_CORNERS),$(HANDOFF_BUILD)/lane_pair/lib/lane_pair_$(corner).lib)
 
-# Top: its routed database with the flow's parasitics, from the functional
+# Top: its routed database with the sign-off's parasitics, from the functional
 # constraints without the driving cell, which the model would otherwise
 # count into every arc. Each corner is written in a session of its own, so
 # that no corner's clock-to-output arcs take another's delays.
-LIBERTY_TOP_SPEF ?= $(LIBERTY_TOP_RESULTS)/6_final.spef
+SIGNOFF_OUT ?= build/signoff
+LIBERTY_TOP_SPEF_slow ?= $(SIGNOFF_OUT)/obu_top/parasitics/SS.spef
+LIBERTY_TOP_SPEF_fast ?= $(SIGNOFF_OUT)/obu_top/parasitics/FF.spef
+LIBERTY_TOP_SPEF_typ ?= $(SIGNOFF_OUT)/obu_top/parasitics/TT.spef
 LIBERTY_SDC = $(LIBERTY_WORK)/sdc/obu_top_func.sdc
 $(LIBERTY_SDC): constraints/obu_top_func.sdc constraints/obu_top_common.sdc
 	@mkdir -p $(dir $@)
@@ -50,7 +53,7 @@ $(HANDOFF_BUILD)/obu_top/lib/obu_top_%.lib: views-lane_pair $(LIBERTY_SDC) flow/
 	@mkdir -p $(dir $@) $(LIBERTY_WORK)
 	@echo "handoff-liberty: obu_top $*, log in $(LIBERTY_WORK)/obu_top_$*.log"
 	@$(call handoff_pnr,flow/scripts/handoff_liberty.tcl,MODEL_CORNER=$* MODEL_LIBS="$(call liberty_libs,$*)" \
-	  MODEL_DB=$(LIBERTY_TOP_RESULTS)/6_final.odb MODEL_SPEF=$(LIBERTY_TOP_SPEF) MODEL_SDC=$(LIBERTY_SDC) \
+	  MODEL_DB=$(LIBERTY_TOP_RESULTS)/6_final.odb MODEL_SPEF=$(LIBERTY_TOP_SPEF_$*) MODEL_SDC=$(LIBERTY_SDC) \
 	  MODEL_FILE=$@) > $(LIBERTY_WORK)/obu_top_$*.log 2>&1 < /dev/null \
 	  || { tail -5 $(LIBERTY_WORK)/obu_top_$*.log; echo "handoff-liberty: FAIL, obu_top $*"; exit 1; }
 	@grep '^handoff_liberty: wrote' $(LIBERTY_WORK)/obu_top_$*.log \
@@ -79,7 +82,7 @@ define port_slack_session
 	    echo "port_slack: FAIL, the $(1) session at the $(2) corner did not finish"; exit 1; }
 endef
 
-port_slack_layout = SLACK_LIBS="$(call liberty_libs,$(1))" SLACK_SPEF=$(LIBERTY_TOP_SPEF) \
+port_slack_layout = SLACK_LIBS="$(call liberty_libs,$(1))" SLACK_SPEF=$(LIBERTY_TOP_SPEF_$(1)) \
   SLACK_SDC=constraints/obu_top_func.sdc
 port_slack_model = SLACK_LIBS="$(filter %/asap7sc7p5t_INVBUF_RVT_$(LIBERTY_KIT_$(1))_nldm_220122.lib.gz,$(call liberty_libs,$(1))) \
   $(PORT_SLACK_MODEL_$(1))" SLACK_SDC=flow/scripts/port_slack_func.sdc
@@ -98,8 +101,9 @@ handoff-liberty-compare:
 handoff-liberty-check: handoff-liberty-obu_top
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-liberty-compare
 
-# The checks must fail on bad models: the fast model handed in as the slow
-# one, and a slow model whose out_valid leaves 40% later
+# The checks must fail on bad inputs: the fast model handed in as the slow
+# one, a slow model whose out_valid leaves 40% later, and the partition's
+# parasitics in place of the top's
 LIBERTY_SELFTEST = $(LIBERTY_WORK)/selftest
 handoff-liberty-selftest: handoff-liberty-obu_top
 	@mkdir -p $(LIBERTY_SELFTEST)
@@ -121,4 +125,12 @@ handoff-liberty-selftest: handoff-liberty-obu_top
 	fi
 	@grep -E '^port_slack: FAIL, output stream' $(LIBERTY_SELFTEST)/check.log \
 	  || { echo "handoff-liberty-selftest: FAIL, the check failed for another reason"; tail -5 $(LIBERTY_SELFTEST)/check.log; exit 1; }
-	@echo "handoff-liberty-selftest: pass, the check refused the damaged model"
+	@echo "handoff-liberty-selftest: timing the layout with the partition's parasitics"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-liberty-compare \
+	    LIBERTY_TOP_SPEF_slow=$(LIBERTY_PAIR_RESULTS)/6_final.spef PORT_SLACK_BUILD=$(LIBERTY_SELFTEST)/wrong_spef \
+	    PORT_SLACK_TABLE=$(LIBERTY_SELFTEST)/wrong_spef.txt > $(LIBERTY_SELFTEST)/wrong_spef.log 2>&1; then \
+	  echo "handoff-liberty-selftest: FAIL, the check passed the wrong parasitics"; exit 1; \
+	fi
+	@grep -E 'FAIL, the parasitics in .* do not fit the netlist' $(LIBERTY_SELFTEST)/wrong_spef.log \
+	  || { echo "handoff-liberty-selftest: FAIL, the check failed for another reason"; tail -5 $(LIBERTY_SELFTEST)/wrong_spef.log; exit 1; }
+	@echo "handoff-liberty-selftest: pass, every check refused its bad input"

@@ -25,6 +25,17 @@ if {$side eq "layout"} {
   read_verilog $::env(SLACK_NETLIST)
   link_design obu_top
   read_spef $::env(SLACK_SPEF)
+
+  # Check that the parasitics belong to this netlist
+  with_output_to_variable text { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    fail "cannot read the parasitics' annotation report"
+  }
+  set nets [llength [get_nets *]]
+  puts "$label: $unannotated of $nets nets without parasitics"
+  if {$unannotated > 0.01 * $nets} {
+    fail "the parasitics in $::env(SLACK_SPEF) do not fit the netlist"
+  }
   set ::clock_tree_built 1
   read_sdc $::env(SLACK_SDC)
   set_propagated_clock [all_clocks]
