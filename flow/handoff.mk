@@ -38,15 +38,20 @@ HANDOFF_PAIR_VIEWS = $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
 
 # One session into its log, with its own lines shown, then the log judged.
 # The expansion is a single shell command, so that sessions can be strung.
-# $(call views_session,NAME,LOG,COMMAND,FAULTS)
+# $(call views_session,NAME,LOG,COMMAND,FAULTS,EXPECTED)
 views_session = mkdir -p $(dir $(2)); echo "$(1): running, log in $(2)"; \
   { $(3) < /dev/null; echo "exit code $$?"; } > $(2) 2>&1; \
   grep -E '^handoff_[a-z]+[ :]' $(2) | sed 's/^/  /'; \
-  python3 flow/scripts/handoff_judge.py "$(1)" $(2) '$(4)'; judged=$$?; \
+  python3 flow/scripts/handoff_judge.py "$(1)" $(2) '$(4)' '$(5)'; judged=$$?; \
   grep -q '^exit code 0$$' $(2) || { echo "$(1): FAIL, $$(tail -1 $(2)); see $(2)"; exit 1; }; \
   [ $$judged -eq 0 ] || exit 1;
 
 VIEWS_STA_FAULTS = ^(Warning|Error)
+
+# The top's timing models are written in func mode, which holds the shift
+# phase generator clear, so shift_phase has no timing group in them; the
+# model check makes sure that no other output goes untimed
+VIEWS_EXPECTED_obu_top = $(call handoff_pnr_untimed,shift_phase\[[01]\],obu_top)
 
 # Fail where a view is missing, naming it
 # $(call views_require,FILES)
@@ -139,7 +144,7 @@ handoff-read-lef-$(1):
 	  HANDOFF_VIEW_LEFS="$$(if $$(filter obu_top,$(1)),$(HANDOFF)/lane_pair/lef/lane_pair.lef) $$(VIEWS_OUT_$(1))/lef/$(1).lef" \
 	  HANDOFF_KIT_LIBS="$$(HANDOFF_KIT_LIBS_slow)" \
 	  HANDOFF_BLOCK_LIBS="$$(if $$(filter obu_top,$(1)),$$(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib)" \
-	  HANDOFF_NETLIST=$$(VIEWS_OUT_$(1))/netlist/$(1)_pwr.v HANDOFF_VIEW_LIBS="$$(wildcard $$(HANDOFF_LIBS_$(1))/$(1)_slow.lib)"),$(HANDOFF_PNR_FAULTS))
+	  HANDOFF_NETLIST=$$(VIEWS_OUT_$(1))/netlist/$(1)_pwr.v HANDOFF_VIEW_LIBS="$$(wildcard $$(HANDOFF_LIBS_$(1))/$(1)_slow.lib)"),$(HANDOFF_PNR_FAULTS),$(VIEWS_EXPECTED_$(1)))
 	python3 flow/scripts/handoff_lef.py $$(VIEWS_OUT_$(1))/lef/$(1).lef $$(VIEWS_FINAL_$(1))/6_final.def $(1) \
 	  $$(if $$(filter obu_top,$(1)),--bumps)
 
@@ -148,7 +153,7 @@ handoff-read-lib-$(1):
 	$$(call views_require,$$(VIEWS_LIBS_$(1)))
 	@$$(foreach library,$$(VIEWS_LIBS_$(1)),\
 	  $$(call views_session,handoff_read $$(notdir $$(library)),$$(VIEWS_LOGS_$(1))/read_$$(notdir $$(library)).log,\
-	    $$(call handoff_pnr,flow/scripts/handoff_read_views.tcl,HANDOFF_VIEW_LIBS=$$(library)),$(HANDOFF_PNR_FAULTS)) \
+	    $$(call handoff_pnr,flow/scripts/handoff_read_views.tcl,HANDOFF_VIEW_LIBS=$$(library)),$(HANDOFF_PNR_FAULTS),$(VIEWS_EXPECTED_$(1))) \
 	  $$(call views_session,handoff_sta $$(notdir $$(library)),$$(VIEWS_LOGS_$(1))/sta_$$(notdir $$(library)).log,\
 	    $$(call views_sta,flow/scripts/handoff_read_views.tcl,HANDOFF_VIEW_LIBS=$$(library)),$(VIEWS_STA_FAULTS)))
 
@@ -201,9 +206,10 @@ handoff-sdc-check:
 	[ "$$delays" -gt 0 ] || { echo "handoff_sdc: FAIL, $(HANDOFF_SDC_CHECKED) has no port delay"; exit 1; }; \
 	echo "handoff_sdc: $(HANDOFF_SDC_CHECKED) stands alone, $$delays port delays, each a number"
 
-# Every view of both levels, read back, then the manifest
+# Every view of both levels, read back, the top's model against its own
+# port timing, then the manifest
 .PHONY: handoff
-handoff: handoff-lane_pair handoff-obu_top
+handoff: handoff-lane_pair handoff-obu_top handoff-liberty-check
 	python3 flow/scripts/handoff_manifest.py $(HANDOFF)
 
 # Self-test: the read-back must refuse a damaged copy of a view. Each copy

@@ -59,8 +59,12 @@ $(HANDOFF_BUILD)/obu_top/lib/obu_top_%.lib: views-lane_pair $(LIBERTY_SDC) flow/
 	@grep '^handoff_liberty: wrote' $(LIBERTY_WORK)/obu_top_$*.log \
 	  || { echo "handoff-liberty: FAIL, no model in $(LIBERTY_WORK)/obu_top_$*.log"; exit 1; }
 
+# The models are written in func mode, in which the shift phase generator is
+# held clear, so shift_phase is constant and gets no timing group
+LIBERTY_TOP_CONSTANT = shift_phase[0],shift_phase[1]
 handoff-liberty-obu_top: $(foreach corner,$(LIBERTY_CORNERS),$(HANDOFF_BUILD)/obu_top/lib/obu_top_$(corner).lib)
-	python3 flow/scripts/handoff_liberty_check.py obu_top $(LIBERTY_TOP_RESULTS)/6_final.v $^
+	python3 flow/scripts/handoff_liberty_check.py --constant "$(LIBERTY_TOP_CONSTANT)" obu_top \
+	  $(LIBERTY_TOP_RESULTS)/6_final.v $^
 
 # Port slack of the top from its model and from its layout, interface by
 # interface: setup at the slow corner and hold at the fast one
@@ -108,7 +112,7 @@ LIBERTY_SELFTEST = $(LIBERTY_WORK)/selftest
 handoff-liberty-selftest: handoff-liberty-obu_top
 	@mkdir -p $(LIBERTY_SELFTEST)
 	@echo "handoff-liberty-selftest: checking the fast model in place of the slow one"
-	@if python3 flow/scripts/handoff_liberty_check.py obu_top $(LIBERTY_TOP_RESULTS)/6_final.v \
+	@if python3 flow/scripts/handoff_liberty_check.py --constant "$(LIBERTY_TOP_CONSTANT)" obu_top $(LIBERTY_TOP_RESULTS)/6_final.v \
 	    $(HANDOFF_BUILD)/obu_top/lib/obu_top_fast.lib $(HANDOFF_BUILD)/obu_top/lib/obu_top_fast.lib \
 	    $(HANDOFF_BUILD)/obu_top/lib/obu_top_typ.lib > $(LIBERTY_SELFTEST)/corners.log 2>&1; then \
 	  echo "handoff-liberty-selftest: FAIL, the model check passed two fast models"; exit 1; \

@@ -7,10 +7,15 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: handoff_judge.py NAME LOG FAULTS")
-    name, log, faults = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: handoff_judge.py NAME LOG FAULTS [EXPECTED]")
+    name, log, faults = sys.argv[1:4]
     fault = re.compile(faults)
+
+    # A warning that the level's own design explains, such as an output
+    # that the mode holds constant, is shown and not counted
+    expected = re.compile(sys.argv[4]) if len(sys.argv) == 5 and sys.argv[4] else None
+    seen_expected = []
 
     # Sessions mark each file they read as a view or as the kit's, so that
     # the kit's own warnings are shown but never fail a view
@@ -33,12 +38,17 @@ def main():
         if line.startswith("handoff: done"):
             finished = True
         if fault.search(line):
+            if expected and expected.search(line):
+                seen_expected.append(line.strip())
+                continue
             (on_views if section == "view" else on_kit).append((source, line.strip()))
 
     if on_kit:
         print("%s: %d warnings on the kit's own files, not judged, for example:" % (name, len(on_kit)))
         for source, line in on_kit[:2]:
             print("  %s" % line[:160])
+    for line in seen_expected[:3]:
+        print("%s: expected, not counted: %s" % (name, line[:200]))
     if not views:
         print("%s: FAIL, the session read no view" % name)
         sys.exit(1)

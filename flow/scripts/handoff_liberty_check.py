@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)')
+BUS = re.compile(r'^\s*bus\s*\(')
 CELL = re.compile(r'^\s*cell\s*\(\s*"?([^")]+?)"?\s*\)')
 NUMBER = re.compile(r'-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?')
 
@@ -36,8 +37,10 @@ def expected_ports(path, level, label):
 
 
 def scan_model(text):
-    """Cell names, pin names and the worst clock-to-output delay of each output."""
+    """Cell names, pin names, the worst clock-to-output delay of each output,
+    and the outputs that no timing group reaches."""
     cells, pins, arcs = [], set(), {}
+    outputs, timed = set(), set()
     pin = direction = timing_type = None
     in_table = False
     for line in text.splitlines():
@@ -50,11 +53,18 @@ def scan_model(text):
             pin, direction, timing_type = match.group(1), None, None
             pins.add(pin)
             continue
+        if BUS.match(line):
+            pin, direction, timing_type = None, None, None
+            continue
         stripped = line.strip()
         if stripped.startswith("direction :"):
             direction = stripped.split(":")[1].strip(" ;")
+            if direction == "output" and pin is not None:
+                outputs.add(pin)
         elif stripped.startswith("timing()"):
             timing_type = None
+            if pin is not None:
+                timed.add(pin)
         elif stripped.startswith("timing_type :"):
             timing_type = stripped.split(":")[1].strip(" ;")
         elif re.match(r'cell_(rise|fall)\b', stripped):
@@ -67,11 +77,16 @@ def scan_model(text):
                 arcs[pin] = max(arcs.get(pin, values[0]), *values)
             if stripped.endswith(");"):
                 in_table = False
-    return cells, pins, arcs
+    return cells, pins, arcs, sorted(outputs - timed)
 
 
 def main():
-    level, ports_file, *models = sys.argv[1:]
+    arguments = sys.argv[1:]
+    constant = set()
+    if arguments[:1] == ["--constant"]:
+        constant = set(arguments[1].split(","))
+        arguments = arguments[2:]
+    level, ports_file, *models = arguments
     label = f"handoff_liberty_check {level}"
     if len(models) != 3:
         print(f"{label}: FAIL, give the slow, fast and typical models")
@@ -86,7 +101,7 @@ def main():
     # Check each model's cell and ports
     arcs = {}
     for corner, path in zip(("slow", "fast", "typ"), models):
-        cells, pins, arcs[corner] = scan_model(read(path, label))
+        cells, pins, arcs[corner], untimed = scan_model(read(path, label))
         if cells != [level]:
             failures.append(f"{corner} model holds the cells {cells}, not {level}")
         missing = sorted(expected - pins)
@@ -94,6 +109,13 @@ def main():
             failures.append(f"{corner} model lacks {len(missing)} ports, among them {' '.join(missing[:5])}")
         print(f"{label}: {corner} model {Path(path).name}, {Path(path).stat().st_size} bytes, "
               f"{len(pins)} pins, {len(arcs[corner])} outputs with clock-to-output arcs")
+
+        # Only the outputs that the mode holds constant may go untimed
+        if set(untimed) != constant:
+            failures.append(f"{corner} model leaves the outputs {' '.join(untimed) or 'none'} untimed, "
+                            f"where only {' '.join(sorted(constant)) or 'none'} may be")
+        elif untimed:
+            print(f"{label}: {corner} model leaves {' '.join(untimed)} untimed, constant in the mode")
 
     # Compare clock-to-output arcs, pin by pin
     slow, fast = arcs["slow"], arcs["fast"]
