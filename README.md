@@ -12,7 +12,9 @@ memory BIST.
 ![lane_pair after routing: eight SRAMs in four facing pairs along the south edge, the lanes' logic in the strip above](doc/lane_pair_layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
+`doc/interface.rst`, the review of the plan is `doc/design_review.rst`, the
+notes for chip integration are `doc/integration.rst`, and the scan and BIST
+test protocol is `doc/test_protocol.rst`.
 Runs that decided something are recorded in `runs/`.
 
 ## Status
@@ -29,10 +31,15 @@ commit 3c4b08a, and the partition outline is fixed at a core of 155.52 x
 eight threads: it rebuilt both levels to GDS, both sign-off runs said
 SIGNOFF PASS, and every own check passed (1 h 37 min). Known weaknesses:
 synthesis infers no clock gates, because every register is behind a clock
-mux; two mutants of the BIST fail map survive, since the map cannot be
-exercised from the ports; the literal-counter reset mutant is caught on 15 of
-16 lanes; the SRAM model has a typical view only, so power and drop rest on
-its Liberty and the added macro power. The register port's registers sit in
+mux; one mutant of the top survives (the BIST controller's record of which
+partitions have reported, which the fixed order of the reports keeps from
+ever reaching a port), and two control mutants of the partition survive (a
+BIST command decoded as a write as well, and the write enable of lane 1's low
+tile macro stuck high), because the SRAM model returns the old word on a read
+that also writes and every such write lands on a word that is never read
+again; the literal-counter reset mutant is caught on 15 of 16 lanes; the SRAM
+model has a typical view only, so power and drop rest on its Liberty and the
+added macro power. The register port's registers sit in
 the east strip, not at the west edge (see the specification's floorplan).
 
 | Work | State |
@@ -40,7 +47,7 @@ the east strip, not at the west edge (see the specification's floorplan).
 | Specification, interface guide, review table | done (`doc/`) |
 | Reference model and 13 test cases | done, self-test and round trips pass |
 | RTL, both levels, full size | frozen at commit 3c4b08a; `LanesPerPair` = 2 |
-| Top-level testbench, 12 runs | all pass in 23 s; coverage 99.6% of lines, 99.1% of branches; mutants 28 of 30 (93.3%) and all control mutants caught |
+| Top-level testbench, 12 runs | all pass in about 34 s, the `bist` run with a stuck bit planted in one macro and then in each partition; coverage 99.8% of lines, 99.3% of branches; mutants of the top 29 of 30 (96.7%) and 20 of 20 control, of the partition 30 of 30 and 18 of 20 control |
 | Constraints for func, shift and bist | done |
 | Partition: scan, tree, route, GDS, views | done; SIGNOFF PASS (lane_pair-08) |
 | Top: scan, tree, route, GDS | done; SIGNOFF PASS (obu_top-22) |
@@ -121,7 +128,11 @@ reason. These are its reasons in the release runs of this commit's layouts
 | `make units` | unit testbenches of the lane, the partition and the packer |
 | `make bench` | the top-level testbench, every run |
 | `make place-lane_pair`, `make place-obu_top` | synthesis, floorplan and global placement of a level |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks; steps that are independent run side by side |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back, with a manifest (see `doc/integration.rst`) |
+| `make release` | `make signoff` with the release bars (`--release`), then `make handoff` |
+| `make checks-selftest`, `make handoff-selftest`, `make handoff-liberty-selftest`, `make handoff-scan-selftest` | each own check and each hand-off check run on a bad input, which it must refuse |
+| `make pictures` | the committed pictures of the routed top and of the drop maps |
 | `make ci` | what CI runs, one step after another; `make -j 3 -k ci` runs three steps at a time, as CI does |
 
 The test command is `bash .ci/run`.
