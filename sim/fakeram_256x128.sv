@@ -3,8 +3,10 @@
 // Stuck read bits for testbenches. Add the end of an instance's hierarchical
 // name to macros, and every read of that instance returns stuck_value in bit
 // stuck_bit. Names are compared without backslashes and spaces and with "/"
-// read as ".", and only by their end, so that the same name finds the
-// instance in the RTL and in netlists, which escape, join and prefix names.
+// read as ".", and only by their end, level by level, where each level of the
+// instance's name may carry a prefix (u_lane_0 matches u_u_lane_0). So the
+// same name finds the instance in the RTL and in netlists, which escape, join
+// and prefix names.
 package fakeram_256x128_fault;
   string macros [$];
   int stuck_bit = 0;
@@ -36,12 +38,42 @@ module fakeram_256x128 (
         name = {name, path.substr(i, i)};
   end
 
+  function automatic bit ends_with(string text, string tail);
+    return text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  function automatic void split(string text, ref string levels [$]);
+    string level = "";
+    levels.delete();
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == ".") begin
+        levels.push_back(level);
+        level = "";
+      end else
+        level = {level, text.substr(i, i)};
+    levels.push_back(level);
+  endfunction
+
+  // compare the target's levels with the last levels of the name
+  function automatic bit name_matches(string target);
+    string name_levels [$];
+    string target_levels [$];
+    int offset;
+    split(name, name_levels);
+    split(target, target_levels);
+    if (target_levels.size() > name_levels.size())
+      return 1'b0;
+    offset = name_levels.size() - target_levels.size();
+    foreach (target_levels[i])
+      if (!ends_with(name_levels[offset + i], target_levels[i]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic bit faulty();
-    foreach (fakeram_256x128_fault::macros[index]) begin
-      string target = fakeram_256x128_fault::macros[index];
-      if (name.len() >= target.len() && name.substr(name.len() - target.len(), name.len() - 1) == target)
+    foreach (fakeram_256x128_fault::macros[index])
+      if (name_matches(fakeram_256x128_fault::macros[index]))
         return 1'b1;
-    end
     return 1'b0;
   endfunction
 
