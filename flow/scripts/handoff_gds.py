@@ -51,7 +51,10 @@ def write(source, technology, macro_lefs, target):
         print("handoff_gds: %s drawn from its LEF abstract, %d shapes"
               % (cell.name, sum(cell.shapes(layer).size() for layer in layout.layer_indexes())))
 
-    layout.write(target)
+    # name the format, since the target is written under a temporary name
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    layout.write(target, save_options)
     print("handoff_gds: wrote %s" % target)
 
 
