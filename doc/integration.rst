@@ -110,8 +110,8 @@ is what you balance against the tokenizer that feeds the links.
      - 53.8 ps
      - 59.2 ps
 
-These come from the project's clock script on the layouts of runs
-lane_pair-08 and obu_top-22. The limits are 600 ps of insertion and 100 ps of
+These come from the project's clock script in the release run
+(release-1.0). The limits are 600 ps of insertion and 100 ps of
 skew. The nominal arrival is the midpoint of the early (0.95) and late (1.05)
 derated arrivals. The driving cell ahead of the pin is not counted.
 
@@ -205,9 +205,9 @@ of each net every 6 um. The LEF abstract gives the bump pins.
      - 0.26%, 0.20%
      - 0.18%
 
-The functional figures are the sign-off command's on runs obu_top-22 and
-lane_pair-08, and the shift figures the project's drop script on the same
-layouts. The drop limit of 2.4% of 0.7 V inside the block is shared: 1.8%
+The functional figures are the sign-off command's in the release run
+(release-1.0), and the shift figures the project's drop script in the same
+run. The drop limit of 2.4% of 0.7 V inside the block is shared: 1.8%
 from the bumps to the partition pins and 0.6% inside a partition. The chip's
 own drop to the bumps comes on top of that.
 

@@ -300,7 +300,8 @@ Supply drop in test
 The shift workload, with half the scan flops toggling on every shift, draws
 far less than the functional workload, so the drop in test stays below the
 functional one at both levels. The figures are the static drop at 1.25 times
-each workload's power on the layouts of lane_pair-08 and obu_top-22, against the specification's shares of 0.6% in a
+each workload's power on the layouts of the release run (release-1.0), which
+are those of lane_pair-08 and obu_top-22, against the specification's shares of 0.6% in a
 partition and 1.8% at the top at the measured power (0.75% and 2.25% at 1.25
 times it). The top's figure runs from the bumps to the partition pins, and the
 two levels add.

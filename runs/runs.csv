@@ -31,3 +31,5 @@ obu_top-21,obu_top,signoff (timing and electrical only),0.038,0.000,0.016,0,n/a,
 obu_top-22,obu_top,signoff,0.035,0.000,0.015,0,0,189322
 lane_pair-09,lane_pair,signoff --release,0.046,0.000,0.007,0,0,16124
 obu_top-23,obu_top,signoff --release (gatesim failed: bench changed mid-run),0.035,0.000,0.015,0,0,189322
+release-1.0,lane_pair,signoff --release,0.046,0.000,0.007,0,0,16124
+release-1.0,obu_top,signoff --release,0.035,0.000,0.015,0,0,189322

@@ -1,0 +1,147 @@
+Luzon-OBU release notes
+=======================
+
+Release 1.0
+-----------
+
+Release 1.0 is the block as built from commit a97da7c: the frozen RTL of
+commit 3c4b08a, both levels laid out, signed off and handed off. It was
+rebuilt from a clean checkout with an empty build folder at eight threads
+(``make release``), and the run is recorded as release-1.0 in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, slow
+     - Hold, fast
+     - Power
+     - Static drop
+   * - ``lane_pair``
+     - SIGNOFF PASS with the release bars
+     - +0.046 ns
+     - +0.007 ns
+     - 37.5 mW (estimate)
+     - 0.49% (limit 0.6%)
+   * - ``obu_top``
+     - SIGNOFF PASS with the release bars
+     - +0.041 ns (+0.035 ns in shift)
+     - +0.015 ns
+     - 311 mW (estimate)
+     - 1.20% VDD, 1.48% VSS (limit 1.8%)
+
+Every one of the project's own checks passed on the release's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through all 32 chains
+     - pass, chains of 842 to 844 cells
+   * - four-state reset simulation
+     - pass, no control output unknown after reset
+   * - BIST on the final netlists
+     - pass, every macro passes; a stuck bit in macro 46 is found and named
+   * - flat timing, every mode and corner
+     - pass, setup +40.5 ps (slow), hold +15.8 ps (fast)
+   * - core clock insertion and skew
+     - pass, 488.0 ps nominal and 527.6 ps late-derated (600), skew 65.1 and 72.3 ps (100)
+   * - SLVT share
+     - pass, 3.29% of 199,579 cells (28%)
+   * - scan chains and their balance
+     - pass, 0.24% apart (5%)
+   * - static drop of the shift workload
+     - pass, 0.26% VDD and 0.20% VSS at the top, 0.18% in the partition
+   * - utilization
+     - pass, 51.9% at the partition's floorplan
+
+Contents
+~~~~~~~~
+
+- ``obu_top``: sixteen tile lanes in eight copies of the hardened partition
+  ``lane_pair``, the packer, the register file and port, the memory BIST
+  controller and the shift phase generator, 731.70 x 264.60 um.
+- ``lane_pair``: two lanes and eight 256x128 SRAM macros, 157.68 x
+  105.84 um.
+- Full scan in 32 chains of 842 to 844 flip-flops on four staggered shift
+  phases, and March C- BIST of all 64 macros with a fail map.
+- The testbench, the reference model, the constraints of the three modes,
+  the flow of both levels and the project's own checks.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+reads each back with the program that would use it, and lists every file
+with its size, SHA-256 and commit in ``build/handoff/MANIFEST``. The
+integration notes describe them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files for each level
+   * - GDS
+     - ``gds/LEVEL.gds``, merged with the cells, the partitions and the SRAM's abstract
+   * - LEF abstract
+     - ``lef/LEVEL.lef``, the top's with its VDD and VSS bump pins on M9
+   * - Liberty
+     - ``lib/LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typ.lib``
+   * - netlists
+     - ``netlist/LEVEL.v``, and ``netlist/LEVEL_pwr.v`` with supply pins
+   * - SPEF
+     - ``spef/LEVEL_slow.spef`` (maximum RC), ``spef/LEVEL_fast.spef`` (minimum RC)
+   * - SDC
+     - ``sdc/LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
+   * - scan
+     - ``scan/scan_definition.json`` and ``.txt``, and the test protocol
+   * - IR maps
+     - ``ir/``, both workloads per rail at 1.25 times their power, and ``worst_drop.txt``
+
+Known limits and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM model (fakeram_256x128) has a typical view only and no layout.
+  The SRAM's timing at the slow and fast corners, the power and the static
+  drop are therefore estimates, and its GDS cell holds only the outline and
+  pins of its LEF.
+- The kit has no sign-off DRC or LVS deck. The flow's DRC deck runs on a
+  sample of 10 um windows and leaves markers in rules that the kit's stock
+  blocks also break (12,853 in the partition, 466,319 in the top in the
+  last whole runs), which are counted and not judged. LVS traces metal and
+  vias to every pin and extracts no device.
+- The kit has no antenna rules, so antennas are not checked.
+- The kit has one set of extraction rules, so the slow and the fast SPEF are
+  one extraction.
+- The timing models are written in func mode. ``shift_phase`` is constant
+  there and has no timing group, and the scan ports are not modelled in
+  shift mode; time the test interface from the netlist, the SPEF and the
+  shift SDC.
+- Synthesis infers no clock gates, since every register is behind a clock
+  mux, so the clock trees toggle in every cycle.
+
+Open items
+~~~~~~~~~~
+
+None of these is a sign-off item, and ``signoff/pending`` is empty.
+
+- One mutant of the top survives (29 of 30): the BIST controller's record of
+  which partitions have reported. The reports arrive in a fixed order, so the
+  changed record never reaches a port.
+- Two control mutants of the partition survive (18 of 20): a BIST command
+  decoded as a write as well, and the write enable of lane 1's low tile
+  macro stuck high. The SRAM model returns the old word on a read that also
+  writes, and every such write lands on a word that is never read again.
+- The interface guide does not state the spacing of the launch and capture
+  pulses, how soon after ``scan_en`` falls the first may come, the reset
+  levels during shift and capture, whether ``bist_mode`` may change with the
+  clocks running, or whether a reset is needed before BIST. The setup and
+  hold of ``scan_in`` and the valid time of ``scan_out`` against
+  ``test_clk`` are given only by the shift SDC.
+- The drop maps carry no scale inside the picture; ``worst_drop.txt`` gives
+  the figures. Nothing checks that the sign-off command's voltage files are
+  from the current layout other than the order of ``make release``.
+- The register port's registers sit in the east strip, not at the west
+  edge, which the specification's floorplan explains.

@@ -19,28 +19,42 @@ Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-The partition `lane_pair` is **signed off**: its last whole run of the
-sign-off command says SIGNOFF PASS (run lane_pair-08). The top `obu_top` is
-**signed off** as well: its last whole run says SIGNOFF PASS (run obu_top-22),
-and every one of the project's own checks passes on that layout. RTL freeze is declared: the RTL is frozen as it stands at
-commit 3c4b08a, and the partition outline is fixed at a core of 155.52 x
-103.68 um (die 157.68 x 105.84 um). The top's die is 731.70 x 264.60 um.
-`signoff/pending` holds no open item.
+**Release 1.0** is commit a97da7c. From a clean checkout of it, with an
+empty build folder and every tool at eight threads, `make release` rebuilt
+both levels to GDS, ran the sign-off command with the release bars on each,
+ran every one of the project's own checks and built every hand-off view and
+read it back (run release-1.0 in `runs/`). Both levels say SIGNOFF PASS with
+`--release`: the partition `lane_pair` (29 checks passed, its outline goal
+among them) and the top `obu_top` (30 passed). Every own check passed. The
+figures below come from that run unless a row names another.
+`signoff/pending` holds no item. The RTL is frozen as it stands at commit
+3c4b08a, the partition's outline is fixed at a core of 155.52 x 103.68 um
+(die 157.68 x 105.84 um), and the top's die is 731.70 x 264.60 um.
 
-`make signoff` was run end to end in a clean checkout of commit ea428ef at
-eight threads: it rebuilt both levels to GDS, both sign-off runs said
-SIGNOFF PASS, and every own check passed (1 h 37 min). Known weaknesses:
-synthesis infers no clock gates, because every register is behind a clock
-mux; one mutant of the top survives (the BIST controller's record of which
-partitions have reported, which the fixed order of the reports keeps from
-ever reaching a port), and two control mutants of the partition survive (a
-BIST command decoded as a write as well, and the write enable of lane 1's low
-tile macro stuck high), because the SRAM model returns the old word on a read
-that also writes and every such write lands on a word that is never read
-again; the literal-counter reset mutant is caught on 15 of 16 lanes; the SRAM
-model has a typical view only, so power and drop rest on its Liberty and the
-added macro power. The register port's registers sit in
-the east strip, not at the west edge (see the specification's floorplan).
+What stays open, none of it a sign-off item:
+
+- One mutant of the top survives: the BIST controller's record of which
+  partitions have reported. The reports arrive in a fixed order, so the
+  changed record never reaches a port.
+- Two control mutants of the partition survive: a BIST command decoded as a
+  write as well, and the write enable of lane 1's low tile macro stuck high.
+  The SRAM model returns the old word on a read that also writes, and every
+  such write lands on a word that is never read again.
+- The literal-counter reset mutant of the project's own probe is caught on
+  15 of 16 lanes.
+- Synthesis infers no clock gates, because every register is behind a clock
+  mux.
+- The SRAM model has a typical view only and no layout, so SRAM timing, power
+  and drop are estimates.
+- The hand-off's timing models are written in func mode only, so the scan
+  ports are not modelled in shift mode, and the typical model is checked for
+  its names, ports and corner order only.
+- The interface guide leaves some test timing unstated (the spacing of the
+  launch and capture pulses, the reset levels during shift and capture, and
+  whether `bist_mode` may change with the clocks running); the test protocol
+  says so.
+- The register port's registers sit in the east strip, not at the west edge
+  (see the specification's floorplan).
 
 | Work | State |
 |---|---|
@@ -49,42 +63,42 @@ the east strip, not at the west edge (see the specification's floorplan).
 | RTL, both levels, full size | frozen at commit 3c4b08a; `LanesPerPair` = 2 |
 | Top-level testbench, 12 runs | all pass in about 34 s, the `bist` run with a stuck bit planted in one macro and then in each partition; coverage 99.8% of lines, 99.3% of branches; mutants of the top 29 of 30 (96.7%) and 20 of 20 control, of the partition 30 of 30 and 18 of 20 control |
 | Constraints for func, shift and bist | done |
-| Partition: scan, tree, route, GDS, views | done; SIGNOFF PASS (lane_pair-08) |
-| Top: scan, tree, route, GDS | done; SIGNOFF PASS (obu_top-22) |
-| Clock insertion through the hierarchy | met (project's clock script) |
-| Project's own scripts | all pass on obu_top-22 and lane_pair-08; each seen to fail once on a bad input |
-| RTL freeze | declared, commit 3c4b08a; outline fixed |
+| Partition: scan, tree, route, GDS, views | done; SIGNOFF PASS with the release bars (release-1.0) |
+| Top: scan, tree, route, GDS | done; SIGNOFF PASS with the release bars (release-1.0) |
+| Clock insertion through the hierarchy | met, nominal and late-derated (project's clock script) |
+| Project's own scripts | all pass in release-1.0; each seen to fail once on a bad input |
+| RTL freeze | declared, commit 3c4b08a; outline fixed and judged as a goal |
+| Hand-off views of both levels | built and read back by `make handoff` in release-1.0; see `doc/integration.rst` |
+| CI | 7.7 to 10.6 minutes for a clean clone at four threads (below) |
 
-Layout figures come from the runs named in the tables, both built from the
-frozen RTL: lane_pair-08 with the partition's flow as it stands, and
-obu_top-22 with the top's flow of commit f6af154, which later commits leave
-unchanged. The project's own checks ran with the scripts of commit bec02a8.
-Testbench, coverage and mutant figures come from the same sign-off runs.
+The layouts of release-1.0 are those of lane_pair-08 and obu_top-22 again:
+the rebuild from a clean checkout gave the same figures, and the record
+check found every main figure equal to its recorded value.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput while tiles are open | at least 7.2 symbols/ns | 7.2229 symbols/ns (whole run 4.2677) | testbench, run workload |
-| Setup, slow corner, func and bist | no violation | partition +0.046 ns; top +0.041 ns | lane_pair-08, obu_top-22 |
-| Hold, fast corner, every mode | no violation | partition +0.007 ns; top +0.015 ns | lane_pair-08, obu_top-22 |
-| Setup, shift mode | no violation | partition +2.340 ns; top +0.035 ns | lane_pair-08, obu_top-22 |
-| Flat timing across both levels, every mode and corner | no violation | setup +40.5 ps slow, hold +15.8 ps fast, in func, shift and bist; port paths left to each level's sign-off | own flat timing script on obu_top-22 |
-| Core clock insertion through the hierarchy | at most 600 ps, from the `core_clk` pin at the slow corner | 488.0 ps nominal, 527.6 ps late-derated (slow); 357.4 and 384.9 ps (fast); to the latest register or SRAM clock pin | own clock script of commit 8c1122b on obu_top-22 |
-| Top tree to the partition clock pins | at most 330 ps, 40 ps across the pins | 249.6 ps to the latest pin (265.7 late-derated), 12.9 ps across them (slow) | own clock script of commit 8c1122b on obu_top-22 |
-| Partition tree | at most 240 ps, 50 ps of skew | 222.5 ps, 15.7 ps of skew (slow, worst copy, SRAMs included) | own clock script of commit 8c1122b on obu_top-22 |
-| Skew through the hierarchy | at most 100 ps | 65.1 ps nominal, 72.3 ps late-derated (slow); 53.8 and 59.2 ps (fast); over every register and SRAM of both levels | own clock script of commit 8c1122b on obu_top-22 |
-| SLVT share, every level | at most 28% of cells | 3.29% of 199,579 cells | own Vt script on the final netlists |
-| Partition utilization and outline | 52%, 1:1.5 | 51.9% at the floorplan (sign-off's figure, macros included, 87.6% after routing); core 155.52 x 103.68 um | floorplan check, lane_pair-08 |
-| Channels between partitions | at most 12 um | 10.80 to 10.90 um; die 731.70 x 264.60 um | floorplan check, obu_top-22 |
-| Layers | partition M1 to M6, top M7, M8 and M9 supplies | met | routing check of both runs |
-| Static drop, functional workload | partition 0.6%, top 1.8% (2.4% in all) | partition 0.49%; top 1.20% VDD, 1.48% VSS | lane_pair-08, obu_top-22 |
-| Static drop, shift workload | the same | partition 0.18%, top 0.26% VDD and 0.20% VSS (0.32% and 0.25% at 1.25 times the power) | own drop script on obu_top-22 |
-| Scan chains | 32, lengths within 5% | 32 of 842 to 844 flops; the shift simulation passes every chain | own chain and shift scripts on obu_top-22 |
-| Memory BIST on the final netlist | every macro passes; a stuck bit is found and named | every macro passes in 2,588 cycles; the stuck bit of macro 46 is found and named | own BIST simulation on obu_top-22 |
-| DRC | no rule broken beyond those a stock block breaks | no marker outside those rules; the deck's markers in them are counted below | lane_pair-08, obu_top-22 |
-| LVS | every pin and port on its net | pass at both levels (wires traced to the cells' pins; no device extraction in the kit) | lane_pair-08, obu_top-22 |
-| Cells | about 207,000 and 64 macros | 154,876 over both levels in sign-off's count (partition 16,817, top's own 20,340), 199,579 after layout | synthesis, own Vt script |
+| Throughput while tiles are open | at least 7.2 symbols/ns | 7.2229 symbols/ns (whole run 4.2677) | testbench, run workload, release-1.0 |
+| Setup, slow corner, func and bist | no violation | partition +0.046 ns; top +0.041 ns | release-1.0 |
+| Hold, fast corner, every mode | no violation | partition +0.007 ns; top +0.015 ns | release-1.0 |
+| Setup, shift mode | no violation | partition +2.340 ns; top +0.035 ns | release-1.0 |
+| Flat timing across both levels, every mode and corner | no violation | setup +40.5 ps slow, hold +15.8 ps fast, in func, shift and bist; port paths left to each level's sign-off | own flat timing script, release-1.0 |
+| Core clock insertion through the hierarchy | at most 600 ps, from the `core_clk` pin at the slow corner | 488.0 ps nominal, 527.6 ps late-derated (slow); 357.4 and 384.9 ps (fast); to the latest register or SRAM clock pin | own clock script, release-1.0 |
+| Top tree to the partition clock pins | at most 330 ps, 40 ps across the pins | 249.6 ps to the latest pin (265.7 late-derated), 12.9 ps across them (slow) | own clock script, release-1.0 |
+| Partition tree | at most 240 ps, 50 ps of skew | 222.5 ps, 15.7 ps of skew (slow, worst copy, SRAMs included) | own clock script, release-1.0 |
+| Skew through the hierarchy | at most 100 ps | 65.1 ps nominal, 72.3 ps late-derated (slow); 53.8 and 59.2 ps (fast); over every register and SRAM of both levels | own clock script, release-1.0 |
+| SLVT share, every level | at most 28% of cells | 3.29% of 199,579 cells | own Vt script, release-1.0 |
+| Partition utilization and outline | 52%, 1:1.5 | 51.9% at the floorplan (sign-off's figure, macros included, 87.6% after routing); core 155.52 x 103.68 um | floorplan check, release-1.0 |
+| Channels between partitions | at most 12 um | 10.80 to 10.90 um; die 731.70 x 264.60 um | floorplan check, release-1.0 |
+| Layers | partition M1 to M6, top M7, M8 and M9 supplies | met | routing check, release-1.0 |
+| Static drop, functional workload | partition 0.6%, top 1.8% (2.4% in all) | partition 0.49%; top 1.20% VDD, 1.48% VSS | release-1.0 |
+| Static drop, shift workload | the same | partition 0.18%, top 0.26% VDD and 0.20% VSS (0.32% and 0.25% at 1.25 times the power) | own drop script, release-1.0 |
+| Scan chains | 32, lengths within 5% | 32 of 842 to 844 flops; the shift simulation passes every chain | own chain and shift scripts, release-1.0 |
+| Memory BIST on the final netlist | every macro passes; a stuck bit is found and named | every macro passes in 2,588 cycles; the stuck bit of macro 46 is found and named | own BIST simulation, release-1.0 |
+| DRC | no rule broken beyond those a stock block breaks | no marker outside those rules; the deck's markers in them are counted below | release-1.0 |
+| LVS | every pin and port on its net | pass at both levels (wires traced to the cells' pins; no device extraction in the kit) | release-1.0 |
+| Cells | about 207,000 and 64 macros | 154,876 over both levels in sign-off's count (partition 16,817, top's own 20,340), 199,579 after layout | synthesis and own Vt script, release-1.0 |
 
 ## DRC, LVS, antennas and checks that do not apply
 
@@ -92,10 +106,10 @@ The kit has no sign-off DRC deck. The sign-off command runs the flow's
 KLayout deck (258 rules) on 10 um windows of the GDS, 36 of the partition's
 176 and 400 of the top's 1,998, and fails on any marker in a rule that the
 kit's stock blocks do not break. The markers in rules that stock blocks also
-break are counted and not judged. In run lane_pair-08 the deck left 12,853
-such markers in 10 rules (V5.M6.AUX.2 4,160, V4.M5.AUX.2 3,987, V2.M3.AUX.2
+break are counted and not judged. In release-1.0 the deck left 12,853 such
+markers in the partition, in 10 rules (V5.M6.AUX.2 4,160, V4.M5.AUX.2 3,987, V2.M3.AUX.2
 1,424, LIG.S.4-5 1,220, M1.S.2 1,203, M4.S.5 688, M5.S.5 128, GATE.S.1 33,
-M4.S.3 9, M4.S.4 1), and in run obu_top-22 466,319 in 14 rules
+M4.S.3 9, M4.S.4 1), and 466,319 in the top, in 14 rules
 (V7.M8.AUX.2 309,364, V6.M7.AUX.2 55,886, V4.M5.AUX.2 34,883, V5.M6.AUX.2
 30,144, V2.M3.AUX.2 11,814, M1.S.2 9,032, LIG.S.4-5 8,973, M4.S.5 3,724,
 M5.S.5 1,060, LIG.LISD.S.7 876, GATE.S.1 264, V0.S.1 219, M4.S.3 61, M4.S.4
@@ -107,8 +121,7 @@ device; at the top the partitions are traced to their pins and checked
 inside by their own run.
 
 The sign-off command reports some checks as not applicable, each with its
-reason. These are its reasons in the release runs of this commit's layouts
-(lane_pair-09 and obu_top-23):
+reason. These are its reasons in release-1.0 and the runs before it:
 
 | Check | Level | Reason |
 |---|---|---|
@@ -117,8 +130,8 @@ reason. These are its reasons in the release runs of this commit's layouts
 | rebuilt | both | No view is committed: the hand-off views are built by `make handoff` and never committed. |
 | faults | both | No fault special to this project is listed. The command's general faults were tried on the command itself, and each of the project's own checks is seen to fail on a bad input by `make checks-selftest`. |
 | levels | lane_pair | The partition holds no hardened block, only the SRAM, which is a black box with its LEF and Liberty. |
-| goals | lane_pair | Not applicable before the outline goal joined the limits at RTL freeze (lane_pair-08); the release run judges `die_area_um2` and passes. |
-| record | obu_top | Not applicable only in obu_top-22, which wrote its figures with `--record`; the release run compares them and passes. |
+| goals | lane_pair | Not applicable before the outline goal joined the limits at RTL freeze (up to lane_pair-08); release-1.0 judges `die_area_um2` (16,689 um2) and passes. |
+| record | obu_top | Not applicable only in obu_top-22, which wrote its figures with `--record`; release-1.0 compares them and passes. |
 
 ## Using the repository
 
@@ -145,8 +158,9 @@ that wait on it are listed as not run. You can see this with
 `CI_STEPS="model pair-place pair-checks" SYNTH=false bash .ci/run`, in which
 synthesis fails, the partition's checks are not run, and CI exits 1.
 
-Two clean clones took 10.6 minutes (commit 0ae6a5a) and 8.9 minutes (commit
-f1bd595) at four threads, with other work on the machine. The same checks one
+Clean clones took 10.6 minutes (commit 0ae6a5a), 8.9 minutes (commit
+f1bd595), 7.7 minutes (commit 34cb816) and 8.9 minutes (commit 43d63d5) at
+four threads, each with other work on the machine. The same checks one
 after another took 16.9 minutes at commit 97863b4, when the sign-off command
 still took all 15 cores. The top's mutant check sets the time, and the other
 steps finish beside it, as the table of the f1bd595 run shows (minutes from
