@@ -86,7 +86,7 @@ def main():
             digest = digest.hexdigest()
             entries.append((relative, os.path.getsize(path), digest, built.get((relative, digest), current)))
 
-    text = "# Hand-off at commit %s (-dirty: the work tree differed from it)\n" % current
+    text = "# Hand-off at commit %s (a commit marked -dirty had changes in the work tree)\n" % current
     text += "# size_bytes sha256 built_from_commit path\n"
     text += "".join("%d %s %s %s\n" % (size, digest, source, path) for path, size, digest, source in entries)
     if os.path.isfile(manifest) and open(manifest).read() == text:
