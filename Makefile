@@ -4,6 +4,19 @@
 
 include tools/tools.mk
 include model/model.mk
+# The unit benches' source lists name the RTL that each unit held in release
+# 1.0. The clock gates added since then need the clock-gate wrapper and the
+# kit cell's simulation model beside the unit's own files, so the lists are
+# given here, ahead of the bench makefiles, which leave them as set.
+CLOCK_GATE_SOURCES := sim/icg_cell.sv rtl/clock_gate.sv
+override LANE_RTL := rtl/luzon_pkg.sv sim/fakeram_256x128.sv $(CLOCK_GATE_SOURCES) rtl/sram_256x128.sv \
+	rtl/lane_adapt.sv rtl/lane_coder.sv rtl/lane_carry.sv rtl/lane_packer.sv rtl/tile_lane.sv
+PAIR_LANE_RTL := $(CLOCK_GATE_SOURCES) rtl/tile_lane.sv $(filter-out rtl/lane_pair.sv,$(wildcard rtl/lane_*.sv))
+override REGS_FILES := $(CLOCK_GATE_SOURCES) rtl/sync_2ff.sv rtl/top_reg_port.sv rtl/top_regfile.sv \
+	tb/pair/regs_tb.sv
+override PACKER_RTL := rtl/luzon_pkg.sv $(CLOCK_GATE_SOURCES) rtl/packer_resolver.sv rtl/packer_reader.sv \
+	rtl/packer_output.sv rtl/top_packer.sv
+
 include tb/lane/lane.mk
 include tb/pair/pair.mk
 include tb/packer/packer.mk

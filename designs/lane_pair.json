@@ -3,6 +3,7 @@
   "files": [
     "rtl/luzon_pkg.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/lane_adapt.sv",
     "rtl/lane_coder.sv",

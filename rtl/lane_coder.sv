@@ -3,6 +3,7 @@
 module lane_coder (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   // fetch stage: the operation's row and symbol
   input  logic         fetch_load,
   input  logic         fetch_literal,
@@ -52,6 +53,11 @@ module lane_coder (
   logic [23:0] low;
   logic [3:0]  shift;
 
+  // gated clocks
+  logic        operand_clk;
+  logic        product_clk;
+  logic        state_clk;
+
   // stage 2
   logic [3:0]  zeros;
   logic [23:0] low_sum;
@@ -86,14 +92,19 @@ module lane_coder (
   // N for symbol 0, else N - s + 1, in units of four
   assign select_term = (fetch_symbol == 4'd0) ? fetch_last : fetch_last - fetch_symbol + 4'd1;
 
-  always_ff @(posedge clk) begin
-    if (fetch_load) begin
-      low_value <= select_low;
-      difference <= select_difference;
-      high_odd <= select_high[0];
-      zero <= (fetch_symbol == 4'd0);
-      term <= select_term;
-    end
+  clock_gate u_cg_operand (
+    .clk         (clk),
+    .enable      (reset | fetch_load),
+    .test_enable (scan_en),
+    .clk_gated   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    low_value <= select_low;
+    difference <= select_difference;
+    high_odd <= select_high[0];
+    zero <= (fetch_symbol == 4'd0);
+    term <= select_term;
   end
 
   // Form the new range from one product: u - v, or r - v for symbol 0, equals
@@ -116,16 +127,21 @@ module lane_coder (
   // form the increment of low, r - u
   assign low_step = range - 16'(({9'd0, range_top} * {8'd0, low_value}) >> 1) - {10'd0, term, 2'b00};
 
-  always_ff @(posedge clk) begin
-    if (product_load) begin
-      next_range <= span;
-      if (product_flush) begin
-        low_add <= 16'h3fff;
-      end else if (zero) begin
-        low_add <= 16'd0;
-      end else begin
-        low_add <= low_step;
-      end
+  clock_gate u_cg_product (
+    .clk         (clk),
+    .enable      (reset | product_load),
+    .test_enable (scan_en),
+    .clk_gated   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    next_range <= span;
+    if (product_flush) begin
+      low_add <= 16'h3fff;
+    end else if (zero) begin
+      low_add <= 16'd0;
+    end else begin
+      low_add <= low_step;
     end
   end
 
@@ -171,7 +187,14 @@ module lane_coder (
   end
 
   // update the coder state
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_state (
+    .clk         (clk),
+    .enable      (reset | clear | flush | code),
+    .test_enable (scan_en),
+    .clk_gated   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (reset | clear | flush) begin
       range <= 16'h8000;
       low <= 24'd0;

@@ -3,6 +3,7 @@
 module lane_packer (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         clear,
   // bytes from the carry resolver
   input  logic         chunk_valid,
@@ -47,9 +48,19 @@ module lane_packer (
     assign write_data[8*i+7:8*i] = (covered && current[i]) ? value : word[8*i+7:8*i];
   end
 
-  always_ff @(posedge clk) begin
-    if (chunk_valid) begin
-      word <= next_word;
+  // the word register, in four gated slices
+  for (genvar slice = 0; slice < 4; slice++) begin : g_word_slice
+    logic word_clk;
+
+    clock_gate u_cg_word (
+      .clk         (clk),
+      .enable      (reset | chunk_valid),
+      .test_enable (scan_en),
+      .clk_gated   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word[32*slice +: 32] <= next_word[32*slice +: 32];
     end
   end
 

@@ -194,14 +194,30 @@ module lane_pair
       end
     end
 
-    // store arriving words
-    always_ff @(posedge clk) begin
-      if (link_arrive[k] && !skid_write[k]) begin
-        skid_entry_0[k] <= link_data_q[k];
-      end
-      if (link_arrive[k] && skid_write[k]) begin
-        skid_entry_1[k] <= link_data_q[k];
-      end
+    // store arriving words, each entry behind its own gate
+    logic entry_0_clk;
+    logic entry_1_clk;
+
+    clock_gate u_cg_entry_0 (
+      .clk         (clk),
+      .enable      (reset_q1 | (link_arrive[k] && !skid_write[k])),
+      .test_enable (scan_en),
+      .clk_gated   (entry_0_clk)
+    );
+
+    clock_gate u_cg_entry_1 (
+      .clk         (clk),
+      .enable      (reset_q1 | (link_arrive[k] && skid_write[k])),
+      .test_enable (scan_en),
+      .clk_gated   (entry_1_clk)
+    );
+
+    always_ff @(posedge entry_0_clk) begin
+      skid_entry_0[k] <= link_data_q[k];
+    end
+
+    always_ff @(posedge entry_1_clk) begin
+      skid_entry_1[k] <= link_data_q[k];
     end
 
   end
@@ -213,14 +229,25 @@ module lane_pair
   logic [3:0]  cmd_lane_q;
   logic [8:0]  cmd_addr_q;
   logic        cmd_last_q;
+  logic        cmd_clk;
 
-  // register one hop
+  // register one hop, the command's fields only with a valid command
   always_ff @(posedge clk) begin
     if (reset_q2) begin
       cmd_valid_q <= 1'b0;
     end else begin
       cmd_valid_q <= cmd_in_valid;
     end
+  end
+
+  clock_gate u_cg_cmd (
+    .clk         (clk),
+    .enable      (reset_q2 | cmd_in_valid),
+    .test_enable (scan_en),
+    .clk_gated   (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
     cmd_op_q <= cmd_in_op;
     cmd_lane_q <= cmd_in_lane;
     cmd_addr_q <= cmd_in_addr;
@@ -253,6 +280,7 @@ module lane_pair
   logic       bist_data_q;
   logic       bist_report_pending;
   logic       send_bist_report;
+  logic       bist_operand_clk;
 
   always_ff @(posedge clk) begin
     if (reset_q2) begin
@@ -270,6 +298,16 @@ module lane_pair
         bist_report_pending <= 1'b0;
       end
     end
+  end
+
+  clock_gate u_cg_bist_operand (
+    .clk         (clk),
+    .enable      (reset_q2 | cmd_valid_q),
+    .test_enable (scan_en),
+    .clk_gated   (bist_operand_clk)
+  );
+
+  always_ff @(posedge bist_operand_clk) begin
     bist_addr_q <= cmd_addr_q[7:0];
     bist_data_q <= cmd_addr_q[8];
   end
@@ -298,7 +336,9 @@ module lane_pair
     .bist_addr     (bist_addr_q),
     .bist_data     (bist_data_q),
     .bist_clear    (bist_clear_q),
-    .bist_fail     (lane_bist_fail[0])
+    .bist_fail     (lane_bist_fail[0]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
   );
 
   if (LanesPerPair > 1) begin : g_lane_1
@@ -324,7 +364,9 @@ module lane_pair
       .bist_addr     (bist_addr_q),
       .bist_data     (bist_data_q),
       .bist_clear    (bist_clear_q),
-      .bist_fail     (lane_bist_fail[1])
+      .bist_fail     (lane_bist_fail[1]),
+      .scan_en       (scan_en),
+      .test_mode     (test_mode)
     );
   end else begin : g_no_lane_1
     assign lane_in_ready[1] = 1'b0;
@@ -350,7 +392,6 @@ module lane_pair
     end else begin
       rsp_valid_q <= rsp_in_valid;
     end
-    rsp_data_q <= rsp_in_data;
   end
 
   assign own_word_valid = |lane_rd_data_valid;
@@ -363,10 +404,37 @@ module lane_pair
     end else begin
       rsp_out_valid <= rsp_valid_q | own_word_valid;
     end
-    if (rsp_valid_q) begin
-      rsp_out_data <= rsp_data_q;
-    end else if (own_word_valid) begin
-      rsp_out_data <= own_word;
+  end
+
+  // the word registers of the hop, in gated slices
+  for (genvar slice = 0; slice < 4; slice++) begin : g_rsp_slice
+    logic rsp_in_clk;
+    logic rsp_out_clk;
+
+    clock_gate u_cg_rsp_in (
+      .clk         (clk),
+      .enable      (reset_q2 | rsp_in_valid),
+      .test_enable (scan_en),
+      .clk_gated   (rsp_in_clk)
+    );
+
+    always_ff @(posedge rsp_in_clk) begin
+      rsp_data_q[32*slice +: 32] <= rsp_in_data[32*slice +: 32];
+    end
+
+    clock_gate u_cg_rsp_out (
+      .clk         (clk),
+      .enable      (reset_q2 | rsp_valid_q | own_word_valid),
+      .test_enable (scan_en),
+      .clk_gated   (rsp_out_clk)
+    );
+
+    always_ff @(posedge rsp_out_clk) begin
+      if (rsp_valid_q) begin
+        rsp_out_data[32*slice +: 32] <= rsp_data_q[32*slice +: 32];
+      end else begin
+        rsp_out_data[32*slice +: 32] <= own_word[32*slice +: 32];
+      end
     end
   end
 
@@ -405,6 +473,8 @@ module lane_pair
   logic        rpt_overflow_q;
   logic [13:0] rpt_value_q;
   logic        own_slot_free;
+  logic        rpt_in_clk;
+  logic        rpt_out_clk;
 
   // register the incoming report
   always_ff @(posedge clk) begin
@@ -413,6 +483,16 @@ module lane_pair
     end else begin
       rpt_valid_q <= rsp_in_rpt_valid;
     end
+  end
+
+  clock_gate u_cg_rpt_in (
+    .clk         (clk),
+    .enable      (reset_q2 | rsp_in_rpt_valid),
+    .test_enable (scan_en),
+    .clk_gated   (rpt_in_clk)
+  );
+
+  always_ff @(posedge rpt_in_clk) begin
     rpt_kind_q <= rsp_in_rpt_kind;
     rpt_id_q <= rsp_in_rpt_id;
     rpt_overflow_q <= rsp_in_rpt_overflow;
@@ -432,6 +512,16 @@ module lane_pair
     end else begin
       rsp_out_rpt_valid <= rpt_valid_q | send_bist_report | (|lane_rpt_taken);
     end
+  end
+
+  clock_gate u_cg_rpt_out (
+    .clk         (clk),
+    .enable      (reset_q2 | rpt_valid_q | send_bist_report | (|lane_rpt_taken)),
+    .test_enable (scan_en),
+    .clk_gated   (rpt_out_clk)
+  );
+
+  always_ff @(posedge rpt_out_clk) begin
     if (rpt_valid_q) begin
       rsp_out_rpt_kind <= rpt_kind_q;
       rsp_out_rpt_id <= rpt_id_q;

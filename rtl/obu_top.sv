@@ -496,18 +496,19 @@ module obu_top
   logic            bist_cmd_valid;
   logic [2:0]      bist_cmd_op;
   logic [8:0]      bist_cmd_addr;
+  logic [1:0]      chain_cmd_valid;
+
+  for (genvar row = 0; row < Rows; row++) begin : g_cmd_select
+    assign chain_cmd_valid[row] = bist_active ? bist_cmd_valid : packer_cmd_valid[row];
+  end
 
   always_ff @(posedge core_clock) begin
     for (int row = 0; row < Rows; row++) begin
       if (reset) begin
         east_cmd_valid[row] <= 1'b0;
       end else begin
-        east_cmd_valid[row] <= bist_active ? bist_cmd_valid : packer_cmd_valid[row];
+        east_cmd_valid[row] <= chain_cmd_valid[row];
       end
-      east_cmd_op[row] <= bist_active ? bist_cmd_op : packer_cmd_op[3*row+:3];
-      east_cmd_lane[row] <= bist_active ? 4'd0 : packer_cmd_lane[4*row+:4];
-      east_cmd_addr[row] <= bist_active ? bist_cmd_addr : packer_cmd_addr[9*row+:9];
-      east_cmd_last[row] <= !bist_active && packer_cmd_last[row];
     end
   end
 
@@ -521,11 +522,58 @@ module obu_top
         east_rsp_valid[row] <= pair_rsp_out_valid[Columns*row+Columns-1];
         east_rpt_valid[row] <= pair_rpt_out_valid[Columns*row+Columns-1];
       end
-      east_rsp_data[row] <= pair_rsp_out_data[Columns*row+Columns-1];
-      east_rpt_kind[row] <= pair_rpt_out_kind[Columns*row+Columns-1];
-      east_rpt_id[row] <= pair_rpt_out_id[Columns*row+Columns-1];
-      east_rpt_overflow[row] <= pair_rpt_out_overflow[Columns*row+Columns-1];
-      east_rpt_value[row] <= pair_rpt_out_value[Columns*row+Columns-1];
+    end
+  end
+
+  // The strip's data registers load only with their valid, so between
+  // transfers they hold the last command, word or report of their row.
+  for (genvar row = 0; row < Rows; row++) begin : g_strip
+    localparam int EastPair = Columns*row + Columns - 1;
+
+    logic east_cmd_clk;
+    logic east_rpt_clk;
+
+    clock_gate u_cg_cmd (
+      .clk         (core_clock),
+      .enable      (reset | chain_cmd_valid[row]),
+      .test_enable (scan_en),
+      .clk_gated   (east_cmd_clk)
+    );
+
+    always_ff @(posedge east_cmd_clk) begin
+      east_cmd_op[row] <= bist_active ? bist_cmd_op : packer_cmd_op[3*row+:3];
+      east_cmd_lane[row] <= bist_active ? 4'd0 : packer_cmd_lane[4*row+:4];
+      east_cmd_addr[row] <= bist_active ? bist_cmd_addr : packer_cmd_addr[9*row+:9];
+      east_cmd_last[row] <= !bist_active && packer_cmd_last[row];
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_rsp
+      logic east_rsp_clk;
+
+      clock_gate u_cg_rsp (
+        .clk         (core_clock),
+        .enable      (reset | pair_rsp_out_valid[EastPair]),
+        .test_enable (scan_en),
+        .clk_gated   (east_rsp_clk)
+      );
+
+      always_ff @(posedge east_rsp_clk) begin
+        east_rsp_data[row][32*s+:32] <= pair_rsp_out_data[EastPair][32*s+:32];
+      end
+    end
+
+    clock_gate u_cg_rpt (
+      .clk         (core_clock),
+      .enable      (reset | pair_rpt_out_valid[EastPair]),
+      .test_enable (scan_en),
+      .clk_gated   (east_rpt_clk)
+    );
+
+    always_ff @(posedge east_rpt_clk) begin
+      east_rpt_kind[row] <= pair_rpt_out_kind[EastPair];
+      east_rpt_id[row] <= pair_rpt_out_id[EastPair];
+      east_rpt_overflow[row] <= pair_rpt_out_overflow[EastPair];
+      east_rpt_value[row] <= pair_rpt_out_value[EastPair];
     end
   end
 
@@ -603,7 +651,8 @@ module obu_top
     .out_data           (out_data),
     .out_count          (out_count),
     .out_last           (out_last),
-    .out_abort          (out_abort)
+    .out_abort          (out_abort),
+    .scan_en            (scan_en)
   );
 
   // no beat leaves in BIST mode
@@ -638,7 +687,8 @@ module obu_top
     .frame_dropped      (frame_dropped),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
-    .bist_fail_map      (bist_fail_map)
+    .bist_fail_map      (bist_fail_map),
+    .scan_en            (scan_en)
   );
 
   top_reg_port u_reg_port (
@@ -674,7 +724,9 @@ module obu_top
     .rpt_value (east_rpt_value),
     .done      (bist_done),
     .fail      (bist_fail),
-    .fail_map  (bist_fail_map)
+    .fail_map  (bist_fail_map),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
 `ifndef SYNTHESIS

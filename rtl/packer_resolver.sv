@@ -41,7 +41,10 @@ module packer_resolver (
   // frame state
   output logic          frame_overflow,
   output logic          frame_reported,
-  output logic [15:0]   overflow_mask
+  output logic [15:0]   overflow_mask,
+
+  // test
+  input  logic          scan_en
 );
 
   // lane table
@@ -109,9 +112,18 @@ module packer_resolver (
     end
   end
 
-  // store sizes minus one
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 16; l++) begin
+  // store sizes minus one, row 1 ahead of row 0
+  for (genvar l = 0; l < 16; l++) begin : g_size
+    logic size_clk;
+
+    clock_gate u_cg_size (
+      .clk         (clk),
+      .enable      (reset | arriving[l]),
+      .test_enable (scan_en),
+      .clk_gated   (size_clk)
+    );
+
+    always_ff @(posedge size_clk) begin
       for (int r = 0; r < 2; r++) begin
         if (rpt_valid[r] && rpt_lane[4*r +: 4] == 4'(l)) begin
           size_minus_1[l] <= 13'(rpt_size[14*r +: 14] - 14'd1);

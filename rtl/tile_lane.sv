@@ -24,7 +24,9 @@ module tile_lane
   input  logic [7:0]   bist_addr,
   input  logic         bist_data,
   input  logic         bist_clear,
-  output logic [3:0]   bist_fail
+  output logic [3:0]   bist_fail,
+  input  logic         scan_en = 1'b0,
+  input  logic         test_mode = 1'b0
 );
 
   // command register
@@ -137,6 +139,17 @@ module tile_lane
   logic         read_high;
   logic         tile_release;
 
+  // gated clocks
+  logic         command_clk;
+  logic         load_context_clk;
+  logic         fetch_clk;
+  logic         product_clk;
+  logic         output_clk;
+  logic         read_clk;
+  logic         compare_clk;
+  logic [3:0]   bist_busy;
+  logic         take_in;
+
   // decode the command register
   assign is_data = (data_left != 4'd0);
   assign is_symbol = !is_data && command[31:30] == LinkSymbol;
@@ -192,22 +205,28 @@ module tile_lane
   end
 
   assign in_ready = !reset && !bist_mode && (!command_valid || consume);
+  assign take_in = in_valid && in_ready;
 
   // command register
   always_ff @(posedge clk) begin
     if (reset) begin
       command_valid <= 1'b0;
-    end else if (in_valid && in_ready) begin
+    end else if (take_in) begin
       command_valid <= 1'b1;
     end else if (consume) begin
       command_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      command <= in_data;
-    end
+  clock_gate u_cg_command (
+    .clk         (clk),
+    .enable      (reset | take_in),
+    .test_enable (scan_en),
+    .clk_gated   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command <= in_data;
   end
 
   // literal bits, most significant first
@@ -230,10 +249,15 @@ module tile_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume && is_row_load) begin
-      load_context <= command[7:0];
-    end
+  clock_gate u_cg_load_context (
+    .clk         (clk),
+    .enable      (reset | (consume && is_row_load)),
+    .test_enable (scan_en),
+    .clk_gated   (load_context_clk)
+  );
+
+  always_ff @(posedge load_context_clk) begin
+    load_context <= command[7:0];
   end
 
   // tile state: the buffer is held from the tile end until the packer reads or releases it
@@ -267,27 +291,42 @@ module tile_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_symbol || issue_literal || issue_tile_end) begin
-      fetch_symbol <= is_symbol;
-      fetch_literal <= is_literal;
-      fetch_tile_end <= is_tile_end;
-      fetch_adapt <= is_symbol && command[16];
-      fetch_context <= command[7:0];
-      fetch_value <= is_literal ? {3'd0, command[{1'b0, literal_index}]} : symbol_value;
-      fetch_last <= is_literal ? 4'd1 : symbol_last;
-    end
+  clock_gate u_cg_fetch (
+    .clk         (clk),
+    .enable      (reset | issue_symbol | issue_literal | issue_tile_end),
+    .test_enable (scan_en),
+    .clk_gated   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_symbol <= is_symbol;
+    fetch_literal <= is_literal;
+    fetch_tile_end <= is_tile_end;
+    fetch_adapt <= is_symbol && command[16];
+    fetch_context <= command[7:0];
+    fetch_value <= is_literal ? {3'd0, command[{1'b0, literal_index}]} : symbol_value;
+    fetch_last <= is_literal ? 4'd1 : symbol_last;
   end
 
   // take the row of the previous slot when its write-back comes after this read
   assign forward = output_valid && output_write && (output_context == fetch_context);
   assign row_in = forward ? new_row : {cdf_high_data, cdf_low_data};
 
+  // one gate for each word of the row, opened by a fetch or by that word's data
   for (genvar w = 0; w < 8; w++) begin : g_row_word
-    always_ff @(posedge clk) begin
+    logic row_clk;
+
+    clock_gate u_cg_row (
+      .clk         (clk),
+      .enable      (reset | (fetch_valid && fetch_symbol) | (take_data && data_index == 3'(w))),
+      .test_enable (scan_en),
+      .clk_gated   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       if (fetch_valid && fetch_symbol) begin
         row[32*w +: 32] <= row_in[32*w +: 32];
-      end else if (take_data && data_index == 3'(w)) begin
+      end else begin
         row[32*w +: 32] <= command;
       end
     end
@@ -303,7 +342,14 @@ module tile_lane
   end
 
   // a row load enters stage 1 as an operation whose new row is the loaded row
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_product (
+    .clk         (clk),
+    .enable      (reset | fetch_valid | inject),
+    .test_enable (scan_en),
+    .clk_gated   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (fetch_valid) begin
       product_code <= fetch_symbol || fetch_literal;
       product_tile_end <= fetch_tile_end;
@@ -312,7 +358,7 @@ module tile_lane
       product_context <= fetch_context;
       product_value <= fetch_value;
       product_last <= fetch_last;
-    end else if (inject) begin
+    end else begin
       product_code <= 1'b0;
       product_tile_end <= 1'b0;
       product_write <= 1'b1;
@@ -329,9 +375,18 @@ module tile_lane
     .new_row (adapted_row)
   );
 
-  always_ff @(posedge clk) begin
-    if (product_valid && product_write) begin
-      new_row <= adapted_row;
+  for (genvar w = 0; w < 8; w++) begin : g_new_row_word
+    logic new_row_clk;
+
+    clock_gate u_cg_new_row (
+      .clk         (clk),
+      .enable      (reset | (product_valid && product_write)),
+      .test_enable (scan_en),
+      .clk_gated   (new_row_clk)
+    );
+
+    always_ff @(posedge new_row_clk) begin
+      new_row[32*w +: 32] <= adapted_row[32*w +: 32];
     end
   end
 
@@ -344,13 +399,18 @@ module tile_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      output_code <= product_code;
-      output_tile_end <= product_tile_end;
-      output_write <= product_write;
-      output_context <= product_context;
-    end
+  clock_gate u_cg_output (
+    .clk         (clk),
+    .enable      (reset | product_valid),
+    .test_enable (scan_en),
+    .clk_gated   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_code <= product_code;
+    output_tile_end <= product_tile_end;
+    output_write <= product_write;
+    output_context <= product_context;
   end
 
   assign output_active = output_valid && !overflow_hit;
@@ -359,6 +419,7 @@ module tile_lane
   lane_coder u_coder (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .fetch_load    (fetch_valid && !fetch_tile_end),
     .fetch_literal (fetch_literal),
     .fetch_symbol  (fetch_value),
@@ -414,6 +475,7 @@ module tile_lane
   lane_packer u_packer (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .clear           (overflow_hit),
     .chunk_valid     (chunk_valid),
     .chunk_head      (chunk_head),
@@ -427,42 +489,58 @@ module tile_lane
     .done            (packer_done)
   );
 
+  // BIST compare registers of the four wrappers. The gate opens in every test
+  // mode, so that scan capture reaches them, and until a compare or clear that
+  // is still under way has ended.
+  clock_gate u_cg_compare (
+    .clk         (clk),
+    .enable      (reset | test_mode | bist_mode | bist_clear | (|bist_busy)),
+    .test_enable (scan_en),
+    .clk_gated   (compare_clk)
+  );
+
   // CDF bank: read in the first cycle of a slot, written in the second
   assign cdf_enable = issue_symbol || cdf_write;
   assign cdf_address = cdf_write ? output_context : command[7:0];
 
   sram_256x128 u_cdf_lo (
-    .clk        (clk),
-    .reset      (reset),
-    .enable     (cdf_enable),
-    .write      (cdf_write),
-    .addr       (cdf_address),
-    .wdata      (new_row[127:0]),
-    .rdata      (cdf_low_data),
-    .bist_mode  (bist_mode),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[0])
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .enable      (cdf_enable),
+    .write       (cdf_write),
+    .addr        (cdf_address),
+    .wdata       (new_row[127:0]),
+    .rdata       (cdf_low_data),
+    .compare_clk (compare_clk),
+    .bist_mode   (bist_mode),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_clear  (bist_clear),
+    .bist_busy   (bist_busy[0]),
+    .bist_fail   (bist_fail[0])
   );
 
   sram_256x128 u_cdf_hi (
-    .clk        (clk),
-    .reset      (reset),
-    .enable     (cdf_enable),
-    .write      (cdf_write),
-    .addr       (cdf_address),
-    .wdata      (new_row[255:128]),
-    .rdata      (cdf_high_data),
-    .bist_mode  (bist_mode),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[1])
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .enable      (cdf_enable),
+    .write       (cdf_write),
+    .addr        (cdf_address),
+    .wdata       (new_row[255:128]),
+    .rdata       (cdf_high_data),
+    .compare_clk (compare_clk),
+    .bist_mode   (bist_mode),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_clear  (bist_clear),
+    .bist_busy   (bist_busy[1]),
+    .bist_fail   (bist_fail[1])
   );
 
   // register read commands
@@ -474,12 +552,17 @@ module tile_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      read_release <= rd_release;
-      read_address <= rd_addr;
-      read_last <= rd_last;
-    end
+  clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (reset | rd_valid),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_release <= rd_release;
+    read_address <= rd_addr;
+    read_last <= rd_last;
   end
 
   assign tile_read = read_valid && !read_release;
@@ -491,37 +574,43 @@ module tile_lane
   assign tile_high_enable = tile_read ? read_address[8] : tile_write && tile_write_address[8];
 
   sram_256x128 u_tile_lo (
-    .clk        (clk),
-    .reset      (reset),
-    .enable     (tile_low_enable),
-    .write      (tile_write),
-    .addr       (tile_address),
-    .wdata      (tile_write_data),
-    .rdata      (tile_low_data),
-    .bist_mode  (bist_mode),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[2])
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .enable      (tile_low_enable),
+    .write       (tile_write),
+    .addr        (tile_address),
+    .wdata       (tile_write_data),
+    .rdata       (tile_low_data),
+    .compare_clk (compare_clk),
+    .bist_mode   (bist_mode),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_clear  (bist_clear),
+    .bist_busy   (bist_busy[2]),
+    .bist_fail   (bist_fail[2])
   );
 
   sram_256x128 u_tile_hi (
-    .clk        (clk),
-    .reset      (reset),
-    .enable     (tile_high_enable),
-    .write      (tile_write),
-    .addr       (tile_address),
-    .wdata      (tile_write_data),
-    .rdata      (tile_high_data),
-    .bist_mode  (bist_mode),
-    .bist_write (bist_write),
-    .bist_read  (bist_read),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_clear (bist_clear),
-    .bist_fail  (bist_fail[3])
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .enable      (tile_high_enable),
+    .write       (tile_write),
+    .addr        (tile_address),
+    .wdata       (tile_write_data),
+    .rdata       (tile_high_data),
+    .compare_clk (compare_clk),
+    .bist_mode   (bist_mode),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_clear  (bist_clear),
+    .bist_busy   (bist_busy[3]),
+    .bist_fail   (bist_fail[3])
   );
 
   // read data leaves from the macro, two cycles after the command

@@ -18,7 +18,10 @@ module top_bist
   // result
   output logic        done,
   output logic        fail,
-  output logic [63:0] fail_map
+  output logic [63:0] fail_map,
+  // test
+  input  logic        test_mode = 1'b0,
+  input  logic        scan_en = 1'b0
 );
 
   // Idle cycles between the last read and the report, so that the wrappers
@@ -44,6 +47,11 @@ module top_bist
   logic       op_read;
   logic       op_data;
   logic       element_end;
+  logic       control_enable;
+  logic       fail_map_enable;
+  logic       control_clk;
+  logic       command_clk;
+  logic       reported_clk;
 
   sync_2ff u_mode_sync (
     .clk      (clk),
@@ -66,8 +74,29 @@ module top_bist
                   && address == (element_down ? 8'h00 : 8'hff);
   end
 
+  // After bist_mode falls, the controller must see active low for one edge to
+  // return to idle and clear done and fail. Its gates stay open while it is
+  // away from idle, and in idle with active low nothing changes. test_mode
+  // opens them for scan capture.
+  assign control_enable = reset | test_mode | active | (state != StateIdle);
+  assign fail_map_enable = reset | test_mode | active | (|rpt_valid);
+
+  clock_gate u_cg_control (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .clk_gated   (control_clk)
+  );
+
+  clock_gate u_cg_command (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .clk_gated   (command_clk)
+  );
+
   // step through the elements, one operation a cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset || !active) begin
       state <= StateIdle;
       cmd_valid <= 1'b0;
@@ -78,8 +107,6 @@ module top_bist
       case (state)
         StateIdle: begin
           cmd_valid <= 1'b1;
-          cmd_op <= CmdBistClear;
-          cmd_addr <= '0;
           element <= 3'd0;
           second_op <= 1'b0;
           address <= 8'h00;
@@ -87,8 +114,6 @@ module top_bist
         end
         StateMarch: begin
           cmd_valid <= 1'b1;
-          cmd_op <= op_read ? CmdBistRead : CmdBistWrite;
-          cmd_addr <= {op_data, address};
           if (element_end) begin
             element <= element + 3'd1;
             second_op <= 1'b0;
@@ -108,7 +133,6 @@ module top_bist
           drain_count <= drain_count - 4'd1;
           if (drain_count == 4'd1) begin
             cmd_valid <= 1'b1;
-            cmd_op <= CmdBistReport;
             state <= StateCollect;
           end
         end
@@ -124,20 +148,73 @@ module top_bist
     end
   end
 
+  // set the command fields
+  always_ff @(posedge command_clk) begin
+    if (!reset && active) begin
+      case (state)
+        StateIdle: begin
+          cmd_op <= CmdBistClear;
+          cmd_addr <= '0;
+        end
+        StateMarch: begin
+          cmd_op <= op_read ? CmdBistRead : CmdBistWrite;
+          cmd_addr <= {op_data, address};
+        end
+        StateDrain: begin
+          if (drain_count == 4'd1) begin
+            cmd_op <= CmdBistReport;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
   // collect the fail bits of each partition
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_reported (
+    .clk         (clk),
+    .enable      (fail_map_enable),
+    .test_enable (scan_en),
+    .clk_gated   (reported_clk)
+  );
+
+  always_ff @(posedge reported_clk) begin
     if (reset) begin
       reported <= '0;
-      fail_map <= '0;
     end else if (state == StateIdle && active) begin
       reported <= '0;
-      fail_map <= '0;
     end else begin
       for (int pair = 0; pair < 8; pair++) begin
         for (int row = 0; row < 2; row++) begin
           if (rpt_valid[row] && rpt_id[4*row+:3] == 3'(pair)) begin
             reported[pair] <= 1'b1;
-            fail_map[8*pair+:8] <= rpt_value[14*row+:8];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_fail_map
+    logic fail_map_clk;
+
+    clock_gate u_cg_fail_map (
+      .clk         (clk),
+      .enable      (fail_map_enable),
+      .test_enable (scan_en),
+      .clk_gated   (fail_map_clk)
+    );
+
+    for (genvar pair = 4*half; pair < 4*half + 4; pair++) begin : g_pair
+      always_ff @(posedge fail_map_clk) begin
+        if (reset) begin
+          fail_map[8*pair+:8] <= '0;
+        end else if (state == StateIdle && active) begin
+          fail_map[8*pair+:8] <= '0;
+        end else begin
+          for (int row = 0; row < 2; row++) begin
+            if (rpt_valid[row] && rpt_id[4*row+:3] == 3'(pair)) begin
+              fail_map[8*pair+:8] <= rpt_value[14*row+:8];
+            end
           end
         end
       end

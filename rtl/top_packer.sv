@@ -49,7 +49,10 @@ module top_packer (
   output logic [127:0]  out_data,
   output logic [4:0]    out_count,
   output logic          out_last,
-  output logic          out_abort
+  output logic          out_abort,
+
+  // test
+  input  logic          scan_en = 1'b0
 );
 
   typedef enum logic [3:0] {
@@ -144,18 +147,61 @@ module top_packer (
   logic          group_closed;
   logic          group_left;
 
-  // latch the frame configuration
-  always_ff @(posedge clk) begin
-    if (frame_take) begin
-      tiles_minus_1 <= cfg_tiles_minus_1;
-      groups_minus_1 <= cfg_groups_minus_1;
-      tile_bits <= cfg_tile_bits;
-      seq_hdr <= cfg_seq_hdr;
-      seq_len <= cfg_seq_len;
-      frm_len <= cfg_frm_len;
-      tsb_pos <= cfg_tsb_pos;
-      group_end <= cfg_group_end;
-    end
+  // Latch the frame configuration on frame_take. The gates also open during
+  // reset, when the copy takes whatever the queue holds. No frame is active
+  // until the next frame_take loads it again.
+  logic frame_cfg_clk;
+  logic hdr_cfg_clk;
+  logic group_end_lo_clk;
+  logic group_end_hi_clk;
+
+  clock_gate u_cg_frame_cfg (
+    .clk         (clk),
+    .enable      (reset | frame_take),
+    .test_enable (scan_en),
+    .clk_gated   (frame_cfg_clk)
+  );
+
+  always_ff @(posedge frame_cfg_clk) begin
+    tiles_minus_1 <= cfg_tiles_minus_1;
+    groups_minus_1 <= cfg_groups_minus_1;
+    tile_bits <= cfg_tile_bits;
+    seq_hdr <= cfg_seq_hdr;
+  end
+
+  clock_gate u_cg_hdr_cfg (
+    .clk         (clk),
+    .enable      (reset | frame_take),
+    .test_enable (scan_en),
+    .clk_gated   (hdr_cfg_clk)
+  );
+
+  always_ff @(posedge hdr_cfg_clk) begin
+    seq_len <= cfg_seq_len;
+    frm_len <= cfg_frm_len;
+    tsb_pos <= cfg_tsb_pos;
+  end
+
+  clock_gate u_cg_group_end_lo (
+    .clk         (clk),
+    .enable      (reset | frame_take),
+    .test_enable (scan_en),
+    .clk_gated   (group_end_lo_clk)
+  );
+
+  always_ff @(posedge group_end_lo_clk) begin
+    group_end[31:0] <= cfg_group_end[31:0];
+  end
+
+  clock_gate u_cg_group_end_hi (
+    .clk         (clk),
+    .enable      (reset | frame_take),
+    .test_enable (scan_en),
+    .clk_gated   (group_end_hi_clk)
+  );
+
+  always_ff @(posedge group_end_hi_clk) begin
+    group_end[63:32] <= cfg_group_end[63:32];
   end
 
   assign several = groups_minus_1 != 4'd0;
@@ -189,7 +235,8 @@ module top_packer (
     .lane_pending      (lane_pending),
     .frame_overflow    (frame_overflow),
     .frame_reported    (frame_reported),
-    .overflow_mask     (overflow_mask)
+    .overflow_mask     (overflow_mask),
+    .scan_en           (scan_en)
   );
 
   packer_reader u_reader (

@@ -33,7 +33,9 @@ module top_regfile (
   // memory BIST
   input  logic          bist_done,
   input  logic          bist_fail,
-  input  logic [63:0]   bist_fail_map
+  input  logic [63:0]   bist_fail_map,
+  // test
+  input  logic          scan_en = 1'b0
 );
 
   // word addresses
@@ -70,53 +72,135 @@ module top_regfile (
   logic [15:0][31:0]  seq_hdr_words;
   logic [31:0][31:0]  frm_hdr_words;
   logic               write_strobe;
+  logic               frame_cfg_write;
+  logic               hdr_cfg_write;
+  logic               group_end_lo_write;
+  logic               group_end_hi_write;
   logic [31:0]        read_value;
   logic               go;
   logic               go_lost;
+  logic               queue_frame;
   logic               error_write;
 
   assign write_strobe = access_valid && access_write;
 
-  // configuration and payload registers
-  always_ff @(posedge clk) begin
+  // decode register writes
+  assign frame_cfg_write = write_strobe && access_addr == AddrFrameCfg;
+  assign hdr_cfg_write = write_strobe && access_addr == AddrHdrCfg;
+  assign group_end_lo_write = write_strobe && access_addr == AddrGroupEndLo;
+  assign group_end_hi_write = write_strobe && access_addr == AddrGroupEndHi;
+
+  // configuration registers, one clock gate each
+  logic frame_cfg_clk;
+  logic hdr_cfg_clk;
+  logic group_end_lo_clk;
+  logic group_end_hi_clk;
+
+  clock_gate u_cg_frame_cfg (
+    .clk         (clk),
+    .enable      (reset | frame_cfg_write),
+    .test_enable (scan_en),
+    .clk_gated   (frame_cfg_clk)
+  );
+
+  always_ff @(posedge frame_cfg_clk) begin
     if (reset) begin
       tiles_minus_1 <= '0;
       groups_minus_1 <= '0;
       tile_bits <= '0;
       seq_hdr <= 1'b0;
+    end else begin
+      tiles_minus_1 <= access_wdata[3:0];
+      groups_minus_1 <= access_wdata[7:4];
+      tile_bits <= access_wdata[10:8];
+      seq_hdr <= access_wdata[16];
+    end
+  end
+
+  clock_gate u_cg_hdr_cfg (
+    .clk         (clk),
+    .enable      (reset | hdr_cfg_write),
+    .test_enable (scan_en),
+    .clk_gated   (hdr_cfg_clk)
+  );
+
+  always_ff @(posedge hdr_cfg_clk) begin
+    if (reset) begin
       seq_len <= '0;
       frm_len <= '0;
       tsb_pos <= '0;
+    end else begin
+      seq_len <= access_wdata[6:0];
+      frm_len <= access_wdata[15:8];
+      tsb_pos <= access_wdata[25:16];
+    end
+  end
+
+  clock_gate u_cg_group_end_lo (
+    .clk         (clk),
+    .enable      (reset | group_end_lo_write),
+    .test_enable (scan_en),
+    .clk_gated   (group_end_lo_clk)
+  );
+
+  always_ff @(posedge group_end_lo_clk) begin
+    if (reset) begin
       group_end_lo <= '0;
+    end else begin
+      group_end_lo <= access_wdata;
+    end
+  end
+
+  clock_gate u_cg_group_end_hi (
+    .clk         (clk),
+    .enable      (reset | group_end_hi_write),
+    .test_enable (scan_en),
+    .clk_gated   (group_end_hi_clk)
+  );
+
+  always_ff @(posedge group_end_hi_clk) begin
+    if (reset) begin
       group_end_hi <= '0;
-      seq_hdr_words <= '0;
-      frm_hdr_words <= '0;
-    end else if (write_strobe) begin
-      case (access_addr)
-        AddrFrameCfg: begin
-          tiles_minus_1 <= access_wdata[3:0];
-          groups_minus_1 <= access_wdata[7:4];
-          tile_bits <= access_wdata[10:8];
-          seq_hdr <= access_wdata[16];
-        end
-        AddrHdrCfg: begin
-          seq_len <= access_wdata[6:0];
-          frm_len <= access_wdata[15:8];
-          tsb_pos <= access_wdata[25:16];
-        end
-        AddrGroupEndLo: group_end_lo <= access_wdata;
-        AddrGroupEndHi: group_end_hi <= access_wdata;
-        default: ;
-      endcase
-      for (int w = 0; w < 16; w++) begin
-        if (access_addr[9:4] == AddrSeqHdr[9:4] && access_addr[3:0] == 4'(w)) begin
-          seq_hdr_words[w] <= access_wdata;
-        end
+    end else begin
+      group_end_hi <= access_wdata;
+    end
+  end
+
+  // payload buffers, one clock gate per word
+  for (genvar w = 0; w < 16; w++) begin : g_seq_hdr
+    logic seq_hdr_clk;
+
+    clock_gate u_cg_word (
+      .clk         (clk),
+      .enable      (reset | (write_strobe && access_addr == AddrSeqHdr + 10'(w))),
+      .test_enable (scan_en),
+      .clk_gated   (seq_hdr_clk)
+    );
+
+    always_ff @(posedge seq_hdr_clk) begin
+      if (reset) begin
+        seq_hdr_words[w] <= '0;
+      end else begin
+        seq_hdr_words[w] <= access_wdata;
       end
-      for (int w = 0; w < 32; w++) begin
-        if (access_addr[9:5] == AddrFrmHdr[9:5] && access_addr[4:0] == 5'(w)) begin
-          frm_hdr_words[w] <= access_wdata;
-        end
+    end
+  end
+
+  for (genvar w = 0; w < 32; w++) begin : g_frm_hdr
+    logic frm_hdr_clk;
+
+    clock_gate u_cg_word (
+      .clk         (clk),
+      .enable      (reset | (write_strobe && access_addr == AddrFrmHdr + 10'(w))),
+      .test_enable (scan_en),
+      .clk_gated   (frm_hdr_clk)
+    );
+
+    always_ff @(posedge frm_hdr_clk) begin
+      if (reset) begin
+        frm_hdr_words[w] <= '0;
+      end else begin
+        frm_hdr_words[w] <= access_wdata;
       end
     end
   end
@@ -127,28 +211,73 @@ module top_regfile (
   // queue a frame on CTRL.go
   assign go = write_strobe && access_addr == AddrCtrl && access_wdata[0];
   assign go_lost = go && frame_valid;
+  assign queue_frame = go && !frame_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_valid <= 1'b0;
-    end else if (go && !frame_valid) begin
+    end else if (queue_frame) begin
       frame_valid <= 1'b1;
     end else if (frame_take) begin
       frame_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (go && !frame_valid) begin
-      cfg_tiles_minus_1 <= tiles_minus_1;
-      cfg_groups_minus_1 <= groups_minus_1;
-      cfg_tile_bits <= tile_bits;
-      cfg_seq_hdr <= seq_hdr;
-      cfg_seq_len <= seq_len;
-      cfg_frm_len <= frm_len;
-      cfg_tsb_pos <= tsb_pos;
-      cfg_group_end <= {group_end_hi, group_end_lo};
-    end
+  // Snapshot the configuration for the queued frame. The snapshot has no
+  // reset value, but its gates also open during reset. The value taken then
+  // is never queued, because frame_valid is low.
+  logic cfg_frame_clk;
+  logic cfg_hdr_clk;
+  logic cfg_group_end_lo_clk;
+  logic cfg_group_end_hi_clk;
+
+  clock_gate u_cg_cfg_frame (
+    .clk         (clk),
+    .enable      (reset | queue_frame),
+    .test_enable (scan_en),
+    .clk_gated   (cfg_frame_clk)
+  );
+
+  always_ff @(posedge cfg_frame_clk) begin
+    cfg_tiles_minus_1 <= tiles_minus_1;
+    cfg_groups_minus_1 <= groups_minus_1;
+    cfg_tile_bits <= tile_bits;
+    cfg_seq_hdr <= seq_hdr;
+  end
+
+  clock_gate u_cg_cfg_hdr (
+    .clk         (clk),
+    .enable      (reset | queue_frame),
+    .test_enable (scan_en),
+    .clk_gated   (cfg_hdr_clk)
+  );
+
+  always_ff @(posedge cfg_hdr_clk) begin
+    cfg_seq_len <= seq_len;
+    cfg_frm_len <= frm_len;
+    cfg_tsb_pos <= tsb_pos;
+  end
+
+  clock_gate u_cg_cfg_group_end_lo (
+    .clk         (clk),
+    .enable      (reset | queue_frame),
+    .test_enable (scan_en),
+    .clk_gated   (cfg_group_end_lo_clk)
+  );
+
+  always_ff @(posedge cfg_group_end_lo_clk) begin
+    cfg_group_end[31:0] <= group_end_lo;
+  end
+
+  clock_gate u_cg_cfg_group_end_hi (
+    .clk         (clk),
+    .enable      (reset | queue_frame),
+    .test_enable (scan_en),
+    .clk_gated   (cfg_group_end_hi_clk)
+  );
+
+  always_ff @(posedge cfg_group_end_hi_clk) begin
+    cfg_group_end[63:32] <= group_end_hi;
   end
 
   // A new error in the cycle of a clear stays set.
