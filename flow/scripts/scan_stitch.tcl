@@ -233,9 +233,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set output_port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$output_port getNet]
   if {$old_net ne "NULL"} {
+    set old_name [$old_net getName]
     $old_net setDoNotTouch 0
     $output_port disconnect
     remove_unread $old_net
+    # The RTL's tie of scan_out may also hold a clock gate's test enable low.
+    # Under the port's name, the written netlist would join it to the port.
+    set kept [$block findNet $old_name]
+    if {$kept ne "NULL"} {
+      $kept rename "scan_out_tie_$chain"
+    }
   }
   set output_net [odb::dbNet_create $block "scan_out_$chain"]
   $output_port connect $output_net
