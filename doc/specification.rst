@@ -330,6 +330,126 @@ Every flip-flop that needs a reset has a synchronous one, because the kit's
 scan flip-flops have no asynchronous reset. Data registers qualified by a
 valid bit have none.
 
+Clock gating
+------------
+
+In release 1.0 every register and every macro was clocked in every cycle. The
+block drew 311 mW in the sustained workload, 300 mW of it in the partitions,
+and the macros took most of that, because a macro's clock costs 1.345 pJ an
+edge (2.42 mW at 900 MHz) whether or not the macro is accessed. Release 1.1
+clocks each macro only in the cycles in which it is read or written, and puts
+the register banks behind gates of their own. Every gate is an instance of the
+wrapper ``clock_gate`` around the kit's integrated clock gate, which latches
+its enable while the clock is low and ORs its test enable into it. You can
+find every gate in the RTL and in the netlists by its name, ``u_cg_*``.
+
+Each register gate's enable is the term given in the tables ORed with the
+synchronized core reset of its domain. In a partition this is the lanes'
+reset, except for the skid entries, which take the skid buffer's reset one
+stage earlier. Flop counts are those of the RTL.
+
+.. csv-table:: Gates of a partition
+   :header: "Module", "Gates", "Registers (flops)", "Enable", "Test enable"
+
+   "``sram_256x128``", "``u_cg_macro``", "the macro", "the macro's chip enable and not ``scan_en``, with no reset term", "0"
+   "``tile_lane``", "``u_cg_command``", "command register (32)", "a link word taken", "``scan_en``"
+   "``tile_lane``", "``u_cg_load_context``", "context of a row load (8)", "a row load command consumed", "``scan_en``"
+   "``tile_lane``", "``u_cg_fetch``", "fetch stage (20)", "a symbol, literal bit or tile end issued", "``scan_en``"
+   "``tile_lane``", "``g_row_word[w].u_cg_row``", "word ``w`` of the row (8 x 32)", "a symbol in the fetch stage, or row data word ``w`` taken", "``scan_en``"
+   "``tile_lane``", "``u_cg_product``", "stage 1 operation (20)", "an operation in the fetch stage, or a row load injected", "``scan_en``"
+   "``tile_lane``", "``g_new_row_word[w].u_cg_new_row``", "word ``w`` of the new row (8 x 32)", "a stage 1 operation that writes its row", "``scan_en``"
+   "``tile_lane``", "``u_cg_output``", "stage 2 operation (11)", "an operation in stage 1", "``scan_en``"
+   "``tile_lane``", "``u_cg_read``", "read command (11)", "a read or release for the lane", "``scan_en``"
+   "``tile_lane``", "``u_cg_compare``", "compare registers of the four wrappers (12)", "``test_mode``, ``bist_mode``, the BIST clear, or a compare under way", "``scan_en``"
+   "``lane_coder``", "``u_cg_operand``", "stage 1 operands (25)", "a symbol or literal bit in the fetch stage", "``scan_en``"
+   "``lane_coder``", "``u_cg_product``", "stage 2 operands (32)", "a coded operation or tile end in stage 1", "``scan_en``"
+   "``lane_coder``", "``u_cg_state``", "range, low and shift (44)", "a coded operation or flush in stage 2, or an overflow clear", "``scan_en``"
+   "``lane_packer``", "``g_word_slice[s].u_cg_word``", "quarter of the word register (4 x 32)", "a chunk from the carry resolver", "``scan_en``"
+   "``lane_pair``", "``g_link[k].u_cg_entry_0``, ``u_cg_entry_1``", "skid entry 0 or 1 of link ``k`` (32 each)", "a word arriving for that entry", "``scan_en``"
+   "``lane_pair``", "``u_cg_cmd``, ``u_cg_bist_operand``", "command hop fields (17), BIST address and data (9)", "a command arriving, a command in the hop register", "``scan_en``"
+   "``lane_pair``", "``g_rsp_slice[s].u_cg_rsp_in``, ``u_cg_rpt_in``", "quarter of the incoming word (4 x 32), incoming report (20)", "a word or a report arriving", "``scan_en``"
+   "``lane_pair``", "``g_rsp_slice[s].u_cg_rsp_out``", "quarter of the outgoing word (4 x 32)", "a word from the west or from one of the lanes", "``scan_en``"
+   "``lane_pair``", "``u_cg_rpt_out``", "outgoing report (20)", "a report from the west, the BIST report or a size report of a lane", "``scan_en``"
+
+.. csv-table:: Gates of the top
+   :header: "Module", "Gates", "Registers (flops)", "Enable", "Test enable"
+
+   "``top_regfile``", "``g_seq_hdr[w].u_cg_word``, ``g_frm_hdr[w].u_cg_word``", "payload word ``w`` (16 and 32 x 32)", "a register write to that word", "``scan_en``"
+   "``top_regfile``", "``u_cg_frame_cfg``, ``u_cg_hdr_cfg``, ``u_cg_group_end_lo``, ``u_cg_group_end_hi``", "``FRAME_CFG``, ``HDR_CFG`` and ``GROUP_END`` fields (12, 25, 2 x 32)", "a register write to that register", "``scan_en``"
+   "``top_regfile``", "``u_cg_cfg_frame``, ``u_cg_cfg_hdr``, ``u_cg_cfg_group_end_lo``, ``u_cg_cfg_group_end_hi``", "snapshot of the same fields for the queued frame", "``go`` with no frame pending", "``scan_en``"
+   "``top_packer``", "``u_cg_frame_cfg``, ``u_cg_hdr_cfg``, ``u_cg_group_end_lo``, ``u_cg_group_end_hi``", "the packer's copy of the frame configuration", "the packer takes a frame", "``scan_en``"
+   "``packer_resolver``", "``g_size[l].u_cg_size``", "size minus one and overflow of lane ``l`` (14)", "a size report of lane ``l``", "``scan_en``"
+   "``top_bist``", "``u_cg_control``, ``u_cg_command``", "controller state (22), command fields (12)", "``test_mode``, ``active``, or a state other than idle", "``scan_en``"
+   "``top_bist``", "``u_cg_reported``, ``g_fail_map[h].u_cg_fail_map``", "reported bits (8), half of the fail map (2 x 32)", "``test_mode``, ``active``, or a BIST report", "``scan_en``"
+   "``obu_top``", "``g_strip[row].u_cg_cmd``", "east command fields of the row (17)", "a command for the row, from the packer or the BIST controller", "``scan_en``"
+   "``obu_top``", "``g_strip[row].g_rsp[s].u_cg_rsp``, ``g_strip[row].u_cg_rpt``", "quarter of the east word (4 x 32), east report (20)", "a word or a report from the row's east partition", "``scan_en``"
+
+A macro's gate is enabled by exactly the macro's chip enable, ANDed with
+``scan_en`` inverted. The chip enable is the lane's own access or the packer's
+read in func mode, and the BIST controller's read or write in bist mode. The
+test enable is tied low, so the macro sees no clock during scan shift. A
+macro's read data changes only at an access, so it holds between accesses as it
+did with the chip enable low in release 1.0. No logic uses read data in a cycle
+that does not follow a read. The tile buffer's word is taken only with
+``rd_data_valid``, the CDF row only in the cycle after its symbol's read, and
+the BIST compare only in the cycle after a BIST read. The chip enable comes
+from flip-flops or shallow logic after them, because the gate captures it one
+leaf buffer ahead of the registers. The lane's issue decision is formed from
+its command and stage registers, the tile buffer's write from the registers of
+the carry resolver and the byte packer, and the read from the command chain's
+registers.
+
+Each register gate takes ``scan_en`` as its test enable, so all scan flip-flops
+shift. Because the reset is part of every enable, each bank is clocked in every
+reset cycle. A bank with a synchronous reset is reset as before, and a bank
+without one loads harmless data that is never used, because the valid flag that
+goes with it is reset. Apart from the reset term each enable is exact. A bank
+loads in exactly the cycles in which release 1.0 changed it, so at its ports
+the gated design behaves cycle for cycle like release 1.0 wherever a valid is
+high. Only data that a port carries while its valid is low can differ, and the
+interface guide leaves that undefined. The data registers of the chains and of
+the east strip now hold the last transfer instead of following their incoming
+lines, and the packer's copy of the frame configuration also loads during
+reset. The packer sets the ``TileSizeBytes`` field in the frame header word as
+the word leaves and never writes the payload buffer, so the payload words'
+gates open on register writes and the reset alone.
+
+The BIST gates open more widely than their banks load. The ``test_mode`` term
+of ``u_cg_compare`` lets the launch and capture pulses (``test_mode`` 1,
+``scan_en`` 0, ``bist_mode`` 0) reach the compare registers, and the term of a
+compare under way lets a compare that is in flight when ``bist_mode`` falls
+complete as in release 1.0. The controller's gates cannot follow
+``test_mode`` or ``bist_mode`` alone. You leave BIST by lowering
+``test_mode`` and ``bist_mode`` together with the clocks stopped, and
+``bist_done`` and ``bist_fail`` must clear a few cycles later, as the interface
+guide gives in "Memory BIST". A gate that follows the pins closes at that
+moment and freezes the controller in its done state. The controller's gates
+therefore stay open while ``active`` is high and until the controller has
+returned to idle, where nothing changes while ``active`` is low. In func mode
+after that every BIST gate is closed.
+
+In the RTL the smallest bank behind a gate has eight flops (the lane's row load
+context and the controller's reported bits) and the largest has 44 (the coder
+state). The layout gives a gate one copy for each leaf of the clock tree over
+which its bank lies, so a copy may serve fewer registers. The copies share the
+enable and the test enable. The tree of each level is built in four steps:
+
+#. The tree is built with the gated registers on the clock net, as if they
+   were free.
+#. A copy of each bank's gate takes the place of every leaf buffer that
+   clocks part of the bank, with that part behind it. Leaf buffers left
+   without registers are removed.
+#. A macro's gate is placed beside the macro's clock pin, on the input net of
+   the nearest leaf buffer, where release 1.0 placed the macro's own buffer.
+#. The levels above are built again, with the gates and the remaining leaf
+   buffers as their sinks.
+
+A gate thus replaces a buffer stage instead of adding one. A gate in series,
+as the tree builder places it by itself, cost about 50 ps of insertion at clock
+tree synthesis, against about 20 ps this way. The enables are timed to the
+gates' clock pins, which are one leaf buffer earlier than the registers, and
+hold at the enables is checked at the fast corner.
+
 Floorplan
 ---------
 
@@ -443,7 +563,7 @@ Clock and power budgets
      - Split
    * - core clock insertion
      - 600 ps
-     - top tree to the partition clock pins 330 ps, partition tree 240 ps, margin 30 ps
+     - top tree to the partition clock pins 300 ps, partition tree 270 ps, margin 30 ps
    * - skew through the hierarchy
      - 100 ps
      - top tree across the partition pins 40 ps, within a partition 50 ps, margin 10 ps
@@ -456,8 +576,13 @@ Clock and power budgets
 
 About 790 um of repeated minimum-width M7 from the southwest entry to the far
 partition pin costs about 324 ps at 0.41 ps/um, which is why the top's trunk
-runs at double width on M6 and M7 and the top's share is 330 ps. A tree trial on
-the first placed partition confirms the split.
+runs at double width on M6 and M7. On the routed layouts of release 1.0 the
+project's clock script measured 249.6 ps to the partition clock pins and
+222.5 ps within the partition (nominal), against a split of 330 ps and 240 ps.
+The clock gates add about 20 ps to the partition tree (see "Clock gating") and
+the top has room, so 30 ps of the top's share moves to the partition. The
+figures of release 1.1 come from the same script on the routed layouts,
+nominal and late-derated.
 
 The top's trunk is built of fixed BUFx24 cells in the south strip: from the
 entry to the array's centre, split to each half and to a tap under every
