@@ -163,3 +163,112 @@ unit it concerns was written.
      - ``out_count`` is valid on every beat and beats may be short anywhere, so a group's header bytes leave as soon
        as its size is known.
      - The packer's assertion of the 12-cycle bound, and run ``tiles``, which holds back each group's last tile end and measures every group.
+
+Review of the clock gating
+--------------------------
+
+The clock gating of release 1.1 was reviewed twice. The first review worked
+cases through the plan of the change (P1 to P4). The second took only the
+requirements and the changed specification and worked cases through them
+(C1 to C9). Where a case holds for the design as built and only the
+specification's wording was short, the fix column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A bank whose gate opened only on its load enable (the BIST controller and compare registers outside BIST, the
+       configuration on a host write) got no clock edge while the core reset was low, so it stayed unknown after
+       power-up and kept old values after a core reset in mid-traffic.
+     - serious
+     - Every register gate's enable includes the synchronized core reset of its domain.
+     - The four-state reset simulation on the final netlists, and run ``core_reset`` with a register read in the first
+       cycle after the reset.
+   * - P2
+     - BIST gates enabled by ``bist_mode`` closed as ``bist_mode`` fell, so the controller never saw it fall, and scan
+       capture (``test_mode`` 1, ``scan_en`` 0, ``bist_mode`` 0) gave the controller and the compare registers no
+       capture pulse.
+     - serious
+     - The BIST gates open on ``test_mode``, which the compare gate also takes with ``bist_mode``. The controller's
+       gates also stay open until it is idle (see C8 and the specification's "Clock gating").
+     - Run ``bist``, whose exit lowers ``test_mode`` with ``bist_mode`` and whose sixth BIST run follows a failing one
+       without a reset, and the shift simulation's capture on the final netlists.
+   * - P3
+     - A packer writing the tile-size width into the host's payload buffer would need the buffer's gate open on its own
+       writes, or frames of tiles over 256 bytes would declare 1-byte sizes.
+     - none
+     - None needed: the packer sets the field in the outgoing word and never writes the buffer.
+     - The test cases ``sizes`` and ``tile_counts``, whose frames the top bench compares byte for byte.
+   * - P4
+     - A gate added in series costs about 57 ps at the slow corner against the released 527.6 ps late-derated
+       insertion.
+     - serious
+     - Each gate takes the place of a leaf buffer, and the levels above are built again with the gates as sinks.
+       The insertion split moves 30 ps from the top tree to the partition tree.
+     - The project's clock script on the routed layouts, nominal and late-derated.
+   * - C1
+     - Read as written, the forwarding rule (same context as the previous slot) would take a stale new row after a
+       slot that did not write its row, because the new-row gate stays closed then.
+     - none
+     - The design forwards only from a slot that writes its row back (``output_write``), as in release 1.0. The
+       specification's slot description now says so.
+     - Run ``contexts`` of the top bench and case ``hazards`` of the lane bench, with back-to-back symbols of one
+       context with and without adaptation.
+   * - C2
+     - A link word taken in the first cycle of a core reset is lost when the skid buffer is reset.
+     - none
+     - The interface guide discards every link word taken after ``core_rst_n`` falls. Unchanged from release 1.0.
+     - Run ``core_reset``.
+   * - C3
+     - If the reset term reloaded banks without a reset (payload words, fail map), a core reset alone would leave
+       wrong header bytes.
+     - none
+     - Those banks have a synchronous reset, as in release 1.0, so a core reset clears them as before. The
+       specification now names them.
+     - Run ``core_reset`` and the register checks after it; the four-state reset simulation.
+   * - C4
+     - The specification gave no estimate that the 218 mW target is reachable, since the CDF macros are read and
+       written in every slot at full rate.
+     - open
+     - The target is judged on the sign-off command's figure of the sustained workload, whose symbol rate is 4.27 per
+       ns against 7.22 while tiles are open.
+     - The sign-off power figure of ``obu_top`` in the release run record.
+   * - C5
+     - If the four word-slice gates of the byte packer replaced the byte hold multiplexers, a chunk would overwrite
+       bytes of other quarters.
+     - none
+     - All slices load on every chunk, as the whole word did, and the hold multiplexers stay. The specification now
+       says so.
+     - The lane bench's tile comparisons, and runs ``carries`` and ``workload``.
+   * - C6
+     - Chain data registers now hold their last word, so a merge or join that ORs data would corrupt words.
+     - none
+     - The merge in each partition and the join at the top select by valid. The specification now says so.
+     - Run ``workload``, whose tile order switches row and column at every tile.
+   * - C7
+     - A register behind a gate is clocked one gate delay after a free register on a leaf buffer, which the skew
+       budget does not show, and the top's own registers have no insertion line.
+     - minor
+     - The gate stands at the leaf level, so its delay replaces a leaf buffer's. The clock script judges insertion and
+       skew over every register and macro of both levels, the top's own included.
+     - The project's clock script on the routed layouts.
+   * - C8
+     - ``active`` was not defined, and the fail map's gate might not open on the return to idle.
+     - minor
+     - ``active`` is the synchronized ``bist_mode``. ``bist_done`` and ``bist_fail`` are registers of the control
+       bank, whose gate stays open until the controller is idle. The fail map clears only on reset or at a run's
+       start, as in release 1.0.
+     - Run ``bist``.
+   * - C9
+     - The shift phase gates are clock gates outside the ``u_cg_*`` rule, and the name ``u_cg_product`` is used in two
+       modules.
+     - minor
+     - The phase gates keep their test enable tied low and are left out of the tree steps. The two ``u_cg_product``
+       gates are apart by hierarchy. The specification says both.
+     - Run ``shift`` and the netlist shift simulation across the phase boundaries.

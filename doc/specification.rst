@@ -24,8 +24,8 @@ the second, so at full rate the macros are busy in every cycle.
 #. The link word leaves the two-entry skid buffer, and the row of its context
    is read from both macros at the context's address.
 #. The row is registered through the forwarding mux. The mux takes the new row
-   of the previous slot when both use the same context, because that row is
-   written back one cycle after this read. The two inverse-CDF values of the
+   of the previous slot when that slot writes its row back and both use the
+   same context, because that row is written back one cycle after this read. The two inverse-CDF values of the
    symbol are selected in the same cycle, and their difference is formed.
 #. Coder stage 1 forms the new range from one product of the range's top
    byte with that difference, and the increment of the low value. Adaptation
@@ -403,14 +403,23 @@ Each register gate takes ``scan_en`` as its test enable, so all scan flip-flops
 shift. Because the reset is part of every enable, each bank is clocked in every
 reset cycle. A bank with a synchronous reset is reset as before, and a bank
 without one loads harmless data that is never used, because the valid flag that
-goes with it is reset. Apart from the reset term each enable is exact. A bank
-loads in exactly the cycles in which release 1.0 changed it, so at its ports
-the gated design behaves cycle for cycle like release 1.0 wherever a valid is
-high. Only data that a port carries while its valid is low can differ, and the
-interface guide leaves that undefined. The data registers of the chains and of
-the east strip now hold the last transfer instead of following their incoming
-lines, and the packer's copy of the frame configuration also loads during
-reset. The packer sets the ``TileSizeBytes`` field in the frame header word as
+goes with it is reset. The banks that hold state across a
+core reset in the register file (payload words, configuration registers) and
+the fail map have a synchronous reset, as in release 1.0, so a core reset
+clears them as before. Every other bank that the reset term opens holds data
+that is read only with a valid flag that the reset clears. Apart from the
+reset term each enable is the bank's load condition of release 1.0, so at its
+ports the gated design behaves cycle for cycle like release 1.0 wherever a
+valid is high. The chains' and the east strip's data registers are the
+exception: in release 1.0 they followed their incoming lines in every cycle,
+and now they load only with a valid transfer and hold the last one. The
+partitions' response merge and the top's row join select by valid, so a held
+word never mixes into another. Only data that a port carries while its valid is
+low can differ from release 1.0, which the interface guide leaves undefined.
+The packer's copy of the frame configuration also loads during reset. All
+four slices of the byte packer's word register load on every chunk, as the
+whole word did, and the byte hold multiplexers stay, so bytes outside the
+chunk keep their values. The packer sets the ``TileSizeBytes`` field in the frame header word as
 the word leaves and never writes the payload buffer, so the payload words'
 gates open on register writes and the reset alone.
 
@@ -419,7 +428,9 @@ of ``u_cg_compare`` lets the launch and capture pulses (``test_mode`` 1,
 ``scan_en`` 0, ``bist_mode`` 0) reach the compare registers, and the term of a
 compare under way lets a compare that is in flight when ``bist_mode`` falls
 complete as in release 1.0. The controller's gates cannot follow
-``test_mode`` or ``bist_mode`` alone. You leave BIST by lowering
+``test_mode`` or ``bist_mode`` alone. The controller takes ``bist_mode``
+through a two-flop synchronizer of its own (``active``), and ``bist_done`` and
+``bist_fail`` are registers of its control bank. You leave BIST by lowering
 ``test_mode`` and ``bist_mode`` together with the clocks stopped, and
 ``bist_done`` and ``bist_fail`` must clear a few cycles later, as the interface
 guide gives in "Memory BIST". A gate that follows the pins closes at that
@@ -427,6 +438,12 @@ moment and freezes the controller in its done state. The controller's gates
 therefore stay open while ``active`` is high and until the controller has
 returned to idle, where nothing changes while ``active`` is low. In func mode
 after that every BIST gate is closed.
+
+The four shift phase gates of the top (``u_phase/u_gate_k``) gate the test
+clock, not the core clock. They are not ``u_cg_*`` gates, keep their test
+enable tied low as in release 1.0, and the tree steps below leave them out.
+The name ``u_cg_product`` occurs in ``tile_lane`` and in ``lane_coder``, apart
+by hierarchy.
 
 In the RTL the smallest bank behind a gate has eight flops (the lane's row load
 context and the controller's reported bits) and the largest has 44 (the coder
