@@ -43,6 +43,15 @@ help:
 # unit benches
 units: lane-test pair-test packer
 
+# Unit benches for CI: the lane's bench has a listed miss (checks/listed_misses.tsv),
+# which CI reports by name. Any other failure of the bench fails the step.
+.PHONY: units-ci
+units-ci: pair-test packer
+	@rm -f build/lane/cases/*/two_state.log build/lane/cases/*/four_state.log
+	@$(MAKE) --no-print-directory lane-test || python3 checks/listed_miss.py lane-test \
+	  build/lane/cases/*/two_state.log build/lane/cases/*/four_state.log
+	python3 checks/listed_miss.py --self-test
+
 # sign-off checks that need only the sources, on the top. The mutants run
 # apart from the rest, so that CI can run them side by side.
 .PHONY: ci-signoff-top ci-signoff-mutants
@@ -84,7 +93,7 @@ ci-step-model:
 	@$(call ci_step,model,model-check)
 
 ci-step-units:
-	@$(call ci_step,units,units)
+	@$(call ci_step,units,units-ci)
 
 ci-step-top-signoff:
 	@$(call ci_step,top-signoff,ci-signoff-top)

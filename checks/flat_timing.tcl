@@ -77,6 +77,42 @@ if {$worst_hop_hold ne ""} {
   puts [format "FIGURE flat_hop_hold_ps_%s_%s %.1f" $mode $corner $worst_hop_hold]
 }
 
+# Clock gate enables, each timed to its gate's own clock pin. In shift mode
+# the test enable holds every register gate open, and the timer propagates
+# no edge through a gate held open that way, so shift times none of them.
+set gates 0
+set timed 0
+set gate_setup ""
+set gate_hold ""
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  if {![string match *u_cg_* [get_full_name $cell]]} continue
+  incr gates
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {$setup eq "" || abs($setup) > 1e6 || $hold eq "" || abs($hold) > 1e6} continue
+  incr timed
+  if {$gate_setup eq "" || $setup < $gate_setup} {
+    set gate_setup $setup
+    set gate_setup_pin [get_full_name $pin]
+  }
+  if {$gate_hold eq "" || $hold < $gate_hold} {
+    set gate_hold $hold
+    set gate_hold_pin [get_full_name $pin]
+  }
+}
+puts "$script: $corner $mode clock gate enables: $timed of $gates timed"
+if {$gates == 0 || ($mode ne "shift" && $timed < $gates)} {
+  puts "$script: FAIL, $corner $mode leaves clock gate enables untimed"
+  exit 1
+}
+if {$timed > 0} {
+  puts [format "%s: %s %s gate enable setup WNS %.1f ps at %s, hold WNS %.1f ps at %s" \
+    $script $corner $mode $gate_setup $gate_setup_pin $gate_hold $gate_hold_pin]
+  puts [format "FIGURE flat_gate_setup_ps_%s_%s %.1f" $mode $corner $gate_setup]
+  puts [format "FIGURE flat_gate_hold_ps_%s_%s %.1f" $mode $corner $gate_hold]
+}
+
 # Worst paths for the record
 set report [file join $reports $mode.$corner.rpt]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
