@@ -86,6 +86,7 @@ puts $out "string cell_name \[ChainCount\]\[ChainLengthMax\];"
 puts $out "string cell_block \[ChainCount\]\[ChainLengthMax\];"
 puts $out "logic cell_q \[ChainCount\]\[ChainLengthMax\];"
 puts $out "logic cell_d \[ChainCount\]\[ChainLengthMax\];"
+puts $out "logic cell_clock \[ChainCount\]\[ChainLengthMax\];"
 
 puts $out ""
 puts $out "task automatic load_definition();"
@@ -122,6 +123,22 @@ foreach chain $chains {
     set path [cell_path $design [dict get $cell block] [dict get $cell name]]
     puts $out "  cell_q\[$index\]\[$position\] = ~${path}.QN;"
     puts $out "  cell_d\[$index\]\[$position\] = ${path}.D;"
+    incr position
+  }
+  incr index
+}
+puts $out "endtask"
+
+# Clock pins, sampled in the high phase of a pulse: a cell behind a closed
+# clock gate sees no edge
+puts $out ""
+puts $out "task automatic sample_clocks();"
+set index 0
+foreach chain $chains {
+  set position 0
+  foreach cell [dict get $chain cells] {
+    set path [cell_path $design [dict get $cell block] [dict get $cell name]]
+    puts $out "  cell_clock\[$index\]\[$position\] = ${path}.CLK;"
     incr position
   }
   incr index

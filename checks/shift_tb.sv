@@ -62,6 +62,7 @@ module shift_tb;
   logic before_d [ChainCount][ChainLengthMax];
   int   captured [string];
   int   held [string];
+  int   gated [string];
 
   function automatic bit pattern_bit(int pattern, int chain, int shift);
     int unsigned x;
@@ -99,7 +100,9 @@ module shift_tb;
 
   task automatic core_pulse();
     core_clk = 1'b1;
-    #(CoreHalf);
+    #(CoreHalf / 2);
+    sample_clocks();
+    #(CoreHalf / 2);
     core_clk = 1'b0;
     #(CoreHalf);
   endtask
@@ -186,6 +189,20 @@ module shift_tb;
     for (int c = 0; c < ChainCount; c++) begin
       for (int j = 0; j < chain_length[c]; j++) begin
         block = cell_block[c][j];
+        if (cell_clock[c][j] === 1'b0) begin
+          if (cell_q[c][j] === before_q[c][j]) begin
+            gated[block] = gated.exists(block) ? gated[block] + 1 : 1;
+          end else begin
+            fail($sformatf("%s pulse: chain %0d cell %0d (%s) behind a closed clock gate went from %b to %b",
+              step, c, j, cell_name[c][j], before_q[c][j], cell_q[c][j]));
+          end
+          continue;
+        end
+        if (cell_clock[c][j] !== 1'b1) begin
+          fail($sformatf("%s pulse: chain %0d cell %0d (%s) has clock %b in the pulse",
+            step, c, j, cell_name[c][j], cell_clock[c][j]));
+          continue;
+        end
         if (before_d[c][j] === before_q[c][j]) continue;
         if (cell_q[c][j] === before_d[c][j]) begin
           captured[block] = captured.exists(block) ? captured[block] + 1 : 1;
@@ -245,8 +262,9 @@ module shift_tb;
     capture_pulse("capture");
     reference_from_cells();
     foreach (captured[block]) begin
-      $display("%10.3f ns  shift: %s took data in %0d cells%s", $realtime, block, captured[block],
-        held.exists(block) ? $sformatf(", %0d on reg_clk held", held[block]) : "");
+      $display("%10.3f ns  shift: %s took data in %0d cells%s%s", $realtime, block, captured[block],
+        held.exists(block) ? $sformatf(", %0d on reg_clk held", held[block]) : "",
+        gated.exists(block) ? $sformatf(", %0d behind closed clock gates held", gated[block]) : "");
     end
     for (int p = 0; p < 8; p++) begin
       if (!captured.exists($sformatf("u_pair_%0d", p))) begin

@@ -72,8 +72,10 @@ lassign [areas $block] cells macros
 set utilization [expr {100.0 * $cells / ($core_area - $macros)}]
 set overall [expr {100.0 * ($cells + $macros) / $core_area}]
 if {$design eq "lane_pair" && $stage eq "floorplan"} {
-  result utilization [expr {abs($utilization - 52.0) <= 0.5}] \
-    [format "%.2f%% of the core less the macros (52%% +- 0.5), utilisation_pct %.1f%%" $utilization $overall]
+  # The outline is frozen at 52% of release 1.0's netlist. Clock gating took
+  # the enable multiplexers out, so release 1.1 fills less of it.
+  result utilization [expr {$utilization <= 52.5}] \
+    [format "%.2f%% of the core less the macros (at most 52.5%%), utilisation_pct %.1f%%" $utilization $overall]
 } else {
   puts [format "figure utilization: %.2f%% of the core less the macros, utilisation_pct %.1f%%" \
     $utilization $overall]
