@@ -64,8 +64,9 @@ export LEVEL_SDC_FILE = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
-# repair
-export HOLD_SLACK_MARGIN = 20
+# repair: at 20 ps of hold margin, the east strip's gated word registers
+# missed hold by 3 ps at sign-off (obu_top-24)
+export HOLD_SLACK_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
 # detailed route: the top's stopped gaining after about 15 rounds, and the

@@ -3,7 +3,7 @@
 # Route the clock nets that reach no register, the trunk from the entry at
 # the southwest corner to the partitions' clock pins, at double width and
 # spacing. About 790 um of it runs to the farthest partition, which at
-# minimum width would take most of the top's 330 ps share.
+# minimum width would take most of the top's 300 ps share.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 
 set block [ord::get_db_block]
@@ -21,3 +21,24 @@ foreach net [$block getNets] {
   incr trunk
 }
 puts "Clock: $trunk trunk nets at double width and spacing on M6 and M7"
+
+# Clock the last stage of the partitions' reset pipeline two levels up the
+# core tree. In shift mode it launches the partitions' reset across the die
+# on shift_clk0, and the partitions of column 1 take it on shift_clk1 1 ns
+# later, 390 ps earlier in their tree than the top's registers are clocked.
+# Balanced with the top's registers behind their leaf buffers, the path
+# missed setup by 15 ps (obu_top-24).
+set reset_flop [$block findInst {pair_reset$_DFF_P_}]
+if {$reset_flop eq "NULL"} {
+  utl::error FLW 971 "The partitions' reset pipeline register pair_reset was not found."
+}
+set clock_pin [$reset_flop findITerm CLK]
+set net [$clock_pin getNet]
+for {set level 0} {$level < 2} {incr level} {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} break
+  set net [[$driver findITerm A] getNet]
+}
+$clock_pin disconnect
+$clock_pin connect $net
+puts "Clock: pair_reset clocked from [$net getName], $level levels up the core tree"
