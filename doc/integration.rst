@@ -229,7 +229,8 @@ Known limits
   that stock blocks also break (12,853 in the partition and 466,319 in the
   top), and sign-off allows no other rule.
 - The kit has no antenna rules, so antennas are not checked.
-- No clock gates are inferred, so the clock tree toggles in every cycle.
+- Registers outside the gated banks, and the levels of the clock tree above
+  the gates, are clocked in every cycle.
 
 Rebuilding the views
 --------------------
