@@ -51,7 +51,7 @@ module packer_resolver (
   logic [15:0] reported;
   logic [15:0] finished;
   logic [15:0] overflowed;
-  logic [12:0] size_minus_1 [16];
+  logic [15:0][12:0] size_minus_1;
   logic [15:0] arriving;
   logic [15:0] freed;
   logic [15:0] wide_size;
