@@ -199,6 +199,13 @@ equiv-lane_pair: $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base/3_place.de
 	  $(FLOW_BUILD)/lane_pair/synth/stages $(FLOW_BUILD)/lane_pair/equiv \
 	  "$(EQUIV_LIBS)" "" $(LANE_PAIR_RTL)
 
+# The top's placed netlist, with the partitions as boxes compared at their pins
+.PHONY: equiv-obu_top
+equiv-obu_top: $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/3_place.def
+	THREADS=$(THREADS) tools/equivalence.sh obu_top $(obu_top_RESULTS)/3_place.v \
+	  $(FLOW_BUILD)/obu_top/synth/stages $(FLOW_BUILD)/obu_top/equiv \
+	  "$(EQUIV_LIBS) $(abspath $(LANE_PAIR_VIEWS))/lane_pair_placed_slow.lib" lane_pair $(OBU_TOP_RTL)
+
 # What CI runs: the partition through global placement, its checks, and the
 # equivalence of its last netlist
 .PHONY: ci-flow
