@@ -89,8 +89,8 @@ foreach gate $::clock_gates {
     [$gate_inst findITerm CLK] connect [[$leaf findITerm A] getNet]
     lassign [$leaf getLocation] x y
     $gate_inst setLocation [expr {$x + $copy * round(0.4 * $dbu)}] $y
-    $gate_inst setPlacementStatus PLACED
     lappend touched [$leaf getName]
+    $gate_inst setPlacementStatus PLACED
     puts [format "Clock: %s, %d registers in the place of %s" [$gate_inst getName] [llength $iterms] [$leaf getName]]
     incr copy
   }

@@ -23,11 +23,6 @@ foreach clock [all_clocks] {
   }
 }
 
-# Place the level's own clock cells, where it has steps of its own
-if {[info exists ::env(CLOCK_START_TCL)]} {
-  source $::env(CLOCK_START_TCL)
-}
-
 # Clock gates of the SRAMs and the register banks. The tree builder takes a
 # gate as a stage in series, behind a leaf buffer, and pads the free
 # branches to match: 50 ps more insertion than release 1.0 at this stage.
@@ -85,3 +80,10 @@ foreach inst [$block getInsts] {
   lappend ::clock_gates [list [$inst getName] [$root getName] [expr {$macro ne ""}] $sinks]
 }
 puts "Clock: [llength $::clock_gates] clock gates taken off for the tree, their registers on it"
+
+# Place the level's own clock cells, where it has steps of its own. They
+# come after the gated registers are on the clock net, because the top
+# places its core clock mux at the centre of the registers that it clocks.
+if {[info exists ::env(CLOCK_START_TCL)]} {
+  source $::env(CLOCK_START_TCL)
+}
