@@ -10,6 +10,11 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
+# A partition's scan output drives the top's hop across the channel between
+# the partition rows, where the top has no rows for a repair buffer: at
+# BUFx2 the pin reached 349 ps of slew against 320 (obu_top-25)
+set output_buffer_master [$db findMaster BUFx6f_ASAP7_75t_R]
+
 proc scan_name {object} {
   string map {\\ {}} [$object getName]
 }
@@ -174,6 +179,36 @@ if {$chain_count == 4} {
       lset shares $i [lrange $share 0 end-1]
     }
   }
+  # End no share on a register of the register port's clock domain either.
+  # A chain's last register drives its scan_out pin directly, which func and
+  # bist time against core_clk, so that would be an unlisted crossing.
+  set reg_clock_nets {}
+  foreach iterm [[[$block findBTerm reg_clk] getNet] getITerms] {
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend reg_clock_nets [[$out getNet] getName]
+      }
+    }
+  }
+  proc on_register_clock {flop nets} {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    expr {$net ne "NULL" && [$net getName] in $nets}
+  }
+  for {set i 0} {$i < 32} {incr i} {
+    set share [lindex $shares $i]
+    set moved 0
+    while {[on_register_clock [lindex $share end] $reg_clock_nets] && $moved < [llength $share]} {
+      if {$i < 31} {
+        lset shares [expr {$i + 1}] [linsert [lindex $shares [expr {$i + 1}]] 0 [lindex $share end]]
+        set share [lrange $share 0 end-1]
+      } else {
+        set share [linsert [lrange $share 0 end-1] 0 [lindex $share end]]
+      }
+      incr moved
+    }
+    lset shares $i $share
+  }
+
   set chains {}
   for {set chain 0} {$chain < 32} {incr chain} {
     lappend chains {}
@@ -247,7 +282,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set output_net [odb::dbNet_create $block "scan_out_$chain"]
   $output_port connect $output_net
   lassign [lindex $members end] inst x y
-  add_buffer $block $buffer_master "scan_out_buffer_$chain" [[$last findITerm QN] getNet] $output_net $x $y
+  add_buffer $block $output_buffer_master "scan_out_buffer_$chain" [[$last findITerm QN] getNet] $output_net $x $y
   puts "Scan: chain $chain, [llength $members] flops from [scan_name $first] to [scan_name $last]"
 }
 
