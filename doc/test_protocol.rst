@@ -216,6 +216,13 @@ Capture
 port's front end, which run on it, keep the bits shifted into them and
 unload them unchanged.
 
+The register banks behind clock gates take the pulses through their gates'
+functional enables, which the loaded scan data set. A cell whose gate is
+closed at a pulse keeps its loaded bit, so your pattern generator must model
+each gate's enable (the specification's "Clock gating" lists them). The
+BIST banks' gates are open whenever ``test_mode`` is high, and the SRAM
+macros' gates follow the macros' chip enables.
+
 The pulses run the logic from the scan data, so ``out_valid`` and
 ``reg_ack`` may show a beat or an acknowledge from the first shift burst on.
 Ignore both until a core reset and a register reset in functional mode have
