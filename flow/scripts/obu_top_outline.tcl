@@ -63,6 +63,16 @@ proc snap {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
 }
 set east_width [snap [expr {[dict get $area east] / $strip_utilization / $array_height}] $site_width]
+
+# Keep the east strip of release 1.0, which this derivation gave from its
+# netlist. The clock gates took the enable multiplexers out of the top's
+# logic, and the derivation would now give a strip 2.3 um narrower.
+set frozen_east_width 31.860
+if {abs($east_width - $frozen_east_width) > 0.001} {
+  puts [format "Outline: this netlist would give an east strip of %.3f um; the frozen %.3f um is kept" \
+    $east_width $frozen_east_width]
+}
+set east_width $frozen_east_width
 set west_width [snap [expr {max($west_least, [dict get $area west] / $strip_utilization / $array_height)}] $site_width]
 set core_width [snap [expr {$west_width + $array_width + $east_width + 2 * $channel}] $site_width]
 set south_height [snap [expr {max($south_least, [dict get $area south] / $strip_utilization / $core_width)}] $row_height]
