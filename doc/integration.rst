@@ -100,18 +100,18 @@ is what you balance against the tokenizer that feeds the links.
      - Skew, nominal
      - Skew, late-derated
    * - slow
-     - 488.0 ps
-     - 527.6 ps
-     - 65.1 ps
-     - 72.3 ps
+     - 490.7 ps
+     - 529.7 ps
+     - 62.2 ps
+     - 68.0 ps
    * - fast
-     - 357.4 ps
-     - 384.9 ps
-     - 53.8 ps
-     - 59.2 ps
+     - 354.9 ps
+     - 382.7 ps
+     - 52.5 ps
+     - 59.4 ps
 
-These come from the project's clock script in the release run
-(release-1.0). The limits are 600 ps of insertion and 100 ps of
+These come from the project's clock script on the layouts of release 1.1
+(obu_top-25), with the clock gates in the tree. The limits are 600 ps of insertion and 100 ps of
 skew. The nominal arrival is the midpoint of the early (0.95) and late (1.05)
 derated arrivals. The driving cell ahead of the pin is not counted.
 
@@ -197,17 +197,19 @@ of each net every 6 um. The LEF abstract gives the bump pins.
      - Static drop, top (VDD, VSS)
      - Static drop, partition
    * - functional, all sixteen lanes at full rate
-     - 311 mW (estimate)
-     - 1.20%, 1.48%
-     - 0.49%
+     - 176.6 mW (estimate)
+     - 0.68%, 0.83%
+     - 0.39%
    * - shift, half the scan flops toggling
-     - 58.9 mW (estimate)
-     - 0.26%, 0.20%
-     - 0.18%
+     - 57.4 mW (estimate)
+     - 0.30%, 0.24%
+     - 0.23%
 
-The functional figures are the sign-off command's in the release run
-(release-1.0), and the shift figures the project's drop script in the same
-run. The drop limit of 2.4% of 0.7 V inside the block is shared: 1.8%
+The functional figures are the sign-off command's on the layouts of release
+1.1 (obu_top-25 and lane_pair-11), and the shift figures the project's drop
+script on the same layouts. Release 1.0 drew 311 mW, with drops of 1.20% and
+1.48% at the top and 0.49% in the partition. The macros are clocked only when
+accessed and draw their idle 0.3 mW in shift. The drop limit of 2.4% of 0.7 V inside the block is shared: 1.8%
 from the bumps to the partition pins and 0.6% inside a partition. The chip's
 own drop to the bumps comes on top of that.
 

@@ -1,6 +1,92 @@
 Luzon-OBU release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks that do no work. Each of the 64 SRAM macros is
+clocked through a gate that opens on exactly the cycles that read or write
+it, and the register banks that load under one enable sit behind gates of
+their own: the lanes' slot-stage, coder and byte packer registers, the chain
+hops of both levels, the register file's payload and configuration, the BIST
+controller and the SRAM wrappers' compare registers, and the resolver's and
+the packer's size and configuration registers. The specification's "Clock
+gating" lists every gate with its enable. Ports, registers, modes, the
+partition's outline, pins and macro placement and the top's floorplan are
+those of release 1.0, and the top testbench passes unchanged.
+
+The RTL is frozen at commit c160f47. The layouts are lane_pair-11 and
+obu_top-25, and the figures below come from their sign-off runs and from the
+project's own checks on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, slow
+     - Hold, fast
+     - Power, sustained workload
+     - Static drop
+   * - ``lane_pair``
+     - SIGNOFF PASS (lane_pair-11)
+     - +0.043 ns
+     - +0.006 ns
+     - 21.12 mW (release 1.0: 37.51 mW)
+     - 0.39% (limit 0.6%)
+   * - ``obu_top``
+     - SIGNOFF PASS (obu_top-25)
+     - +0.097 ns (+0.033 ns in shift)
+     - +0.023 ns
+     - 176.6 mW (release 1.0: 310.7 mW; target 218 mW)
+     - 0.83% (limit 1.8%)
+
+The macros' power in a partition fell from 31.77 to 17.25 mW and the
+registers' from 3.00 to 1.27 mW, while the clock tree's rose from 1.35 to
+1.57 mW with the gates in it. The run records give the breakdown by kind and
+the largest remaining consumers.
+
+Every one of the project's own checks passed on the layouts of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through all 32 chains
+     - pass, chains of 842 to 844 cells; cells behind closed gates hold at capture
+   * - four-state reset simulation
+     - pass, no control output unknown after reset
+   * - BIST on the final netlists
+     - pass, every macro passes; a stuck bit in macro 46 is found and named
+   * - flat timing, every mode and corner
+     - pass, setup +40.5 ps (slow), hold +21.4 ps (fast); every gate enable timed in func, hold at the enables +62.1 ps (fast)
+   * - core clock insertion and skew, gates in the tree
+     - pass, 490.7 ps nominal and 529.7 ps late-derated (600), skew 62.2 and 68.0 ps (100)
+   * - SLVT share
+     - pass, 5.45% of 192,879 cells (28%)
+   * - scan chains and their balance
+     - pass, 0.24% apart (5%)
+   * - static drop of the shift workload
+     - pass, 0.30% VDD and 0.24% VSS at the top, 0.23% in the partition; 57.4 mW with the macros quiet
+   * - utilization
+     - pass, 48.45% of the partition's frozen outline at the floorplan
+   * - equivalence of the placed netlists with the RTL
+     - pass at both levels
+
+Changes that integration sees:
+
+- The clock tree is deeper by the gates at the leaf level: insertion from the
+  ``core_clk`` pin is 490.7 ps nominal (release 1.0: 488.0 ps), and the split
+  between the top tree and the partition tree is now 300 ps and 270 ps.
+- At-speed capture takes the gated banks through their functional enables,
+  so a pattern generator must model each gate (see the test protocol).
+- The data that a chain hop carries while its valid is low is now the last
+  transfer, where release 1.0 followed the incoming lines.
+- Each partition's scan outputs are driven by BUFx6f.
+
+What stays open is listed in the README.
+
 Release 1.0
 -----------
 

@@ -662,8 +662,11 @@ as BIST reports on the report wires, and fills ``BIST_FAIL_LO`` and
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 3c4b08a, after both levels had
-reached GDS and a whole sign-off run. The partition outline above is fixed
-with it. From freeze on, an RTL change needs a reason from a sign-off report,
+The RTL was frozen at commit 3c4b08a for release 1.0, after both levels had
+reached GDS and a whole sign-off run, and the partition outline above was
+fixed with it. The freeze was lifted for the clock gating of release 1.1
+alone, and the RTL is frozen again as it stands at commit c160f47, from which
+the layouts that sign off release 1.1 were built. The partition outline and
+the top's die stay as they were. From freeze on, an RTL change needs a reason from a sign-off report,
 a review finding or a failing test, and its commit message gives that
 reason.

@@ -307,8 +307,8 @@ Supply drop in test
 The shift workload, with half the scan flops toggling on every shift, draws
 far less than the functional workload, so the drop in test stays below the
 functional one at both levels. The figures are the static drop at 1.25 times
-each workload's power on the layouts of the release run (release-1.0), which
-are those of lane_pair-08 and obu_top-22, against the specification's shares of 0.6% in a
+each workload's power on the layouts of release 1.1 (lane_pair-11 and
+obu_top-25), against the specification's shares of 0.6% in a
 partition and 1.8% at the top at the measured power (0.75% and 2.25% at 1.25
 times it). The top's figure runs from the bumps to the partition pins, and the
 two levels add.
@@ -322,20 +322,20 @@ two levels add.
      - VSS
    * - ``lane_pair``
      - functional
-     - 4.30 mV (0.615%)
-     - 3.64 mV (0.519%)
+     - 3.39 mV (0.484%)
+     - 3.37 mV (0.482%)
    * - ``lane_pair``
      - shift
-     - 1.57 mV (0.224%)
-     - 1.58 mV (0.225%)
+     - 2.02 mV (0.288%)
+     - 1.88 mV (0.268%)
    * - ``obu_top``
      - functional
-     - 10.50 mV (1.501%)
-     - 12.92 mV (1.846%)
+     - 5.92 mV (0.845%)
+     - 7.27 mV (1.039%)
    * - ``obu_top``
      - shift
-     - 2.25 mV (0.321%)
-     - 1.74 mV (0.248%)
+     - 2.66 mV (0.380%)
+     - 2.13 mV (0.304%)
 
 In the maps, blue is no drop, and green and yellow lead to red at the level's
 share at 1.25 times the power. Magenta would mark a drop above it, and grey

@@ -33,3 +33,7 @@ lane_pair-09,lane_pair,signoff --release,0.046,0.000,0.007,0,0,16124
 obu_top-23,obu_top,signoff --release (gatesim failed: bench changed mid-run),0.035,0.000,0.015,0,0,189322
 release-1.0,lane_pair,signoff --release,0.046,0.000,0.007,0,0,16124
 release-1.0,obu_top,signoff --release,0.035,0.000,0.015,0,0,189322
+lane_pair-10,lane_pair,signoff (record failed: figures moved),0.062,0.000,0.008,0,0,16124
+obu_top-24,obu_top,signoff (rtl; slack -0.015 shift and -0.003 hold),-0.015,-0.015,-0.003,0,0,188718
+lane_pair-11,lane_pair,signoff --record,0.043,0.000,0.006,0,0,16124
+obu_top-25,obu_top,signoff --record,0.033,0.000,0.023,0,0,189322
