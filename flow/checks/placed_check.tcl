@@ -44,13 +44,26 @@ puts "check constraints: [llength $unmatched] queries that match nothing"
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set report [with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}]
+# In shift mode the SRAMs' clock gates stay closed, so their clock pins see
+# no clock and their inputs end no timed path; those are listed apart too.
+set shift_mode [string match *_shift.sdc $::env(CHECK_SDC)]
+set macro_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_names [string map {\\ {}} [$inst getName]]
+  }
+}
 set problems {}
 set scan_outputs 0
+set quiet_macro_pins 0
 foreach line [split $text \n] {
   set line [string trim $line]
-  if {$line eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints} $line]} continue
+  if {$line eq "" || [regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)} $line]} continue
+  regsub {/[^/]+$} [string map {\\ {}} $line] {} owner
   if {[string match {scan_out\[*\]} $line]} {
     incr scan_outputs
+  } elseif {$shift_mode && $owner in $macro_names} {
+    incr quiet_macro_pins
   } else {
     lappend problems $line
   }
@@ -58,7 +71,8 @@ foreach line [split $text \n] {
 foreach line $problems {
   fail "timing setup: $line"
 }
-puts "check timing setup: [llength $problems] problems, $scan_outputs unstitched scan outputs unconstrained"
+puts "check timing setup: [llength $problems] problems, $scan_outputs unstitched scan outputs unconstrained,\
+  $quiet_macro_pins SRAM pins without a clock in shift"
 
 # Macros inside the core, fixed, on the grid and apart
 set core [$block getCoreArea]
