@@ -83,7 +83,7 @@ What stays open, none of it a sign-off item:
 | Clock insertion through the hierarchy | met, nominal and late-derated, with the gates in the tree (project's clock script) |
 | Project's own scripts | all pass on the layouts of release 1.1; each seen to fail once on a bad input |
 | Hand-off views of both levels | built and read back by `make handoff` on the layouts of release 1.1; see `doc/integration.rst` |
-| CI | clean clones pass in about ten minutes at four threads (below) |
+| CI | a clean clone of commit 53eebbe passes in 11.8 minutes (below) |
 
 ## Targets and measured results
 
@@ -171,7 +171,7 @@ that wait on it are listed as not run. You can see this with
 `CI_STEPS="model pair-place pair-checks" SYNTH=false bash .ci/run`, in which
 synthesis fails, the partition's checks are not run, and CI exits 1.
 
-Clean clones took 10.6 minutes (commit 0ae6a5a), 8.9 minutes (commit
+A clean clone of commit 53eebbe took 11.8 minutes with two steps at a time (`CI_JOBS=2`), beside the release run of release 1.1, and every step passed, the units step naming the lane bench's listed miss. Before release 1.1, clean clones took 10.6 minutes (commit 0ae6a5a), 8.9 minutes (commit
 f1bd595), 7.7 minutes (commit 34cb816) and 8.9 minutes (commit 43d63d5) at
 four threads, each with other work on the machine. The same checks one
 after another took 16.9 minutes at commit 97863b4, when the sign-off command
