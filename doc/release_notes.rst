@@ -15,9 +15,12 @@ gating" lists every gate with its enable. Ports, registers, modes, the
 partition's outline, pins and macro placement and the top's floorplan are
 those of release 1.0, and the top testbench passes unchanged.
 
-The RTL is frozen at commit c160f47. The layouts are lane_pair-11 and
-obu_top-25, and the figures below come from their sign-off runs and from the
-project's own checks on them.
+Release 1.1 is commit 4262d6d, with its RTL frozen at commit c160f47. A clean
+checkout of it, built with ``make release`` at eight threads (run
+release-1.1 in ``runs/``), rebuilt the layouts of lane_pair-11 and
+obu_top-25 with the same figures, passed the sign-off command's release bars
+at both levels and every own check, and built and read back every hand-off
+view. The figures below are those runs'.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +32,13 @@ project's own checks on them.
      - Power, sustained workload
      - Static drop
    * - ``lane_pair``
-     - SIGNOFF PASS (lane_pair-11)
+     - SIGNOFF PASS with the release bars
      - +0.043 ns
      - +0.006 ns
      - 21.12 mW (release 1.0: 37.51 mW)
      - 0.39% (limit 0.6%)
    * - ``obu_top``
-     - SIGNOFF PASS (obu_top-25)
+     - SIGNOFF PASS with the release bars
      - +0.097 ns (+0.033 ns in shift)
      - +0.023 ns
      - 176.6 mW (release 1.0: 310.7 mW; target 218 mW)

@@ -37,3 +37,5 @@ lane_pair-10,lane_pair,signoff (record failed: figures moved),0.062,0.000,0.008,
 obu_top-24,obu_top,signoff (rtl; slack -0.015 shift and -0.003 hold),-0.015,-0.015,-0.003,0,0,188718
 lane_pair-11,lane_pair,signoff --record,0.043,0.000,0.006,0,0,16124
 obu_top-25,obu_top,signoff --record,0.033,0.000,0.023,0,0,189322
+release-1.1,lane_pair,signoff --release,0.043,0.000,0.006,0,0,16124
+release-1.1,obu_top,signoff --release,0.033,0.000,0.023,0,0,189322

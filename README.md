@@ -20,13 +20,19 @@ Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-**Release 1.1** gates the clocks of the 64 SRAM macros and of the register
+**Release 1.1** is commit 4262d6d; the commits after it change only CI's
+placed check and the documents. It gates the clocks of the 64 SRAM macros and of the register
 banks of both levels (the specification's "Clock gating"), and draws
 176.6 mW in the sustained workload, against 311 mW in release 1.0 and a
 target of at most 218 mW. Its RTL is frozen at commit c160f47, and its
 layouts are those of lane_pair-11 and obu_top-25 at commit 7b79bc0,
 whose sign-off runs and own checks give the figures below unless a row names
-another run. The release run from a clean checkout (`make release`) is recorded as release-1.1 in `runs/` once it has ended; until then this README gives the figures of the runs named in each row. `tb/pending` holds no item. The partition's
+another run. From a clean checkout of commit 4262d6d, with an empty build folder at
+eight threads, `make release` rebuilt both levels, and the sign-off command
+said SIGNOFF PASS with `--release` on each (lane_pair 29 checks passed,
+obu_top 30), every own check passed, and `make handoff` built and read back
+every view (run release-1.1 in `runs/`); its figures equal those of the
+runs named in the table. `tb/pending` holds no item. The partition's
 outline stays at a core of 155.52 x 103.68 um (die 157.68 x 105.84 um), and
 the top's die at 731.70 x 264.60 um.
 
@@ -77,12 +83,12 @@ What stays open, none of it a sign-off item:
 | RTL, both levels, full size | frozen at commit c160f47 for release 1.1; `LanesPerPair` = 2 |
 | Top-level testbench, 12 runs (locked) | all pass, 7.2229 symbols/ns; coverage 99.8% of lines, 99.3% of branches; mutants of the top 29 of 30, 20 of 20 control, of the partition 28 of 30 and 18 of 20 control |
 | Constraints for func, shift and bist | done |
-| Partition: scan, tree, route, GDS, views | done; SIGNOFF PASS (lane_pair-11) |
-| Top: scan, tree, route, GDS | done; SIGNOFF PASS (obu_top-25) |
+| Partition: scan, tree, route, GDS, views | done; SIGNOFF PASS (lane_pair-11), and with the release bars in release-1.1 |
+| Top: scan, tree, route, GDS | done; SIGNOFF PASS (obu_top-25), and with the release bars in release-1.1 |
 | Equivalence of the placed netlists with the RTL | both levels proved equal (`make equiv-lane_pair`, `make equiv-obu_top`) |
 | Clock insertion through the hierarchy | met, nominal and late-derated, with the gates in the tree (project's clock script) |
 | Project's own scripts | all pass on the layouts of release 1.1; each seen to fail once on a bad input |
-| Hand-off views of both levels | built and read back by `make handoff` on the layouts of release 1.1; see `doc/integration.rst` |
+| Hand-off views of both levels | built and read back by `make handoff` in release-1.1; see `doc/integration.rst` |
 | CI | a clean clone of commit 53eebbe passes in 11.8 minutes (below) |
 
 ## Targets and measured results
