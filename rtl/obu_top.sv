@@ -593,6 +593,8 @@ module obu_top
   logic [3:0]    cfg_groups_minus_1;
   logic [2:0]    cfg_tile_bits;
   logic          cfg_seq_hdr;
+  logic          cfg_tu_open;
+  logic          unit_open;
   logic [6:0]    cfg_seq_len;
   logic [7:0]    cfg_frm_len;
   logic [9:0]    cfg_tsb_pos;
@@ -623,6 +625,7 @@ module obu_top
     .cfg_groups_minus_1 (cfg_groups_minus_1),
     .cfg_tile_bits      (cfg_tile_bits),
     .cfg_seq_hdr        (cfg_seq_hdr),
+    .cfg_tu_open        (cfg_tu_open),
     .cfg_seq_len        (cfg_seq_len),
     .cfg_frm_len        (cfg_frm_len),
     .cfg_tsb_pos        (cfg_tsb_pos),
@@ -635,6 +638,7 @@ module obu_top
     .overflow_lanes     (overflow_lanes),
     .frame_done         (frame_done),
     .frame_dropped      (frame_dropped),
+    .unit_open          (unit_open),
     .cmd_valid          (packer_cmd_valid),
     .cmd_op             (packer_cmd_op),
     .cmd_lane           (packer_cmd_lane),
@@ -673,6 +677,7 @@ module obu_top
     .cfg_groups_minus_1 (cfg_groups_minus_1),
     .cfg_tile_bits      (cfg_tile_bits),
     .cfg_seq_hdr        (cfg_seq_hdr),
+    .cfg_tu_open        (cfg_tu_open),
     .cfg_seq_len        (cfg_seq_len),
     .cfg_frm_len        (cfg_frm_len),
     .cfg_tsb_pos        (cfg_tsb_pos),
@@ -685,6 +690,7 @@ module obu_top
     .overflow_lanes     (overflow_lanes),
     .frame_done         (frame_done),
     .frame_dropped      (frame_dropped),
+    .unit_open          (unit_open),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
     .bist_fail_map      (bist_fail_map),

@@ -11,6 +11,7 @@ module top_packer (
   input  logic [3:0]    cfg_groups_minus_1,
   input  logic [2:0]    cfg_tile_bits,
   input  logic          cfg_seq_hdr,
+  input  logic          cfg_tu_open = 1'b0,
   input  logic [6:0]    cfg_seq_len,
   input  logic [7:0]    cfg_frm_len,
   input  logic [9:0]    cfg_tsb_pos,
@@ -27,6 +28,7 @@ module top_packer (
   output logic [15:0]   overflow_lanes,
   output logic          frame_done,
   output logic          frame_dropped,
+  output logic          unit_open,
 
   // command chains
   output logic [1:0]    cmd_valid,
@@ -80,6 +82,7 @@ module top_packer (
   logic [3:0]  groups_minus_1;
   logic [2:0]  tile_bits;
   logic        seq_hdr;
+  logic        tu_open;
   logic [6:0]  seq_len;
   logic [7:0]  frm_len;
   logic [9:0]  tsb_pos;
@@ -167,6 +170,7 @@ module top_packer (
     groups_minus_1 <= cfg_groups_minus_1;
     tile_bits <= cfg_tile_bits;
     seq_hdr <= cfg_seq_hdr;
+    tu_open <= cfg_tu_open;
   end
 
   clock_gate u_cg_hdr_cfg (
@@ -369,7 +373,8 @@ module top_packer (
         beat_valid = word_valid;
         beat_data = word_data;
         beat_count = word_count;
-        beat_last = word_unit_last;
+        // a frame that leaves its temporal unit open ends without out_last
+        beat_last = word_unit_last && !tu_open;
       end
       StateAbort: begin
         beat_valid = 1'b1;
@@ -431,7 +436,15 @@ module top_packer (
             end
           end
           StateTake: begin
-            state <= StateStart;
+            // A frame that continues an open temporal unit has no temporal
+            // delimiter and no sequence header. The packer's copy of the
+            // frame configuration loads at the end of this cycle, so the
+            // group count is read from the queue.
+            if (unit_open) begin
+              state <= cfg_groups_minus_1 != 4'd0 ? StateFrameHead : StateWaitGroup;
+            end else begin
+              state <= StateStart;
+            end
           end
           StateStart: begin
             if (beat_push) begin
@@ -494,7 +507,9 @@ module top_packer (
             end
           end
           StateFinish: begin
-            if (out_valid && out_ready && out_last) begin
+            // the frame ends when its last beat is taken: the output register
+            // holds it and the skid register is empty
+            if (out_valid && out_ready && beat_space) begin
               frame_done <= 1'b1;
               busy <= 1'b0;
               hdr_busy <= 1'b0;
@@ -530,6 +545,18 @@ module top_packer (
           end
         endcase
       end
+    end
+  end
+
+  // The temporal unit stays open after a frame written in full with tu_open.
+  // A frame without it, a dropped frame and a reset close the unit.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_open <= 1'b0;
+    end else if (frame_done) begin
+      unit_open <= tu_open;
+    end else if (frame_dropped) begin
+      unit_open <= 1'b0;
     end
   end
 

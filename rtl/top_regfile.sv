@@ -17,6 +17,7 @@ module top_regfile (
   output logic [3:0]    cfg_groups_minus_1,
   output logic [2:0]    cfg_tile_bits,
   output logic          cfg_seq_hdr,
+  output logic          cfg_tu_open,
   output logic [6:0]    cfg_seq_len,
   output logic [7:0]    cfg_frm_len,
   output logic [9:0]    cfg_tsb_pos,
@@ -30,6 +31,7 @@ module top_regfile (
   input  logic [15:0]   overflow_lanes,
   input  logic          frame_done,
   input  logic          frame_dropped,
+  input  logic          unit_open = 1'b0,
   // memory BIST
   input  logic          bist_done,
   input  logic          bist_fail,
@@ -59,6 +61,7 @@ module top_regfile (
   logic [3:0]         groups_minus_1;
   logic [2:0]         tile_bits;
   logic               seq_hdr;
+  logic               tu_open;
   logic [6:0]         seq_len;
   logic [7:0]         frm_len;
   logic [9:0]         tsb_pos;
@@ -109,11 +112,13 @@ module top_regfile (
       groups_minus_1 <= '0;
       tile_bits <= '0;
       seq_hdr <= 1'b0;
+      tu_open <= 1'b0;
     end else begin
       tiles_minus_1 <= access_wdata[3:0];
       groups_minus_1 <= access_wdata[7:4];
       tile_bits <= access_wdata[10:8];
       seq_hdr <= access_wdata[16];
+      tu_open <= access_wdata[17];
     end
   end
 
@@ -243,6 +248,7 @@ module top_regfile (
     cfg_groups_minus_1 <= groups_minus_1;
     cfg_tile_bits <= tile_bits;
     cfg_seq_hdr <= seq_hdr;
+    cfg_tu_open <= tu_open;
   end
 
   clock_gate u_cg_cfg_hdr (
@@ -314,9 +320,9 @@ module top_regfile (
     read_value = '0;
     case (access_addr)
       AddrId: read_value = IdValue;
-      AddrStatus: read_value = {27'd0, bist_fail, bist_done, hdr_busy, busy, frame_valid};
+      AddrStatus: read_value = {26'd0, unit_open, bist_fail, bist_done, hdr_busy, busy, frame_valid};
       AddrError: read_value = {error_lanes, 14'd0, error_go_lost, error_overflow};
-      AddrFrameCfg: read_value = {15'd0, seq_hdr, 5'd0, tile_bits, groups_minus_1, tiles_minus_1};
+      AddrFrameCfg: read_value = {14'd0, tu_open, seq_hdr, 5'd0, tile_bits, groups_minus_1, tiles_minus_1};
       AddrHdrCfg: read_value = {6'd0, tsb_pos, frm_len, 1'b0, seq_len};
       AddrGroupEndLo: read_value = group_end_lo;
       AddrGroupEndHi: read_value = group_end_hi;

@@ -57,6 +57,7 @@ module packer_tb;
   logic [15:0]   overflow_lanes;
   logic          frame_done;
   logic          frame_dropped;
+  logic          unit_open;
   logic [1:0]    cmd_valid;
   logic [5:0]    cmd_op;
   logic [7:0]    cmd_lane;
