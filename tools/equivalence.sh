@@ -47,6 +47,7 @@ header = re.sub(r",?\s*scan_out\b", "", body[:header_end], count=1)
 rest = re.sub(r"^\s*output\s+(\[[^\]]*\]\s*)?scan_out\s*;\s*$", "", body[header_end:], flags=re.M)
 rest = re.sub(r"^\s*assign\s+scan_out\[?\d*\]?\s*=.*$", "", rest, flags=re.M)
 rest = re.sub(r"\.(\w+)\(scan_out(\[\d+\])?\)", r".\1()", rest)
+rest = re.sub(r"\.(\w+)\(\{[^{}]*\bscan_out\[[^{}]*\}\)", r".\1()", rest)
 open(target, "w").write(text[:start] + header + rest + text[end:])
 PYTHON
 
