@@ -29,10 +29,47 @@ $(FLOW_BUILD)/lane_pair/synth/lane_pair.v: \
 	$(call synthesize,lane_pair,$(FLOW_BUILD)/lane_pair/synth,$(LANE_PAIR_RTL),constraints/lane_pair_flow.sdc,,$(FAKERAM_LIB))
 	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/lane_pair/synth/cell_count.txt
 
-$(FLOW_BUILD)/obu_top/synth/obu_top.v: \
-    $(call stamp,$(OBU_TOP_RTL) constraints/obu_top_common.sdc constraints/obu_top_flow.sdc tools/synth.tcl)
-	$(call synthesize,obu_top,$(FLOW_BUILD)/obu_top/synth,$(OBU_TOP_RTL),constraints/obu_top_flow.sdc,lane_pair,$(FAKERAM_LIB) $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib)
+# The top's layout starts from the base netlist: release 1.1's RTL as
+# synthesis wrote it, kept in flow/base so that the base layout, and the ECO
+# made on it, rebuild exactly. The current RTL is synthesized apart, as the
+# reference of the ECO's proofs.
+BASE_COMMIT := 4262d6dd1b3e031764a3de952d238b84f02dcf5a
+BASE_NETLIST := flow/base/obu_top.v.gz
+BASE_WORK := build/base_netlist
+
+$(FLOW_BUILD)/obu_top/synth/obu_top.v: $(call stamp,$(BASE_NETLIST))
+	mkdir -p $(@D)
+	gzip -d -c $(BASE_NETLIST) > $@
 	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/obu_top/synth/cell_count.txt
+
+# The base commit's RTL, constraints and testbench, taken from the history
+# for the base netlist and for the base layout's sign-off
+BASE_SOURCE_PATHS := rtl constraints designs/obu_top.json tools/synth.tcl tb
+.PHONY: base-source
+base-source: $(BASE_WORK)/source/designs/obu_top.json
+$(BASE_WORK)/source/designs/obu_top.json:
+	rm -rf $(BASE_WORK)/source && mkdir -p $(BASE_WORK)/source
+	git archive $(BASE_COMMIT) $(BASE_SOURCE_PATHS) | tar -x -C $(BASE_WORK)/source
+
+# Write the base netlist again from the base commit's RTL and constraints.
+# Synthesis is run from the project's root, as for release 1.1, because its
+# result was seen to change with the working folder.
+.PHONY: base-netlist
+base-netlist: $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib base-source
+	rm -rf $(BASE_WORK)/synth
+	$(call synthesize,obu_top,$(BASE_WORK)/synth,$$(python3 -c 'import json,sys; print(" ".join(sys.argv[1] + f for f in json.load(open(sys.argv[1] + "designs/obu_top.json"))["files"]))' $(BASE_WORK)/source/),$(BASE_WORK)/source/constraints/obu_top_flow.sdc,lane_pair,$(FAKERAM_LIB) $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib)
+	mkdir -p $(dir $(BASE_NETLIST))
+	{ echo "// Base netlist of obu_top: the RTL of commit $(BASE_COMMIT) synthesized by"; \
+	  echo "// make base-netlist (flow/flow.mk, tools/synth.tcl). Generated; do not edit."; \
+	  cat $(BASE_WORK)/synth/obu_top.v; } | gzip -n -9 > $(BASE_NETLIST)
+
+$(FLOW_BUILD)/obu_top/resynth/obu_top.v: \
+    $(call stamp,$(OBU_TOP_RTL) constraints/obu_top_common.sdc constraints/obu_top_flow.sdc tools/synth.tcl)
+	$(call synthesize,obu_top,$(FLOW_BUILD)/obu_top/resynth,$(OBU_TOP_RTL),constraints/obu_top_flow.sdc,lane_pair,$(FAKERAM_LIB) $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib)
+	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/obu_top/resynth/cell_count.txt
+
+.PHONY: resynth-obu_top
+resynth-obu_top: $(FLOW_BUILD)/obu_top/resynth/obu_top.v
 
 # Stages of the layout, each from the database the stage before saved
 define level_rules
@@ -168,7 +205,7 @@ $(LANE_PAIR_RESULTS)/lane_pair_placed_slow.lib: $(LANE_PAIR_RESULTS)/3_place.odb
 $(LANE_PAIR_RESULTS)/lane_pair_fast.lib: $(LANE_PAIR_RESULTS)/6_final.def
 	$(call partition_views,6_final,)
 
-$(FLOW_BUILD)/obu_top/synth/obu_top.v: $(LANE_PAIR_RESULTS)/lane_pair_placed_slow.lib
+$(FLOW_BUILD)/obu_top/resynth/obu_top.v: $(LANE_PAIR_RESULTS)/lane_pair_placed_slow.lib
 $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/1_synth.odb: $(LANE_PAIR_RESULTS)/lane_pair_fast.lib $(LANE_PAIR_RESULTS)/6_final.gds
 
 $(eval $(call level_rules,lane_pair))
