@@ -22,6 +22,7 @@ include tb/pair/pair.mk
 include tb/packer/packer.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/eco.mk
 include checks/checks.mk
 include flow/handoff.mk
 include flow/handoff_liberty.mk
