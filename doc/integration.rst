@@ -223,6 +223,38 @@ shift order with their polarity. The test protocol, which is also in
 ``test_mode`` low, bursts from phase 0 to phase 3, capture on ``core_clk``,
 and the memory BIST with its fail map.
 
+Release 1.2
+-----------
+
+Release 1.2 lets a frame leave its temporal unit open, so that a frame that is
+not shown can be sent in the unit of the next shown frame. The ports are those
+of release 1.1, and two register bits are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - Access
+     - Use
+   * - ``FRAME_CFG`` (0x010)
+     - 17 ``tu_open``
+     - RW
+     - Leave the frame's temporal unit open. Queued with the frame on ``go``, 0 after a core reset.
+   * - ``STATUS`` (0x008)
+     - 5 ``tu_open``
+     - RO
+     - A temporal unit is open.
+
+Release 1.1 ignored writes to ``FRAME_CFG`` bit 17, so software that writes
+ones to unlisted bits must now clear it. With ``tu_open`` 0 on every frame,
+the output stream is that of release 1.1 byte for byte. With units of several
+frames, ``out_last`` comes only at the end of each unit, and an abort beat
+voids the whole unit, the frames of it written before the dropped one
+included, so the receiver must be able to discard everything since the last
+``out_last``. The interface guide, section "Temporal units of several
+frames", gives the rules for the host.
+
 Known limits
 ------------
 

@@ -2,8 +2,8 @@ Luzon-OBU interface
 ===================
 
 Luzon-OBU takes AV1 symbols from sixteen tokenizer links, codes each tile in
-its own lane with the AV1 multi-symbol range coder, and writes every frame as
-a temporal unit of OBUs onto one 128-bit output stream. This page gives what
+its own lane with the AV1 multi-symbol range coder, and writes the frames as
+temporal units of OBUs onto one 128-bit output stream. This page gives what
 you can see at the ports of ``obu_top`` and of the partition ``lane_pair``,
 and every register. It is complete enough to build a testbench from. The
 coding itself (coder, adaptation, flush and OBU layout) is defined in the
@@ -184,6 +184,10 @@ sequence of valid bytes, and ``out_last`` marks the end of each temporal unit.
 A temporal unit that ends with ``out_abort`` high has been dropped. Its last
 beat holds no bytes (``out_count`` = 0). How many of the unit's bytes left
 before the abort beat depends on timing, and the receiver discards them all.
+A unit can hold several frames (see "Temporal units of several frames"), and
+the abort beat then voids the frames of it that were written in full before
+the dropped one as well. The receiver must therefore be able to discard
+everything it has received since the last beat with ``out_last``.
 
 Register port
 -------------
@@ -373,7 +377,7 @@ register resets to 0 on a core reset, except ``ID``.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0 ``pending``, 1 ``busy``, 2 ``hdr_busy``, 3 ``bist_done``, 4 ``bist_fail``
+     - 0 ``pending``, 1 ``busy``, 2 ``hdr_busy``, 3 ``bist_done``, 4 ``bist_fail``, 5 ``tu_open``
    * - 0x00C
      - ``ERROR``
      - W1C
@@ -381,7 +385,7 @@ register resets to 0 on a core reset, except ``ID``.
    * - 0x010
      - ``FRAME_CFG``
      - RW
-     - 3:0 ``tiles_minus_1``, 7:4 ``groups_minus_1``, 10:8 ``tile_bits``, 16 ``seq_hdr``
+     - 3:0 ``tiles_minus_1``, 7:4 ``groups_minus_1``, 10:8 ``tile_bits``, 16 ``seq_hdr``, 17 ``tu_open``
    * - 0x014
      - ``HDR_CFG``
      - RW
@@ -416,11 +420,13 @@ register resets to 0 on a core reset, except ``ID``.
      - frame header payload, packed the same way
 
 ``STATUS.pending`` is high while a queued frame waits for the packer.
-``busy`` is high from the moment the packer takes a frame until its temporal
-unit has ended (its last beat taken, or its lanes released after an abort).
-``hdr_busy`` is high from the moment the packer takes a frame until the beat
-that holds the last byte of its frame header payload has been taken, or until
-the unit ends if the frame is dropped before that.
+``busy`` is high from the moment the packer takes a frame until the frame has
+ended (its last beat taken, or its lanes released after an abort), whether or
+not the frame ends its temporal unit. ``hdr_busy`` is high from the moment the
+packer takes a frame until the beat that holds the last byte of its frame
+header payload has been taken, or until the frame ends if it is dropped before
+that. ``tu_open`` is high while a temporal unit is open, as described in
+"Temporal units of several frames".
 
 Frame configuration
 ~~~~~~~~~~~~~~~~~~~
@@ -443,22 +449,22 @@ change the configuration registers as soon as the write of ``go`` is
 acknowledged.
 
 The payload buffers are not queued. The packer reads each byte of a payload
-when it sends that byte: the sequence header at the start of the frame, the
-frame header at the start of a frame with several groups, and after the last
-tile has closed in a frame with one group. Write the payloads of the next
+when it sends that byte: the sequence header at the start of a temporal unit,
+the frame header at the start of a frame with several groups, and after the
+last tile has closed in a frame with one group. Write the payloads of the next
 frame once ``hdr_busy`` and ``pending`` are both low. A payload byte written
 while ``hdr_busy`` is high leaves with either its old or its new value.
 
 Frame order and drops
 ~~~~~~~~~~~~~~~~~~~~~
 
-The packer takes the queued frame when the previous temporal unit has ended,
-and writes its temporal delimiter and sequence header at once. Each tile
-group then leaves as soon as its own tiles have closed and the group before
-it has left. Tiles may close in any order. With ``out_ready`` high and everything
-ahead of a group in its temporal unit already written, the first byte of the
-group's OBU leaves within 12 cycles of the last size report of that group
-reaching the top.
+The packer takes the queued frame when the previous frame has ended. A frame
+that starts a temporal unit has its temporal delimiter and sequence header
+written at once. Each tile group then leaves as soon as its own tiles have
+closed and the group before it has left. Tiles may close in any order. With
+``out_ready`` high and everything ahead of a group in its temporal unit
+already written, the first byte of the group's OBU leaves within 12 cycles of
+the last size report of that group reaching the top.
 
 When a tile of the frame reports an overflow, the packer stops the frame's
 output after the beat in progress and sends the abort beat. It then waits
@@ -469,6 +475,91 @@ of ``overflow_lanes`` are set, and ``FRAME_COUNT`` counts a dropped frame.
 A lane may close its tile of the next frame while the packer still writes the
 current one. Its report is held until the packer takes that frame. A tile of
 the next frame that overflows is counted against the next frame.
+
+Temporal units of several frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A temporal unit is a temporal delimiter and every OBU up to the next one (AV1
+bitstream specification, section 3). A frame that is not shown, such as an
+alternate reference with ``show_frame`` = 0, is sent in the unit of the next
+shown frame. You join frames into one unit with ``FRAME_CFG.tu_open``, which
+is queued with the frame like the other fields. A frame with ``tu_open`` set
+leaves its unit open, and its last beat has ``out_last`` low. The next frame
+that the packer takes continues the unit and is written without temporal
+delimiter and without sequence header, whatever its ``seq_hdr``, because a
+sequence header follows the delimiter and comes before the unit's first frame
+header (AV1 bitstream specification, section 7.5). The first frame with
+``tu_open`` clear ends the unit, and its last beat carries ``out_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - ``tu_open``
+     - OBUs written
+     - ``out_last`` on its last beat
+   * - first of two
+     - 1
+     - temporal delimiter, sequence header if its ``seq_hdr`` is set, its frame OBUs
+     - 0
+   * - second of two
+     - 0
+     - its frame OBUs
+     - 1
+   * - first of three
+     - 1
+     - temporal delimiter, sequence header if its ``seq_hdr`` is set, its frame OBUs
+     - 0
+   * - second of three
+     - 1
+     - its frame OBUs
+     - 0
+   * - third of three
+     - 0
+     - its frame OBUs
+     - 1
+
+A frame's OBUs are its frame OBU, or its frame header OBU and a tile group OBU
+for each group, as the specification lays them out in "OBU stream". ``busy``,
+``pending`` and the frame queue work per frame, not per unit. The packer takes
+the next frame of a unit once the last beat of the frame before it has been
+taken, as it does between units.
+
+``STATUS.tu_open`` shows that a unit is open. It is set when a frame with
+``tu_open`` has been written in full, stays set while the frames that continue
+the unit are written, and is cleared when a frame without ``tu_open`` has been
+written, when a frame is dropped, and by a core reset. It changes at the
+rising edge after the one at which ``busy`` falls, so a read of ``STATUS`` in
+the cycle between them shows ``busy`` low and ``tu_open`` still as it was
+before the frame ended. Whether a frame continues a unit is decided by this
+flag when the packer takes the frame. The frame's own ``tu_open`` decides only
+whether the unit stays open after it.
+
+A frame with ``tu_open`` must be followed by the frame that closes its unit,
+or by further frames of the unit that end with one. No command closes a unit,
+so every beat but the abort beat still holds 1 to 16 bytes. Until the next
+frame comes, no beat leaves, ``pending``, ``busy`` and ``hdr_busy`` read 0,
+``tu_open`` reads 1, and the receiver holds an unfinished unit. A core reset
+in this state cuts the unit (see "Core reset alone").
+
+When a frame of an open unit is dropped, its abort beat ends the unit and
+voids all of it, the frames written in full before the dropped one included.
+``tu_open`` reads 0 after the drop, and the next frame starts a new unit with
+its delimiter. ``FRAME_COUNT`` still counts the earlier frames of the unit as
+written and only the dropped one as dropped, and ``ERROR.overflow`` and
+``reg_irq`` are raised as for any drop. You must send the unit again from its
+first frame.
+
+A frame that was already queued when the frame ahead of it was dropped is
+taken as the first frame of a new unit, with its delimiter, and with its
+sequence header if its ``seq_hdr`` is set. If it belonged to the voided unit,
+that new unit lacks the frames before it, and if it has ``tu_open`` set, it
+leaves the new unit open. So before you send the voided unit again, wait
+until a read of ``STATUS`` shows ``pending`` and ``busy`` low, and read it once
+more. If ``tu_open`` reads 1, the first frame that you send would continue
+that unit. End it first, either by sending the frames that followed the
+queued one in the voided unit, up to the one with ``tu_open`` clear, or by a
+core reset.
 
 Resets
 ------
@@ -483,6 +574,12 @@ progress, is discarded. A temporal unit cut by the reset has no ``out_last``.
 Registers return to their reset values, the frame queue empties, and SRAM
 contents are kept, although a row that was being adapted or loaded around
 the reset may hold either its old or its new value.
+
+The reset also cuts a unit that a frame with ``tu_open`` has left open, even
+with ``busy`` low. The frames of that unit have left in full, no beat with
+``out_last`` or ``out_abort`` follows them, and the first frame after the
+reset starts a new unit with its delimiter. Read ``STATUS.tu_open`` before a
+core reset to know whether the receiver holds an unfinished unit.
 
 The register port gives no acknowledge while the core is in reset, with one
 exception: an access that the core had acknowledged before the reset
@@ -527,6 +624,20 @@ Requests that meet
      - As under "Register port reset alone".
    * - ``go`` while a frame is pending
      - Dropped, ``ERROR.go_lost`` set.
+   * - ``FRAME_CFG`` written while a unit is open
+     - Only frames queued by later ``go`` writes see the new value. The next frame that the packer takes continues the open unit, whatever its ``tu_open`` and ``seq_hdr``.
+   * - ``go`` with ``tu_open`` set while the frame before it is being written
+     - The frame is queued if none is pending. It continues the unit if the frame before it has ``tu_open`` and is written in full, and starts a new unit otherwise. Its own ``tu_open`` leaves the unit open after it.
+   * - A read of ``STATUS`` in the cycle after ``busy`` falls at the end of a frame
+     - ``busy`` reads 0 and ``tu_open`` reads its value from before the frame ended. The next cycle shows the new value.
+   * - An overflow in a frame that continues a unit
+     - The abort beat voids the whole unit. ``tu_open`` reads 0 after it, and the next frame starts a new unit.
+   * - A frame queued when the frame ahead of it is dropped
+     - Taken as the first frame of a new unit, with its delimiter.
+   * - A core reset while ``tu_open`` is high
+     - As under "Core reset alone". The unit ends without ``out_last`` and without an abort beat.
+   * - A register port reset while a unit is open
+     - The unit stays open, and ``FRAME_CFG`` keeps its value, ``tu_open`` included.
    * - A payload write while ``hdr_busy``
      - The byte leaves with its old or its new value.
    * - A write of ``ERROR`` and a new error in one cycle

@@ -1,6 +1,33 @@
 Luzon-OBU release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 lets a frame leave its temporal unit open, so that a frame that is
+not shown (``show_frame`` = 0) can be sent in the temporal unit of the next
+shown frame. A frame queued with ``FRAME_CFG`` bit 17 (``tu_open``) set ends
+without ``out_last``, and the next frame continues its unit without temporal
+delimiter and without sequence header. ``STATUS`` bit 5 (``tu_open``) shows
+that a unit is open. An overflow in any frame of a unit voids the whole unit
+with the abort beat. The packer now ends a frame when its last beat is taken,
+not on ``out_last``, so ``busy``, ``pending`` and the frame queue work per
+frame. The interface guide's "Temporal units of several frames" gives the
+rules for the host, and the specification's "Packer and output aligner" the
+design.
+
+Changes that integration sees:
+
+- The ports are those of release 1.1.
+- ``FRAME_CFG`` bit 17, ignored in release 1.1, is now ``tu_open``. It is
+  queued with the frame on ``go`` and reads back, and a core reset clears it.
+- ``STATUS`` bit 5 reads ``tu_open``, high while a temporal unit is open.
+- With ``tu_open`` 0 on every frame the output stream is that of release 1.1
+  byte for byte.
+- In a unit of several frames, an abort beat voids the frames of the unit
+  written before the dropped one too, and ``FRAME_COUNT`` still counts them
+  as written.
+
 Release 1.1
 -----------
 

@@ -152,9 +152,9 @@ size would be over 8,192.
 OBU stream
 ----------
 
-Every temporal unit is written as follows. Sizes are minimal LEB128. An OBU
-header byte has ``obu_type`` in bits 6:3 and ``obu_has_size_field`` set, and
-no extension.
+Every frame is written as follows, with the first two parts only when the
+frame starts a temporal unit. Sizes are minimal LEB128. An OBU header byte has
+``obu_type`` in bits 6:3 and ``obu_has_size_field`` set, and no extension.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +170,15 @@ no extension.
    * - frame with several groups
      - frame header OBU: 0x1A, size, the ``frm_len`` bytes; then for each group a
        tile group OBU: 0x22, size, the tile group
+
+A temporal unit holds one frame unless that frame has ``tu_open`` set. An AV1
+encoder sends a frame that is not shown (``show_frame`` = 0) in the temporal
+unit of the next shown frame (AV1 specification, section 3), so a frame with
+``tu_open`` leaves its unit open and the next frame continues it. The
+continuing frame has no sequence header whatever its ``seq_hdr``, because a
+sequence header follows the delimiter and comes before the unit's first frame
+header (AV1 specification, section 7.5). The first frame with ``tu_open``
+clear ends the unit.
 
 A tile group is its header followed by its tiles in order. Each tile but the
 group's last is its size minus one, as ``TileSizeBytes`` bytes, least
@@ -222,6 +231,96 @@ from the lanes over the command and response chains. Beats may be short, so
 the header of a group leaves as soon as its size is known and does not wait
 for tile data. Tile words are 16 bytes each; the last word of a tile leaves
 as a short beat.
+
+The sequencer offers at most one beat in each cycle, from the state that it is
+in. A frame passes through the states below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Beat
+     - Next state
+   * - take
+     - none (the packer copies the queued configuration)
+     - start, or for a frame that continues a unit, frame head (several groups) or group wait (one group)
+   * - start
+     - temporal delimiter, with the sequence header OBU's header byte and size if ``seq_hdr``
+     - sequence words if ``seq_hdr``, else frame head or group wait
+   * - sequence words
+     - sequence header payload
+     - frame head (several groups) or group wait (one group)
+   * - frame head
+     - frame header OBU's header byte and size
+     - frame words
+   * - frame words
+     - frame header payload, with ``TileSizeBytes`` patched in
+     - group wait (several groups), group header (one group of several tiles), data (one tile)
+   * - group wait
+     - the group's OBU header byte and size, and for several groups its tile group header, once the group's size is known
+     - frame words (one group), tile size (several tiles in the group), data (one tile in the group)
+   * - group header
+     - tile group header 0x00 of a one-group frame
+     - tile size
+   * - tile size
+     - size minus one of the next tile
+     - data
+   * - data
+     - tile words
+     - tile size for the group's next tile, group wait for the next group, finish after the frame's last word
+   * - finish
+     - none
+     - idle, once the frame's last beat has been taken
+
+An overflow in any state that writes sends the sequencer to abort, which
+offers the abort beat. It then waits for the reads in flight and for every
+tile of the frame to report, releases the unread tiles, and returns to idle
+once the output is empty.
+
+A frame that continues an open unit goes from take straight to frame head or
+group wait, past the start beat and the sequence words. The packer's copy of
+the frame configuration loads at the end of the take cycle, so the choice
+reads the group count from the frame queue, which cannot change while its
+frame is pending.
+
+The packer keeps the unit flag (``unit_open``), which ``STATUS`` bit 5 reads.
+It takes the frame's ``tu_open`` on the frame's end pulse (``frame_done``, the
+pulse that ``FRAME_COUNT`` counts), and it is cleared by the drop pulse
+(``frame_dropped``) and by the reset. The pulses are registered at the edge at
+which ``busy`` falls, so the flag changes one edge later. That is the first
+edge at which the packer can take the next frame, and the take state decides
+at the edge after it, so the choice always sees the flag of the frame before
+it.
+
+The last word of a frame with ``tu_open`` is offered with ``beat_last`` low,
+ahead of the output register, so ``out_last`` still comes from a flip-flop.
+The abort beat keeps ``beat_last`` high, so ``out_abort`` comes only with
+``out_last`` and a drop ends the whole unit.
+
+The output stage holds two beats, in the output register that drives the ports
+and in a skid register that takes the beat offered while the port stalls, so
+``out_ready`` stays off the sequencer's paths. When the sequencer enters
+finish, the frame's last beat is in one of the two. The frame ends at the first
+beat taken from the output register with the skid register empty, which is its
+last beat. ``busy`` and ``hdr_busy`` then fall, ``frame_done`` pulses and the
+sequencer returns to idle, from which it takes the next frame. Ending on the
+beat with ``out_last`` instead would leave a frame with ``tu_open`` in finish
+for good, with ``busy`` high and the queued frame never taken. With ``tu_open``
+clear the last beat carries ``out_last``, so the frame ends in the same cycle
+as in release 1.1.
+
+Frame queue and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame queue in the register file holds one frame besides the one being
+written. A ``go`` with no frame pending copies ``FRAME_CFG`` (``tu_open`` in
+bit 17 included), ``HDR_CFG`` and ``GROUP_END`` into a snapshot and sets
+``frame_valid``, which ``STATUS.pending`` reads. The packer's take pulse clears
+``frame_valid``, and the packer copies the snapshot at the same edge. A ``go``
+while ``frame_valid`` is high is dropped and sets ``ERROR.go_lost``. The queue
+works per frame, so the packer takes the next frame at the end of each frame,
+whether or not that frame ends its unit. ``FRAME_CFG`` bit 17 reads the
+register, not the snapshot, and ``STATUS`` bit 5 reads the packer's unit flag.
 
 Partition chains
 ~~~~~~~~~~~~~~~~
@@ -375,7 +474,7 @@ stage earlier. Flop counts are those of the RTL.
    :header: "Module", "Gates", "Registers (flops)", "Enable", "Test enable"
 
    "``top_regfile``", "``g_seq_hdr[w].u_cg_word``, ``g_frm_hdr[w].u_cg_word``", "payload word ``w`` (16 and 32 x 32)", "a register write to that word", "``scan_en``"
-   "``top_regfile``", "``u_cg_frame_cfg``, ``u_cg_hdr_cfg``, ``u_cg_group_end_lo``, ``u_cg_group_end_hi``", "``FRAME_CFG``, ``HDR_CFG`` and ``GROUP_END`` fields (12, 25, 2 x 32)", "a register write to that register", "``scan_en``"
+   "``top_regfile``", "``u_cg_frame_cfg``, ``u_cg_hdr_cfg``, ``u_cg_group_end_lo``, ``u_cg_group_end_hi``", "``FRAME_CFG``, ``HDR_CFG`` and ``GROUP_END`` fields (13, 25, 2 x 32)", "a register write to that register", "``scan_en``"
    "``top_regfile``", "``u_cg_cfg_frame``, ``u_cg_cfg_hdr``, ``u_cg_cfg_group_end_lo``, ``u_cg_cfg_group_end_hi``", "snapshot of the same fields for the queued frame", "``go`` with no frame pending", "``scan_en``"
    "``top_packer``", "``u_cg_frame_cfg``, ``u_cg_hdr_cfg``, ``u_cg_group_end_lo``, ``u_cg_group_end_hi``", "the packer's copy of the frame configuration", "the packer takes a frame", "``scan_en``"
    "``packer_resolver``", "``g_size[l].u_cg_size``", "size minus one and overflow of lane ``l`` (14)", "a size report of lane ``l``", "``scan_en``"
