@@ -92,7 +92,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(call stamp,flo
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb \
-    $$(call stamp,flow/scripts/scan_stitch.tcl $$(wildcard flow/scripts/$(1)_global_place.tcl))
+    $$(call stamp,flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl $$(wildcard flow/scripts/$(1)_global_place.tcl))
 	$$(call pnr,$(1),$$($(1)_WORK),do-place)
 
 $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb $$(call stamp,flow/scripts/report_place.tcl)

@@ -38,9 +38,21 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/lane_pair_route_layers.tcl
 
-# placement, then the scan chains stitched by location
+# placement, then the scan chains stitched by location and the spare cells added
 export PLACE_DENSITY_LB_ADDON = 0.15
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/lane_pair_global_place.tcl
+
+# spare cells in groups of this mix, at the pitch (um) over the rows north
+# of the SRAMs and at half the pitch around the lane control (skid buffers
+# and slot stages). The mix follows the top's patch, counted by kind: NOR2,
+# AND2 and NAND2 six, six and five, OR2 three, INV two, four flops.
+export SPARE_MIX = INVx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AND2x2_ASAP7_75t_R:2 \
+  OR2x2_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 XOR2x1_ASAP7_75t_R:1 BUFx4f_ASAP7_75t_R:1 \
+  SDFHx2_ASAP7_75t_R:2
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH = 24
+export SPARE_MIN_PCT = 1
+export SPARE_DENSE = *skid_* */fetch_* */load_* */product_* */output_*
 
 # clock tree: the SRAMs' clock pins join the register tree after it is
 # built, and the port budgets are set again from the built tree before

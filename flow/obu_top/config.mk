@@ -45,9 +45,24 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.70
 export DONT_BUFFER_PORTS = 1
 
-# scan chains stitched by location, through the partitions' segments, and
-# the port buffers returned to their pins
+# scan chains stitched by location, through the partitions' segments, the
+# port buffers returned to their pins, and the spare cells added
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/obu_top_global_place.tcl
+
+# spare cells in groups of this mix, at the pitch (um) over the strips, at
+# half the pitch around the register file (with the frame queue) and the
+# packer (with the resolver), and one more wherever a cell is farther than
+# the reach (um) from a group. The mix follows the patch of release 1.2,
+# counted by kind: NOR2, AND2 and NAND2 six, six and five, OR2 three, INV
+# two, four flops.
+export SPARE_MIX = INVx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AND2x2_ASAP7_75t_R:2 \
+  OR2x2_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 XOR2x1_ASAP7_75t_R:1 BUFx4f_ASAP7_75t_R:1 \
+  SDFHx2_ASAP7_75t_R:2
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH = 60
+export SPARE_MIN_PCT = 2
+export SPARE_REACH = 40
+export SPARE_DENSE = u_regs/* u_packer/*
 
 # clock tree: the port budgets are set again from the built tree before
 # timing repair, and the trunk to the partitions runs at double width and

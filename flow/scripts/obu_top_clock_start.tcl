@@ -106,7 +106,7 @@ foreach port {core_clk reg_clk test_clk} {
     set master [[$inst getMaster] getName]
     if {![string match SDFH* $master] && ![string match DFF* $master]} continue
     set name [string map {\\ {}} [$inst getName]]
-    if {[string match u_reg_port/* $name] || [string match u_phase/* $name]} continue
+    if {[string match u_reg_port/* $name] || [string match u_phase/* $name] || [string match spare_* $name]} continue
     set location [$inst getLocation]
     set sum_x [expr {$sum_x + [lindex $location 0]}]
     set sum_y [expr {$sum_y + [lindex $location 1]}]

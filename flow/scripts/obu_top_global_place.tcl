@@ -30,3 +30,7 @@ foreach inst [$block getInsts] {
   incr returned
 }
 puts "Ports: $returned port buffers returned to their pins"
+
+# Add the spare cells once the chains are stitched and the port buffers are
+# back at their pins
+source [file join [file dirname [info script]] spare_cells.tcl]

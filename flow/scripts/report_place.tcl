@@ -32,20 +32,26 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
   } elseif {![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# Flavour mix of the kit's cells, taps and fill aside
+# Flavour mix of the kit's cells, taps, fill and spares aside
 set flavours [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
     dict incr flavours $flavour
   }
@@ -56,6 +62,7 @@ puts [format "Placed: LVT %d, RVT %d, SLVT %d cells, SLVT %.1f%%" [dict get $fla
 
 puts [format "Placed: cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.1f%%" \
   $cell_area $macro_area $core_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts [format "Placed: %d spare cells left out of the figures above, %.1f um2" $spares $spare_area]
 
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog -remove_cells $::env(REMOVE_CELLS_FOR_LEC) $::env(RESULTS_DIR)/3_place.v

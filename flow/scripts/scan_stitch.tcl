@@ -91,15 +91,21 @@ proc add_buffer {block master name from to x y} {
   return $buffer
 }
 
-# Collect this level's scan flops with their places
+# Collect this level's scan flops with their places. Spare flops are tied
+# off and stay out of the chains.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [scan_name $inst]]} {
+    incr spare_flops
+    continue
+  }
   set box [$inst getBBox]
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {scan_name $bterm}] {scan_in*}]]
-puts "Scan: [llength $flops] scan flops for $chain_count chains"
+puts "Scan: [llength $flops] scan flops for $chain_count chains, $spare_flops spare flops left out"
 set pitch [expr {round(2.16 * $dbu)}]
 
 # Partitions hold no synchronizer. At the top, each synchronizer's first
