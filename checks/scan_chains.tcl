@@ -54,12 +54,19 @@ proc read_text {path} {
   return $text
 }
 
-# Scan flops of a netlist, by instance name
-proc scan_flops {path} {
+# Scan flops of a netlist, by instance name. Spare flops are tied off and
+# in no chain, so they are only counted.
+proc scan_flops {path spares_name} {
+  upvar $spares_name spares
   set text [read_text $path]
   set names {}
   foreach {match name} [regexp -all -line -inline {^\s*SDF\w+_ASAP7_75t_\w+\s+(\\\S+|\S+)\s*\(} $text] {
-    lappend names [string trimleft $name \\]
+    set name [string trimleft $name \\]
+    if {[string match spare_* $name]} {
+      incr spares
+      continue
+    }
+    lappend names $name
   }
   return $names
 }
@@ -165,8 +172,11 @@ foreach chain $chains {
 result ends [expr {[llength $ends] == 0}] "[llength $ends] chains end on a synchronizer's first stage[examples $ends]"
 
 # Every scan flop of the netlists is in exactly one chain
-set flops [scan_flops $top_netlist]
-set pair_flops [scan_flops $pair_netlist]
+set top_spares 0
+set pair_spares 0
+set flops [scan_flops $top_netlist top_spares]
+set pair_flops [scan_flops $pair_netlist pair_spares]
+puts "scan_chains: [expr {$top_spares + 8 * $pair_spares}] spare flops left out ($top_spares at the top, $pair_spares in each partition)"
 for {set p 0} {$p < 8} {incr p} {
   foreach name $pair_flops {
     lappend flops "u_pair_$p/$name"

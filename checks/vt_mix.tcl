@@ -16,7 +16,8 @@ proc bump {counts_name module key} {
 }
 
 # Kit cells of each module by flavour, and the instances of other modules.
-# Tap, fill and decap cells are physical only and are not counted.
+# Tap, fill and decap cells are physical only and are not counted, nor are
+# the spare cells, which carry no logic until a change uses them.
 proc count_cells {netlist} {
   if {![file readable $netlist]} {
     puts "vt_mix: FAIL, no netlist at $netlist"
@@ -30,15 +31,17 @@ proc count_cells {netlist} {
   foreach line [split $text \n] {
     if {[regexp {^\s*module\s+(\w+)} $line -> name]} {
       set module $name
-      foreach key {LVT RVT SLVT physical} {
+      foreach key {LVT RVT SLVT physical spare} {
         dict set counts $module $key 0
       }
       continue
     }
-    if {![regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> master]} continue
+    if {![regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> master name]} continue
     if {$master in {module input output inout wire assign}} continue
     if {[regexp {^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$} $master]} {
       bump counts $module physical
+    } elseif {[string match spare_* [string trimleft $name \\]]} {
+      bump counts $module spare
     } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
       bump counts $module [dict get {R RVT L LVT SL SLVT} $flavour]
     } else {
@@ -91,6 +94,8 @@ set cells [expr {[dict get $total LVT] + [dict get $total RVT] + [dict get $tota
 puts [format "%-12s %6s %8d %8d %8d %8d" total "" $cells [dict get $total LVT] [dict get $total RVT] [dict get $total SLVT]]
 set physical [expr {$copies * [dict get $pair physical] + [dict get $top physical]}]
 puts "vt_mix: $physical tap, fill and decap cells are not counted"
+set spares [expr {$copies * [dict get $pair spare] + [dict get $top spare]}]
+puts "vt_mix: $spares spare cells left out"
 if {$cells == 0} {
   puts "vt_mix: FAIL, no kit cells counted"
   exit 1

@@ -7,8 +7,13 @@ from collections import Counter
 
 netlist = open(sys.argv[1]).read()
 cells = Counter()
-for master in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+\\?[\w$./\[\]]+\s*\(", netlist, re.M):
+spares = 0
+for master, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+\\?([\w$./\[\]]+)\s*\(", netlist, re.M):
     if master in ("module", "input", "output", "wire", "inout", "assign"):
+        continue
+    # spare cells carry no logic until a change uses them
+    if name.startswith("spare_"):
+        spares += 1
         continue
     cells[master] += 1
 
@@ -19,6 +24,7 @@ for master, count in cells.items():
 
 kit_cells = sum(count for name, count in flavours.items() if name in ("SL", "L", "R"))
 print(f"cells {sum(cells.values())}")
+print(f"{spares} spare cells left out")
 for name in ("L", "R", "SL"):
     print(f"{name}VT {flavours[name]}")
 for name, count in sorted(flavours.items()):

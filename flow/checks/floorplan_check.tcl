@@ -27,20 +27,26 @@ proc plain_name {object} {
   string map {\\ {}} [$object getName]
 }
 
-# Standard cells and taps, and macros, by area in um2
+# Standard cells and taps, and macros, by area in um2. Spare cells are
+# summed apart, as count and area.
 proc areas {block} {
   set cells 0.0
   set macros 0.0
+  set spares 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
+    } elseif {[string match spare_* [plain_name $inst]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
     } elseif {![$master isFiller]} {
       set cells [expr {$cells + $area}]
     }
   }
-  list $cells $macros
+  list $cells $macros $spares $spare_area
 }
 
 # Targets from the specification's limits
@@ -67,10 +73,13 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 puts "Checking $design at $stage: $::env(CHECK_DB)"
 
 # Utilization: cells and taps over the core less the macros, and the
-# sign-off command's figure, which counts the macros too
-lassign [areas $block] cells macros
+# sign-off command's figure, which counts the macros too. Spare cells are
+# left out, so that the figure stays that of the logic.
+lassign [areas $block] cells macros spares spare_area
 set utilization [expr {100.0 * $cells / ($core_area - $macros)}]
 set overall [expr {100.0 * ($cells + $macros) / $core_area}]
+puts [format "figure spares: %d spare cells left out of the utilization, %.1f um2, %.2f%% of the core less the macros" \
+  $spares $spare_area [expr {100.0 * $spare_area / ($core_area - $macros)}]]
 if {$design eq "lane_pair" && $stage eq "floorplan"} {
   # The outline is frozen at 52% of release 1.0's netlist. Clock gating took
   # the enable multiplexers out, so release 1.1 fills less of it.
@@ -313,16 +322,22 @@ proc partition_segment {inst pin} {
   dict get $segments $pin
 }
 
+# Spare flops are of the scan flop's kind but tied off and in no chain
 set plain {}
 set off_enable {}
 set stitched 0
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master] && ![string match u_phase/* [plain_name $inst]]} {
     lappend plain [plain_name $inst]
   }
   if {![string match SDFH* $master]} continue
+  if {[string match spare_* [plain_name $inst]]} {
+    incr spare_flops
+    continue
+  }
   incr flops
   if {[net_source [[$inst findITerm SE] getNet]] ne [list port scan_en]} {
     lappend off_enable [plain_name $inst]
@@ -332,7 +347,8 @@ foreach inst [$block getInsts] {
   }
 }
 result scan_flops [expr {[llength $plain] == 0 && [llength $off_enable] == 0 && $flops > 0}] \
-  "$flops scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $off_enable] off scan_en"
+  "$flops scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $off_enable] off scan_en,\
+  $spare_flops spare flops left out"
 
 # Chains, walked back from each scan output to the flop whose SI is its own
 if {$stitched == 0} {

@@ -45,7 +45,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set report [with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}]
 # In shift mode the SRAMs' clock gates stay closed, so their clock pins see
-# no clock and their inputs end no timed path; those are listed apart too.
+# no clock and their inputs end no timed path; those are listed apart too,
+# as are the spare flops' clock pins, which are tied low.
 set shift_mode [string match *_shift.sdc $::env(CHECK_SDC)]
 set macro_names {}
 foreach inst [$block getInsts] {
@@ -56,6 +57,7 @@ foreach inst [$block getInsts] {
 set problems {}
 set scan_outputs 0
 set quiet_macro_pins 0
+set spare_pins 0
 foreach line [split $text \n] {
   set line [string trim $line]
   if {$line eq "" || [regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)} $line]} continue
@@ -64,6 +66,8 @@ foreach line [split $text \n] {
     incr scan_outputs
   } elseif {$shift_mode && $owner in $macro_names} {
     incr quiet_macro_pins
+  } elseif {[string match spare_* $owner]} {
+    incr spare_pins
   } else {
     lappend problems $line
   }
@@ -72,7 +76,7 @@ foreach line $problems {
   fail "timing setup: $line"
 }
 puts "check timing setup: [llength $problems] problems, $scan_outputs unstitched scan outputs unconstrained,\
-  $quiet_macro_pins SRAM pins without a clock in shift"
+  $quiet_macro_pins SRAM pins without a clock in shift, $spare_pins pins of spare cells left out"
 
 # Macros inside the core, fixed, on the grid and apart
 set core [$block getCoreArea]
