@@ -10,6 +10,11 @@ endif
 
 FLOW_BUILD ?= build/flow
 
+# Layout variant that each level delivers: the top's is the functional ECO
+# made on its base layout
+FINAL_VARIANT_lane_pair ?= base
+FINAL_VARIANT_obu_top ?= eco
+
 # RTL of a level: the design file's list where the design file is written,
 # else the package and every module in rtl/
 rtl_files = $(or $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null), \
@@ -136,9 +141,9 @@ gds-$(1): $$($(1)_RESULTS)/6_final.gds
 
 # Layout picture of the routed level, drawn by OpenROAD without a window
 .PHONY: picture-$(1)
-picture-$(1): $$($(1)_RESULTS)/6_final.def $$(call stamp,flow/scripts/layout_picture.tcl)
+picture-$(1): $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FINAL_VARIANT_$(1))/6_final.def $$(call stamp,flow/scripts/layout_picture.tcl)
 	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$(abspath $$($(1)_WORK)) \
+	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$(abspath $$($(1)_WORK)) FLOW_VARIANT=$(FINAL_VARIANT_$(1)) \
 	  OPENROAD_EXE=$$(shell command -v openroad) NUM_CORES=$(THREADS) PICTURE_DEF=$$(abspath $$<) \
 	  PICTURE_FILE=$(CURDIR)/doc/$(1)_layout.png PICTURE_WIDTH=$$(PICTURE_WIDTH_$(1)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=picture
@@ -274,7 +279,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-lane_pair views-lane_pair placed-views-lane_pair scan-chains-lane_pair picture-lane_pair
 	@$(call signoff_step,lane_pair sign-off beside the top's layout; log in $(SIGNOFF_LOGS)/lane_pair.log)
 	@{ $(call signoff_run,lane_pair); } & partition=$$!; \
-	$(sub_make) gds-obu_top scan-chains-obu_top signoff/obu_top_bumps.toml picture-obu_top \
+	$(sub_make) gds-obu_top eco-obu_top scan-chains-obu_top signoff/obu_top_bumps.toml picture-obu_top \
 	  || touch $(SIGNOFF_OUT)/layout_failed; \
 	wait $$partition; \
 	cat $(SIGNOFF_LOGS)/lane_pair.log
@@ -289,6 +294,24 @@ signoff:
 	@$(call signoff_step,end)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: not signed off"; exit 1; fi
 	@echo "signoff: every level and check passed"
+
+# Sign-off of the top's base layout, before the ECO, with the own checks on
+# it. The partition's sign-off run is the one of the release's sign-off.
+BASE_SIGNOFF_OUT ?= build/signoff_base
+.PHONY: signoff-base
+signoff-base:
+	@mkdir -p $(BASE_SIGNOFF_OUT)/logs
+	@rm -f $(BASE_SIGNOFF_OUT)/failed
+	$(MAKE) --no-print-directory gds-obu_top scan-chains-obu_top
+	ln -sfn $(abspath $(SIGNOFF_OUT))/lane_pair $(BASE_SIGNOFF_OUT)/lane_pair
+	@$(call signoff_step,obu_top base sign-off; log in $(BASE_SIGNOFF_OUT)/logs/obu_top.log)
+	$(SIGNOFF) run signoff/obu_top_base.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BASE_SIGNOFF_OUT)/obu_top \
+	  > $(BASE_SIGNOFF_OUT)/logs/obu_top.log 2>&1 || touch $(BASE_SIGNOFF_OUT)/failed
+	@tail -n 25 $(BASE_SIGNOFF_OUT)/logs/obu_top.log
+	$(sub_make) own-checks FINAL_VARIANT_obu_top=base SIGNOFF_OUT=$(BASE_SIGNOFF_OUT) \
+	  CHECKS_BUILD=build/checks_base || touch $(BASE_SIGNOFF_OUT)/failed
+	@if [ -f $(BASE_SIGNOFF_OUT)/failed ]; then echo "signoff-base: not signed off"; exit 1; fi
+	@echo "signoff-base: the base layout and every own check passed"
 
 # Release: the sign-off above with the release bars, then the hand-off views
 .PHONY: release

@@ -7,6 +7,8 @@ include tools/handoff_tools.mk
 ifeq ($(origin stamp),undefined)
 include stamps.mk
 endif
+FINAL_VARIANT_lane_pair ?= base
+FINAL_VARIANT_obu_top ?= eco
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -62,7 +64,7 @@ done
 # Rules of one level
 # $(call handoff_rules,LEVEL)
 define handoff_rules
-VIEWS_FINAL_$(1) = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+VIEWS_FINAL_$(1) = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$(FINAL_VARIANT_$(1))
 VIEWS_OUT_$(1) = $(HANDOFF)/$(1)
 VIEWS_LOGS_$(1) = $(HANDOFF_WORK)/$(1)
 

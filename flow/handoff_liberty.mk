@@ -5,11 +5,13 @@ include tools/handoff_liberty_tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow
+FINAL_VARIANT_lane_pair ?= base
+FINAL_VARIANT_obu_top ?= eco
 HANDOFF_BUILD ?= build/handoff
 LIBERTY_WORK ?= build/handoff_work/liberty
 
 LIBERTY_PAIR_RESULTS = $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
-LIBERTY_TOP_RESULTS = $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base
+LIBERTY_TOP_RESULTS = $(FLOW_BUILD)/obu_top/results/asap7/obu_top/$(FINAL_VARIANT_obu_top)
 LIBERTY_CORNERS = slow fast typ
 
 # Cells of each corner, as the platform lists them for WC, BC and TC, and

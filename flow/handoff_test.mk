@@ -6,6 +6,8 @@ endif
 include tools/handoff_test_tools.mk
 
 FLOW_BUILD ?= build/flow
+FINAL_VARIANT_lane_pair ?= base
+FINAL_VARIANT_obu_top ?= eco
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_TEST_WORK ?= build/handoff_work/test
 
@@ -34,7 +36,7 @@ endef
 # database and the shift clock of every register
 HANDOFF_SCAN_LIBS ?= $(CHECKS_LIBS_slow)
 HANDOFF_PAIR_NETLIST ?= $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base/6_final.v
-HANDOFF_TOP_NETLIST ?= $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/6_final.v
+HANDOFF_TOP_NETLIST ?= $(FLOW_BUILD)/obu_top/results/asap7/obu_top/$(FINAL_VARIANT_obu_top)/6_final.v
 HANDOFF_NETLISTS_lane_pair = $(HANDOFF_PAIR_NETLIST)
 HANDOFF_NETLISTS_obu_top = $(HANDOFF_PAIR_NETLIST) $(HANDOFF_TOP_NETLIST)
 HANDOFF_CHAINS_lane_pair ?= $(FLOW_BUILD)/lane_pair/scan_chains.json
@@ -127,7 +129,7 @@ $(eval $(call handoff_ir_rules,obu_top))
 
 # Committed pictures: the routed top with its strips and core clock trunk,
 # and the IR maps of both levels
-HANDOFF_TOP_DEF ?= $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/6_final.def
+HANDOFF_TOP_DEF ?= $(FLOW_BUILD)/obu_top/results/asap7/obu_top/$(FINAL_VARIANT_obu_top)/6_final.def
 HANDOFF_TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base/lane_pair.lef
