@@ -44,8 +44,8 @@ help:
 # unit benches
 units: lane-test pair-test packer
 
-# Unit benches for CI: the lane's bench has a listed miss (checks/listed_misses.tsv),
-# which CI reports by name. Any other failure of the bench fails the step.
+# Unit benches for CI: a bench with a listed miss (checks/listed_misses.tsv)
+# is reported by name. Any other failure of the bench fails the step.
 .PHONY: units-ci
 units-ci: pair-test packer
 	@rm -f build/lane/cases/*/two_state.log build/lane/cases/*/four_state.log

@@ -56,6 +56,8 @@ def judge(test, logs, misses):
 
 def self_test(misses):
     failures = 0
+    # use a sample row while the list is empty
+    misses = misses or {"sample-test": [("sample miss", "sample reason")]}
     test = next(iter(misses))
     text = misses[test][0][0]
     cases = {

@@ -371,16 +371,16 @@ module tb;
 
   // memory BIST pass-through: all ones, then a read that expects zeros fails on every macro
   task automatic run_bist();
-    bist_mode = 1'b1;
-    bist_clear = 1'b1;
+    bist_mode <= 1'b1;
+    bist_clear <= 1'b1;
     @(posedge clk);
-    bist_clear = 1'b0;
+    bist_clear <= 1'b0;
     for (int pass = 0; pass < 3; pass++) begin
       for (int address = 0; address < 256; address++) begin
-        bist_write = (pass == 0);
-        bist_read = (pass != 0);
-        bist_addr = 8'(address);
-        bist_data = (pass != 2);
+        bist_write <= (pass == 0);
+        bist_read <= (pass != 0);
+        bist_addr <= 8'(address);
+        bist_data <= (pass != 2);
         @(posedge clk);
         if (in_ready) begin
           fail("in_ready high in BIST mode");
@@ -390,21 +390,21 @@ module tb;
         end
       end
     end
-    bist_write = 1'b0;
-    bist_read = 1'b0;
+    bist_write <= 1'b0;
+    bist_read <= 1'b0;
     @(posedge clk);
     @(posedge clk);
     if (bist_fail != 4'hf) begin
       fail($sformatf("BIST fail bits %04b after a mismatch on every macro", bist_fail));
     end
-    bist_clear = 1'b1;
+    bist_clear <= 1'b1;
     @(posedge clk);
-    bist_clear = 1'b0;
+    bist_clear <= 1'b0;
     @(posedge clk);
     if (bist_fail != 4'd0) begin
       fail("BIST fail bits not cleared");
     end
-    bist_mode = 1'b0;
+    bist_mode <= 1'b0;
   endtask
 
   initial begin
