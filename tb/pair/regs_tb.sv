@@ -287,7 +287,7 @@ module regs_tb;
       fail("an access takes more than eight reg_clk cycles");
     end
     reg_write_word(AddrFrameCfg, 32'hffff_ffff);
-    reg_expect(AddrFrameCfg, 32'h0001_07ff);
+    reg_expect(AddrFrameCfg, 32'h0003_07ff);
     reg_write_word(AddrHdrCfg, 32'hffff_ffff);
     reg_expect(AddrHdrCfg, 32'h03ff_ff7f);
     reg_write_word(AddrGroupEndLo, 32'h7654_3210);
