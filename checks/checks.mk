@@ -16,7 +16,10 @@ CHECKS_BUILD ?= build/checks
 
 # Final results of both levels
 CHECKS_PAIR_RESULTS ?= $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
-CHECKS_TOP_RESULTS ?= $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base
+# The top's final layout is the ECO's variant; FINAL_VARIANT_obu_top=base
+# checks the base layout
+FINAL_VARIANT_obu_top ?= eco
+CHECKS_TOP_RESULTS ?= $(FLOW_BUILD)/obu_top/results/asap7/obu_top/$(FINAL_VARIANT_obu_top)
 CHECKS_PAIR_NETLIST ?= $(CHECKS_PAIR_RESULTS)/6_final.v
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
 CHECKS_CHAINS ?= $(FLOW_BUILD)/obu_top/scan_chains.json
@@ -265,6 +268,50 @@ check-ir-drop:
 	done; \
 	[ -z "$$failed" ] || { echo "ir_drop: FAIL in$$failed"; exit 1; }; \
 	echo "ir_drop: pass, maps in $(IR_BUILD)"
+
+# Drop on the specification's basis, each level on its own configuration:
+# every SRAM macro at 4 mW or more, and power over the longest span with a
+# tile open in every lane. The top counts each partition with the power of
+# the partition's run, so drop-lane_pair runs first.
+SIGNOFF ?= signoff
+drop_limit_lane_pair = $(IR_PAIR_LIMIT_PCT)
+drop_limit_obu_top = $(IR_TOP_LIMIT_PCT)
+drop_figure = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
+  $(SIGNOFF_OUT)/drop_$(1)/report.json $(2)
+
+# Show the run's figures and map each rail at 1.25 times its drop, then
+# fail where the run failed. The maps are drawn first, since a failing drop
+# is where they are needed.
+# $(call drop_report,LEVEL)
+define drop_report
+	@echo "drop $(1): power $$($(call drop_figure,$(1),power_mw)) mW, macros $$($(call drop_figure,$(1),macro_power_mw)) mW," \
+	  "drop $$($(call drop_figure,$(1),ir_drop_pct))% (at most $(drop_limit_$(1))%)"
+	@for net in VDD VSS; do \
+	  rail=$$([ $$net = VDD ] && echo $(IR_SUPPLY_VOLTS) || echo 0); \
+	  tclsh checks/ir_map.tcl $(SIGNOFF_OUT)/drop_$(1)/ir/$$net.voltage.csv $$rail $(IR_SUPPLY_VOLTS) $(drop_limit_$(1)) \
+	    $(IR_SCALE) "$(1) $$net, specification basis" $(SIGNOFF_OUT)/drop_$(1)/$(1).$$net.png || exit 1; \
+	done
+	@grep -q '"verdict": "PARTIAL"' $(SIGNOFF_OUT)/drop_$(1)/report.json \
+	  || { echo "drop $(1): FAIL, see $(SIGNOFF_OUT)/drop_$(1)/report.json"; exit 1; }
+	@echo "drop $(1): pass"
+endef
+
+.PHONY: drop drop-lane_pair drop-obu_top
+drop:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drop-lane_pair
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drop-obu_top
+
+drop-lane_pair:
+	-$(SIGNOFF) run signoff/lane_pair_drop.toml --only power,ir -j $(CHECKS_THREADS) --out $(SIGNOFF_OUT)/drop_lane_pair
+	$(call drop_report,lane_pair)
+	@printf '# Written by make drop-lane_pair\n[power]\nmacro_mw.lane_pair = %s\n' \
+	  "$$($(call drop_figure,lane_pair,power_mw))" > $(SIGNOFF_OUT)/drop_lane_pair/partition_power.toml
+
+drop-obu_top:
+	$(call require,$(SIGNOFF_OUT)/drop_lane_pair/partition_power.toml)
+	-$(SIGNOFF) run signoff/obu_top_drop.toml --only power,ir -j $(CHECKS_THREADS) \
+	  -D partition_run=$(SIGNOFF_OUT)/drop_lane_pair --out $(SIGNOFF_OUT)/drop_obu_top
+	$(call drop_report,obu_top)
 
 # Utilization by the specification's definition, by the flow's own check,
 # on the floorplan where the target is judged, and on the final layout

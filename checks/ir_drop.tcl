@@ -32,8 +32,18 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 
 # Half the scan flops toggle in every shift cycle, which is an activity of
-# 0.5 on every scan flop's output. The other inputs are static.
-set flops [get_cells -filter "ref_name =~ SDFH*" *]
+# 0.5 on every scan flop's output. The other inputs are static, and so are
+# the spare flops, which are tied off and in no chain.
+set flops {}
+set spare_flops 0
+foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
+  if {[string match spare_* [get_full_name $flop]]} {
+    incr spare_flops
+  } else {
+    lappend flops $flop
+  }
+}
+puts "$script: $level, $spare_flops spare flops left out"
 set clock $::env(CHECK_SHIFT_CLOCK)
 set_power_activity -input -activity 0
 set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -clock $clock
