@@ -22,23 +22,26 @@ foreach net [$block getNets] {
 }
 puts "Clock: $trunk trunk nets at double width and spacing on M6 and M7"
 
-# Clock the last stage of the partitions' reset pipeline two levels up the
-# core tree. In shift mode it launches the partitions' reset across the die
-# on shift_clk0, and the partitions of column 1 take it on shift_clk1 1 ns
-# later, 390 ps earlier in their tree than the top's registers are clocked.
-# Balanced with the top's registers behind their leaf buffers, the path
-# missed setup by 15 ps (obu_top-24).
+# Clock the last stage of the partitions' reset pipeline from the root of
+# the core tree, at the mux. In shift mode it launches the partitions' reset
+# across the die on shift_clk0, and the partitions of column 1 take it on
+# shift_clk1 1 ns later, 390 ps earlier in their tree than the top's
+# registers are clocked. Balanced with the top's registers behind their leaf
+# buffers, the path missed setup by 15 ps (obu_top-24). Two levels up it
+# passed until the spare cells of the base layout gave the shift clock's
+# branch to the mux a detour by the north edge, 145 ps longer, and it
+# missed by 51 ps (obu_top-base-1). Hold on it has 0.33 ns to spare.
 set reset_flop [$block findInst {pair_reset$_DFF_P_}]
 if {$reset_flop eq "NULL"} {
   utl::error FLW 971 "The partitions' reset pipeline register pair_reset was not found."
 }
 set clock_pin [$reset_flop findITerm CLK]
 set net [$clock_pin getNet]
-for {set level 0} {$level < 2} {incr level} {
+for {set level 0} {$level < 8} {incr level} {
   set driver [[$net getFirstOutput] getInst]
   if {![string match BUF* [[$driver getMaster] getName]]} break
   set net [[$driver findITerm A] getNet]
 }
 $clock_pin disconnect
 $clock_pin connect $net
-puts "Clock: pair_reset clocked from [$net getName], $level levels up the core tree"
+puts "Clock: pair_reset clocked from [$net getName], $level levels up the core tree, driven by [[[$net getFirstOutput] getInst] getName]"
