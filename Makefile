@@ -82,9 +82,11 @@ ci-early-obu_top: synth-obu_top
 # placement wait for it, so that nothing is built twice.
 CI_LOGS ?= build/ci
 ci_step = CI_LOGS=$(CI_LOGS) .ci/step $(1) $(MAKE) --no-print-directory -j 1 $(2)
-CI_STEPS ?= top-mutants pair-place model units top-signoff top-early pair-early pair-equivalence pair-checks check-test
+CI_STEPS ?= top-mutants pair-place model units top-signoff top-early pair-early pair-equivalence pair-checks check-test \
+  eco-proof
 .PHONY: ci-steps ci-step-top-mutants ci-step-pair-place ci-step-model ci-step-units ci-step-top-signoff \
-  ci-step-top-early ci-step-pair-early ci-step-pair-equivalence ci-step-pair-checks ci-step-check-test
+  ci-step-top-early ci-step-pair-early ci-step-pair-equivalence ci-step-pair-checks ci-step-check-test \
+  ci-step-eco-proof
 
 # names of the steps, as the table shows them
 ci-steps:
@@ -113,6 +115,11 @@ ci-step-pair-equivalence: ci-step-pair-place
 
 ci-step-check-test: ci-step-pair-place
 	@$(call ci_step,check-test,check-test)
+
+# The functional patch proved on the base netlist, after the partition's
+# placement, whose views the top's synthesis reads
+ci-step-eco-proof: ci-step-pair-place
+	@$(call ci_step,eco-proof,eco-proof)
 
 ci-step-pair-early: ci-step-pair-place
 	@$(call ci_step,pair-early,ci-early-lane_pair)

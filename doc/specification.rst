@@ -301,8 +301,8 @@ The output stage holds two beats, in the output register that drives the ports
 and in a skid register that takes the beat offered while the port stalls, so
 ``out_ready`` stays off the sequencer's paths. When the sequencer enters
 finish, the frame's last beat is in one of the two. The frame ends at the first
-beat taken from the output register with the skid register empty, which is its
-last beat. ``busy`` and ``hdr_busy`` then fall, ``frame_done`` pulses and the
+beat taken in finish from the output register with the skid register empty,
+which is its last beat. ``busy`` and ``hdr_busy`` then fall, ``frame_done`` pulses and the
 sequencer returns to idle, from which it takes the next frame. Ending on the
 beat with ``out_last`` instead would leave a frame with ``tu_open`` in finish
 for good, with ``busy`` high and the queued frame never taken. With ``tu_open``
@@ -321,6 +321,20 @@ while ``frame_valid`` is high is dropped and sets ``ERROR.go_lost``. The queue
 works per frame, so the packer takes the next frame at the end of each frame,
 whether or not that frame ends its unit. ``FRAME_CFG`` bit 17 reads the
 register, not the snapshot, and ``STATUS`` bit 5 reads the packer's unit flag.
+A group's first byte leaves within 12 cycles of the last size report of the
+group while the packer waits for that group with nothing of the frame ahead of
+it and ``out_ready`` high, as in release 1.1. A frame that continues a unit
+waits, as any queued frame does, until the frame before it has ended, and the
+bound counts from the cycle in which it waits for its group. The assertion
+``group_latency`` in ``top_packer`` checks the bound in every testbench run.
+
+The unit flag and the queue lie in the core domain. A reset of the register
+port alone leaves them as they are. Scan and memory BIST change the packer's
+state, so enter them with ``STATUS.tu_open`` low, and reset the core before
+the next frame after a scan or BIST session. The block sets no limit on the
+frames of a unit. A receiver that keeps a unit until its ``out_last`` must
+hold every frame of it, so the host must keep units within what its receiver
+holds.
 
 Partition chains
 ~~~~~~~~~~~~~~~~
@@ -474,9 +488,9 @@ stage earlier. Flop counts are those of the RTL.
    :header: "Module", "Gates", "Registers (flops)", "Enable", "Test enable"
 
    "``top_regfile``", "``g_seq_hdr[w].u_cg_word``, ``g_frm_hdr[w].u_cg_word``", "payload word ``w`` (16 and 32 x 32)", "a register write to that word", "``scan_en``"
-   "``top_regfile``", "``u_cg_frame_cfg``, ``u_cg_hdr_cfg``, ``u_cg_group_end_lo``, ``u_cg_group_end_hi``", "``FRAME_CFG``, ``HDR_CFG`` and ``GROUP_END`` fields (13, 25, 2 x 32)", "a register write to that register", "``scan_en``"
-   "``top_regfile``", "``u_cg_cfg_frame``, ``u_cg_cfg_hdr``, ``u_cg_cfg_group_end_lo``, ``u_cg_cfg_group_end_hi``", "snapshot of the same fields for the queued frame", "``go`` with no frame pending", "``scan_en``"
-   "``top_packer``", "``u_cg_frame_cfg``, ``u_cg_hdr_cfg``, ``u_cg_group_end_lo``, ``u_cg_group_end_hi``", "the packer's copy of the frame configuration", "the packer takes a frame", "``scan_en``"
+   "``top_regfile``", "``u_cg_frame_cfg``, ``u_cg_hdr_cfg``, ``u_cg_group_end_lo``, ``u_cg_group_end_hi``", "``FRAME_CFG``, ``HDR_CFG`` and ``GROUP_END`` fields (13 with ``tu_open``, 25, 2 x 32)", "a register write to that register", "``scan_en``"
+   "``top_regfile``", "``u_cg_cfg_frame``, ``u_cg_cfg_hdr``, ``u_cg_cfg_group_end_lo``, ``u_cg_cfg_group_end_hi``", "snapshot of the same fields for the queued frame (``tu_open`` included)", "``go`` with no frame pending", "``scan_en``"
+   "``top_packer``", "``u_cg_frame_cfg``, ``u_cg_hdr_cfg``, ``u_cg_group_end_lo``, ``u_cg_group_end_hi``", "the packer's copy of the frame configuration (``tu_open`` included)", "the packer takes a frame", "``scan_en``"
    "``packer_resolver``", "``g_size[l].u_cg_size``", "size minus one and overflow of lane ``l`` (14)", "a size report of lane ``l``", "``scan_en``"
    "``top_bist``", "``u_cg_control``, ``u_cg_command``", "controller state (22), command fields (12)", "``test_mode``, ``active``, or a state other than idle", "``scan_en``"
    "``top_bist``", "``u_cg_reported``, ``g_fail_map[h].u_cg_fail_map``", "reported bits (8), half of the fail map (2 x 32)", "``test_mode``, ``active``, or a BIST report", "``scan_en``"
@@ -758,14 +772,139 @@ end the controller asks every partition for its eight fail bits, which return
 as BIST reports on the report wires, and fills ``BIST_FAIL_LO`` and
 ``BIST_FAIL_HI``.
 
+Spare cells and functional ECO
+------------------------------
+
+Both levels hold spare cells, so that a late change can be made on the
+signed-off layout by changing metal alone. The spares are created after
+global placement by ``flow/scripts/spare_cells.tcl``, in groups of one fixed
+mix, and detailed placement legalizes them with the rest of the cells. The
+mix was chosen after the patch of release 1.2 had been counted by kind (six
+NOR2, six AND2, five NAND2, three OR2, two inverters and four flip-flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell of a group
+     - Count
+   * - ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 2 each
+   * - ``OR2x2``, ``AO22x1``, ``AOI22x1``, ``XOR2x1``, ``BUFx4f``
+     - 1 each
+   * - ``SDFHx2`` (the scan flip-flop's kind)
+     - 2
+   * - ``TIELOx1``
+     - 1
+
+All are RVT. A cell is named ``spare_gNNN_KIND_I`` and the group's tie cell
+``spare_gNNN_tie``. Every input of the group, the flip-flops' ``D``, ``SI``,
+``SE`` and ``CLK`` included, is tied low by the group's tie cell on the net
+``spare_gNNN_lo``, and every output is left open. The gates and tie nets are
+``dont_touch``, so that repair neither removes nor buffers them. The
+flip-flops are not, because the clock tree builder stops on a ``dont_touch``
+flip-flop. Their clock pins are tied low, so they load no clock tree and
+never switch.
+
+The script fits a lattice at the level's pitch to the standard-cell rows
+(rectangles of abutting rows at least 4.32 um wide, which keeps spares out
+of the partition's channels between SRAMs) and places a group at every
+point. A second lattice at half the pitch adds a group wherever a lattice cell holds
+eight or more cells of the regions that a late change most often touches:
+the register file with the frame queue and the packer with the resolver at
+the top, and the lanes' skid buffers and slot stages (fetch, load, product
+and output) in the partition. At the top, a group is also added wherever a
+cell is farther than 40 um from every group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch
+     - Groups
+     - Spare gates and flip-flops
+     - Share of the level's cells
+     - Farthest cell from a group
+   * - ``lane_pair``
+     - 24 um
+     - 13 (7 in the dense regions)
+     - 195
+     - 1.17% of 16,729 (at least 1%)
+     - 94.5 um (channel cells at the SRAMs' ends)
+   * - ``obu_top``
+     - 60 um
+     - 38 (6 in the dense regions)
+     - 570
+     - 2.89% of 19,714 (at least 2%)
+     - 30.9 um (at most 40 um)
+
+The spare flip-flops are not scan-stitched. A spare has no function until a
+change uses it, and a chain through unused flip-flops would test nothing.
+The chain balance and the shift simulation are judged without them, and the
+project's own checks leave spare cells out by name and print how many.
+
+The procedure of a functional ECO on the top is as follows.
+
+#. The change is written as a patch at the base netlist's own pins
+   (``eco/tu_open.patch``): new flip-flops, new gates, and existing
+   input pins moved onto new nets. A source is named by a pin of a base
+   instance, whose name synthesis gave and the layout kept. The patch is
+   counted by kind before any layout work.
+#. ``make eco-proof`` applies the patch to a copy of the base netlist and
+   proves the result equal to the RTL with the equivalence checker, with the
+   RTL's own synthesis as hints. ``make eco-proof-selftest`` shows that the
+   proof refuses the patch without its last edit, the frame's end on its last
+   beat taken.
+#. ``make eco-obu_top`` runs ``flow/scripts/eco_spares.tcl`` on the base's
+   routed database. Each new cell aims at the middle of the base pins that
+   it connects to, or of its neighbours among the new cells, and takes the
+   nearest free spare of its kind. A flip-flop's clock is the output of the
+   gate copy of its bank that lies nearest the spare (the copies share their
+   gate's enable), or the neighbouring leaf of an ungated clock.
+#. The mapped spares leave their tie nets and take their new connections,
+   and the moved pins leave their nets. The wires of every touched net are
+   removed, global routing is updated incrementally, and detailed routing
+   and the router's repair draw the touched nets again. No cell is added,
+   removed or moved, so the filler cells stay as they are, and the flow adds
+   no metal fill. The kit has no antenna rules, so no diode is inserted.
+   Nothing is repaired for timing: a miss is answered by another mapping or
+   another logic form of the same function, and sign-off times the result at
+   both corners with the new clock loads. The finishing stage then writes the report, the
+   parasitics and the GDS of the layout variant ``eco``.
+#. Sign-off compares the ECO's layout with the base's by its ``[frozen]``
+   check: the base layers (the same cells in the same places, filler cells
+   too), the pins, the ports and the outline stay. An exception would be
+   listed in the top's sign-off configuration with its reason. The patch of
+   release 1.2 needs none, since the flip-flops' clock joins change only the
+   clock tree's sinks, which the check is not asked to keep. The final
+   netlist is proved equal to the RTL by sign-off, and the masks whose
+   shapes differ from the base's GDS are listed in the run record.
+
+The flip-flops that release 1.2 takes from the spares are not stitched into
+a chain, and are listed as untested. A stitch by metal would fit the 5%
+balance, but it would add three connections a flip-flop to the scan nets and
+change the chain definition and the test patterns that integration already
+holds for release 1.1, for four flip-flops. Their scan inputs and scan
+enables stay tied low, so in shift they keep capturing their functional
+inputs, and a core reset is needed after scan. This leaves four of the top's
+5,564 flip-flops (0.07%) off the chains. The stuck-at faults on the pins of
+the patch's 26 cells, about 150 of the roughly 140,000 of the top's cell
+pins, lose the control or observation that their flip-flops would give
+(about 0.1%). The project has no ATPG, so no coverage figure was measured.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit 3c4b08a for release 1.0, after both levels had
 reached GDS and a whole sign-off run, and the partition outline above was
 fixed with it. The freeze was lifted for the clock gating of release 1.1
-alone, and the RTL is frozen again as it stands at commit c160f47, from which
-the layouts that sign off release 1.1 were built. The partition outline and
+alone, and the RTL was frozen again at commit c160f47, from which the
+layouts that sign off release 1.1 were built. It was lifted once more for
+the temporal units of several frames of release 1.2 alone, which change ``top_regfile`` and ``top_packer`` and their
+connection in ``obu_top`` and are made on the base layout by a functional
+ECO. The base is release 1.1's RTL laid out again with spare cells, signed
+off as a layout of its own, and built from its committed netlist, so make
+rebuilds it exactly. The RTL is frozen again at commit 871e365, the RTL of
+release 1.2. The partition outline and
 the top's die stay as they were. From freeze on, an RTL change needs a reason from a sign-off report,
 a review finding or a failing test, and its commit message gives that
 reason.

@@ -1,7 +1,7 @@
 # Functional ECO of the top: the patch applied to the base netlist and proved
 # equal to the current RTL before any layout work
 
-ECO_PATCH ?= flow/eco/tu_open.patch
+ECO_PATCH ?= eco/tu_open.patch
 ECO_PROOF = $(FLOW_BUILD)/obu_top/eco_proof
 OBU_TOP_RESYNTH = $(FLOW_BUILD)/obu_top/resynth
 

@@ -131,7 +131,7 @@ for {set round 0} {$round < 4} {incr round} {
 set spares {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
-  if {[regexp {^(INV|NAND2|NOR2|AND2|OR2|SDFH)x} [[$inst getMaster] getName] -> kind]} {
+  if {[regexp {^(INV|NAND2|NOR2|AND2|OR2|AO22|AOI22|XOR2|BUF|SDFH)x} [[$inst getMaster] getName] -> kind]} {
     if {$kind eq "SDFH"} {
       set kind FLOP
     }
@@ -314,6 +314,15 @@ foreach net [lsort -unique $touched] {
   lappend names [$net getName]
 }
 puts $report ""
+dict for {kind list} $spares {
+  set used 0
+  foreach spare $list {
+    if {[dict exists $mapping used [$spare getName]]} {
+      incr used
+    }
+  }
+  puts $report "spares\t$kind\t[llength $list] in the base\t$used used"
+}
 puts $report "touched nets\t[llength $names]"
 foreach name [lsort $names] {
   puts $report "net\t$name"
