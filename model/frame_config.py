@@ -14,7 +14,7 @@ class ConfigError(Exception):
 class FrameConfig:
     """One frame as the registers give it: tiles, groups, header lengths and payloads."""
 
-    def __init__(self, tiles, group_ends, tile_bits, seq_hdr, seq_payload, frm_payload, tsb_pos):
+    def __init__(self, tiles, group_ends, tile_bits, seq_hdr, seq_payload, frm_payload, tsb_pos, tu_open=False):
         self.tiles = tiles
         self.group_ends = list(group_ends)
         self.tile_bits = tile_bits
@@ -24,6 +24,7 @@ class FrameConfig:
         self.seq_len = len(self.seq_payload)
         self.frm_len = len(self.frm_payload)
         self.tsb_pos = tsb_pos
+        self.tu_open = bool(tu_open)
         self.validate()
 
     @property
@@ -59,6 +60,7 @@ class FrameConfig:
     def registers(self, seq_fill=b"", frm_fill=b"", dropped=False):
         """The 53 words of frames.hex; the fills give the payload bytes past the lengths."""
         frame_cfg = (self.tiles - 1) | ((self.groups - 1) << 4) | (self.tile_bits << 8) | (int(self.seq_hdr) << 16)
+        frame_cfg |= int(self.tu_open) << 17
         hdr_cfg = (self.seq_len & 0x7F) | (self.frm_len << 8) | (self.tsb_pos << 16)
         group_end = 0
         for group, end in enumerate(self.group_ends):
@@ -78,6 +80,7 @@ class FrameConfig:
         groups = ((frame_cfg >> 4) & 0xF) + 1
         tile_bits = (frame_cfg >> 8) & 0x7
         seq_hdr = (frame_cfg >> 16) & 1
+        tu_open = (frame_cfg >> 17) & 1
         seq_len = hdr_cfg & 0x7F
         frm_len = (hdr_cfg >> 8) & 0xFF
         if frm_len == 0:
@@ -87,7 +90,8 @@ class FrameConfig:
         group_ends = [(group_end >> (4 * group)) & 0xF for group in range(groups)]
         seq_bytes = unpack_words(words[5:21])
         frm_bytes = unpack_words(words[21:53])
-        frame = cls(tiles, group_ends, tile_bits, seq_hdr, seq_bytes[:seq_len], frm_bytes[:frm_len], tsb_pos)
+        frame = cls(tiles, group_ends, tile_bits, seq_hdr, seq_bytes[:seq_len], frm_bytes[:frm_len], tsb_pos,
+                    tu_open)
         return frame, bool(flags & FLAG_DROPPED)
 
 

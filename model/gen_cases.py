@@ -228,7 +228,7 @@ class CaseBuilder:
         self.carry_runs = []
 
     def frame(self, tiles, group_ends=None, tile_bits=None, seq_hdr=None, seq_len=None, frm_len=None,
-              tsb_pos=None):
+              tsb_pos=None, tu_open=False):
         rnd = self.rnd
         if group_ends is None:
             group_ends = [tiles - 1]
@@ -245,7 +245,7 @@ class CaseBuilder:
         seq_payload = random_bytes(rnd, SEQ_HDR_BYTES)
         frm_payload = random_bytes(rnd, FRM_HDR_BYTES)
         frame = FrameConfig(tiles, group_ends, tile_bits, seq_hdr, seq_payload[:seq_len], frm_payload[:frm_len],
-                            tsb_pos)
+                            tsb_pos, tu_open)
         self.frames.append(frame)
         self.fills.append((seq_payload[seq_len:], frm_payload[frm_len:]))
         return frame
@@ -1100,9 +1100,90 @@ def case_overflows():
         small_tile(case, lane)
     return case
 
+
+def case_units():
+    case = CaseBuilder("units", 114, "Temporal units of two and three frames with seq_hdr set on every frame, "
+                       "a long last tile in the first frame so that the second is queued while the first is "
+                       "written, then a unit of one frame and a unit of two frames without sequence headers.")
+    rnd = case.rnd
+
+    # two frames, the first of two groups with a long last tile
+    case.frame(4, group_ends=[1, 3], tile_bits=2, seq_hdr=True, seq_len=rnd.randint(8, 20), frm_len=24,
+               tu_open=True)
+    for lane, target in enumerate((60, 80, 120, 5000)):
+        sized_tile(case, lane, target)
+    case.frame(2, seq_hdr=True, seq_len=rnd.randint(1, 8), frm_len=12)
+    for lane in range(2):
+        sized_tile(case, lane, rnd.randint(30, 90))
+
+    # three frames, the middle one of one tile
+    case.frame(3, group_ends=[0, 2], tile_bits=2, seq_hdr=True, frm_len=rnd.randint(16, 40), tu_open=True)
+    for lane in range(3):
+        sized_tile(case, lane, rnd.randint(40, 200))
+    case.frame(1, seq_hdr=True, frm_len=20, tu_open=True)
+    sized_tile(case, 0, 40)
+    case.frame(16, group_ends=random_groups(rnd, 16), tile_bits=4, seq_hdr=True)
+    for lane in range(16):
+        sized_tile(case, lane, rnd.randint(20, 120))
+
+    # a unit of one frame, then two frames without sequence headers
+    case.frame(2, seq_hdr=True, frm_len=rnd.randint(16, 40))
+    for lane in range(2):
+        sized_tile(case, lane, rnd.randint(40, 160))
+    case.frame(3, seq_hdr=False, frm_len=rnd.randint(16, 40), tu_open=True)
+    for lane in range(3):
+        sized_tile(case, lane, rnd.randint(40, 160))
+    case.frame(2, group_ends=[0, 1], tile_bits=1, seq_hdr=False, frm_len=rnd.randint(16, 40))
+    for lane in range(2):
+        sized_tile(case, lane, rnd.randint(40, 160))
+    return case
+
+
+def case_unit_drops():
+    case = CaseBuilder("unit_drops", 115, "Overflows inside temporal units: in the second frame of a two-frame "
+                       "unit after its first group has left, in the first frame of a unit and in the third frame "
+                       "of a unit, each followed by a frame that starts a new unit.")
+    rnd = case.rnd
+
+    # drop the second frame of a unit in its second group
+    case.frame(2, seq_hdr=True, frm_len=rnd.randint(16, 40), tu_open=True)
+    for lane in range(2):
+        sized_tile(case, lane, rnd.randint(60, 160))
+    case.frame(3, group_ends=[0, 2], tile_bits=2, seq_hdr=True, frm_len=rnd.randint(16, 40))
+    sized_tile(case, 0, 30)
+    sized_tile(case, 1, 200)
+    overflow_tile(case, 2, False)
+    case.frame(2, seq_hdr=True, frm_len=rnd.randint(16, 40))
+    for lane in range(2):
+        sized_tile(case, lane, rnd.randint(40, 120))
+
+    # drop the first frame of a unit at its flush
+    case.frame(3, seq_hdr=False, frm_len=rnd.randint(16, 40), tu_open=True)
+    overflow_tile(case, 0, True)
+    for lane in (1, 2):
+        sized_tile(case, lane, rnd.randint(40, 120))
+    case.frame(2, seq_hdr=True, frm_len=rnd.randint(16, 40))
+    for lane in range(2):
+        sized_tile(case, lane, rnd.randint(40, 120))
+
+    # drop the third frame of a unit
+    case.frame(2, seq_hdr=True, frm_len=rnd.randint(16, 40), tu_open=True)
+    for lane in range(2):
+        sized_tile(case, lane, rnd.randint(40, 120))
+    case.frame(1, seq_hdr=True, frm_len=rnd.randint(16, 40), tu_open=True)
+    sized_tile(case, 0, rnd.randint(40, 120))
+    case.frame(4, seq_hdr=True, frm_len=rnd.randint(16, 40))
+    for lane in range(3):
+        sized_tile(case, lane, rnd.randint(40, 120))
+    overflow_tile(case, 3, True)
+    case.frame(4, group_ends=[1, 3], tile_bits=2, seq_hdr=True, frm_len=rnd.randint(16, 40))
+    for lane in range(4):
+        sized_tile(case, lane, rnd.randint(40, 120))
+    return case
+
 CASES = [case_smoke, case_contexts, case_alphabets, case_carries, case_sizes, case_limits, case_early_close,
          case_workload, case_persist, case_large_tiles, case_tile_counts, case_long_literals,
-         case_overflows]
+         case_overflows, case_units, case_unit_drops]
 
 
 README_HEAD = """\
@@ -1153,6 +1234,13 @@ Unless flag bit 0 is set, every tile loads each row it uses before that
 row's first symbol, so you can run the whole case again after a core reset.
 Payload bytes past ``seq_len`` and ``frm_len`` are random and must not appear
 in the output.
+
+A frame whose ``FRAME_CFG`` word has bit 17 (``tu_open``) set leaves its
+temporal unit open. The last line of that frame in ``expect.hex`` has bit 9
+set in place of bit 8, and the next frame continues the unit without a
+temporal delimiter or sequence header. A dropped frame voids its whole unit.
+The frames of the unit written before it keep their lines, and the frame
+after it starts a new unit.
 
 Cases
 -----

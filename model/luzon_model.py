@@ -10,10 +10,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lane import LaneError, code_lane, command_of, COMMAND_SYMBOL, COMMAND_LITERAL, COMMAND_ROW_LOAD
 from frame_config import FrameConfig, FRAME_WORDS
 from packer import pack_temporal_unit
-from obu_parser import parse_temporal_unit, ParseError
+from obu_parser import parse_unit_frames, ParseError
 
 LANES = 16
 LAST_BYTE = 0x100
+OPEN_END = 0x200
 DROPPED_UNIT = 0x400
 FLAG_PERSIST = 1
 
@@ -60,7 +61,9 @@ def run_case(lane_words, frames, check=True):
             raise ModelError(f"lane {lane}: {error}") from None
         result.lane_tiles[lane] = list(queues[lane])
 
-    # take tile t of every frame from lane t
+    # Take tile t of every frame from lane t. A dropped frame voids its whole temporal unit, so
+    # the frame after it starts a new one.
+    unit_open = False
     for number, frame in enumerate(frames):
         tiles = []
         for lane in range(frame.tiles):
@@ -71,10 +74,12 @@ def run_case(lane_words, frames, check=True):
         if any(tile.overflow for tile in tiles):
             result.dropped.append(True)
             result.expect.append(DROPPED_UNIT)
+            unit_open = False
             continue
         result.dropped.append(False)
-        unit = pack_temporal_unit(frame, [tile.data for tile in tiles])
-        result.expect += list(unit[:-1]) + [LAST_BYTE | unit[-1]]
+        unit = pack_temporal_unit(frame, [tile.data for tile in tiles], continues=unit_open)
+        result.expect += list(unit[:-1]) + [(OPEN_END if frame.tu_open else LAST_BYTE) | unit[-1]]
+        unit_open = frame.tu_open
     for lane, queue in queues.items():
         if queue:
             raise ModelError(f"lane {lane} has {len(queue)} tiles that no frame takes")
@@ -85,37 +90,61 @@ def run_case(lane_words, frames, check=True):
 
 
 def check_stream(expect, frames, frame_tiles):
-    """Split the expected stream into temporal units and parse each one."""
+    """Split the expected stream into frames and temporal units and parse each unit."""
     units = []
     unit = bytearray()
+    unit_frames = []
+    written = bytearray()
+    number = 0
     for value in expect:
+        if number >= len(frames):
+            raise ModelError(f"expected stream holds more than {len(frames)} frames")
         if value == DROPPED_UNIT:
-            if unit:
-                raise ModelError("dropped unit inside a temporal unit")
-            units.append(None)
-        elif value >> 8 in (0, 1):
-            unit.append(value & 0xFF)
+            if written:
+                raise ModelError(f"frame {number} is dropped after some of its bytes")
+            units.append((bytes(unit), unit_frames + [number], True))
+            unit = bytearray()
+            unit_frames = []
+            number += 1
+        elif value >> 8 in (0, 1, 2):
+            written.append(value & 0xFF)
+            if value & (LAST_BYTE | OPEN_END):
+                if bool(value & OPEN_END) != frames[number].tu_open:
+                    raise ModelError(f"frame {number} ends with {value:#x}, but its tu_open is "
+                                     f"{int(frames[number].tu_open)}")
+                unit += written
+                written = bytearray()
+                unit_frames.append(number)
+                number += 1
             if value & LAST_BYTE:
-                units.append(bytes(unit))
+                units.append((bytes(unit), unit_frames, False))
                 unit = bytearray()
+                unit_frames = []
         else:
             raise ModelError(f"expected value {value:#x} is not a byte or a dropped unit")
-    if unit:
+    if unit or written:
         raise ModelError("stream ends inside a temporal unit")
-    if len(units) != len(frames):
-        raise ModelError(f"{len(units)} temporal units for {len(frames)} frames")
-    for number, (unit, frame, tiles) in enumerate(zip(units, frames, frame_tiles)):
-        dropped = any(tile.overflow for tile in tiles)
-        if unit is None:
-            if not dropped:
-                raise ModelError(f"frame {number} is dropped without an overflow")
+    if number != len(frames):
+        raise ModelError(f"{number} frames in the expected stream, {len(frames)} configured")
+
+    # A voided unit holds the frames written before the dropped one, which still read back as
+    # the start of a unit.
+    for data, numbers, voided in units:
+        written_frames = numbers[:-1] if voided else numbers
+        for number in numbers:
+            dropped = any(tile.overflow for tile in frame_tiles[number])
+            if dropped != (voided and number == numbers[-1]):
+                raise ModelError(f"frame {number} is {'' if dropped else 'not '}dropped, but the stream "
+                                 f"{'writes' if dropped else 'drops'} it")
+        if not written_frames:
             continue
         try:
-            parsed = parse_temporal_unit(unit, frame)
+            parsed = parse_unit_frames(data, [frames[number] for number in written_frames])
         except ParseError as error:
-            raise ModelError(f"frame {number}: {error}") from None
-        if parsed != [tile.data for tile in tiles]:
-            raise ModelError(f"frame {number}: tile data read back differs from the lanes' tiles")
+            raise ModelError(f"unit of frames {written_frames}: {error}") from None
+        for number, tiles in zip(written_frames, parsed):
+            if tiles != [tile.data for tile in frame_tiles[number]]:
+                raise ModelError(f"frame {number}: tile data read back differs from the lanes' tiles")
 
 
 # read and write case files

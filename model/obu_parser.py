@@ -140,18 +140,41 @@ def read_tile_group(frame, payload, tile_size_bytes, in_frame_obu):
 
 
 def parse_temporal_unit(unit, frame):
-    """Read one temporal unit and return the data of its tiles, checking every field."""
+    """Read a temporal unit of one frame and return the data of its tiles."""
+    return parse_unit_frames(unit, [frame])[0]
+
+
+def parse_unit_frames(unit, frames):
+    """Read a temporal unit of one or more frames and return the data of each frame's tiles,
+    checking every field. Only the unit's first frame may have a sequence header."""
     obu_type, payload, position = read_obu(unit, 0)
     expect_type(obu_type, OBU_TEMPORAL_DELIMITER)
     if payload:
         raise ParseError("temporal delimiter with a payload")
 
     # read the sequence header
-    if frame.seq_hdr:
+    if frames[0].seq_hdr:
         obu_type, payload, position = read_obu(unit, position)
         expect_type(obu_type, OBU_SEQUENCE_HEADER)
-        if payload != frame.seq_payload:
+        if payload != frames[0].seq_payload:
             raise ParseError("sequence header differs from its payload")
+
+    frame_tiles = []
+    for number, frame in enumerate(frames):
+        try:
+            tiles, position = read_frame(unit, position, frame)
+        except ParseError as error:
+            if len(frames) == 1:
+                raise
+            raise ParseError(f"frame {number} of the unit: {error}") from None
+        frame_tiles.append(tiles)
+    if position != len(unit):
+        raise ParseError("bytes after the last OBU of the unit")
+    return frame_tiles
+
+
+def read_frame(unit, position, frame):
+    """Read one frame's OBUs from position and return its tiles' data and the position after them."""
 
     # read the frame header, alone or in a frame OBU
     obu_type, payload, position = read_obu(unit, position)
@@ -162,25 +185,25 @@ def parse_temporal_unit(unit, frame):
             raise ParseError("frame header OBU longer than frm_len")
     tile_size_bytes = read_frame_header(frame, payload)
 
-    # read the tile groups
+    # read tile groups up to the frame's last tile
     tiles = []
     group_ends = []
     if in_frame_obu:
         group_payloads = [payload[frame.frm_len:]]
     else:
         group_payloads = []
-        while position < len(unit):
+        last_tile = -1
+        while position < len(unit) and last_tile < frame.tiles - 1:
             obu_type, payload, position = read_obu(unit, position)
             expect_type(obu_type, OBU_TILE_GROUP)
             group_payloads.append(payload)
+            last_tile = peek_tile_group_end(frame, payload)
     for payload in group_payloads:
         tg_start, tg_end, group_tiles = read_tile_group(frame, payload, tile_size_bytes, in_frame_obu)
         if tg_start != len(tiles):
             raise ParseError(f"tile group starts at tile {tg_start}, tile {len(tiles)} expected")
         tiles += group_tiles
         group_ends.append(tg_end)
-    if position != len(unit):
-        raise ParseError("bytes after the last OBU of the unit")
     if len(tiles) != frame.tiles:
         raise ParseError(f"{len(tiles)} tiles in a frame of {frame.tiles}")
     if group_ends != frame.group_ends:
@@ -194,4 +217,13 @@ def parse_temporal_unit(unit, frame):
             wanted = 1 if max(len(tile) for tile in tiles) <= 256 else 2
         if tile_size_bytes != wanted:
             raise ParseError(f"TileSizeBytes {tile_size_bytes}, {wanted} expected")
-    return tiles
+    return tiles, position
+
+
+def peek_tile_group_end(frame, payload):
+    """tg_end of a tile group OBU, which tells a decoder whether the frame's last tile group follows."""
+    reader = BitReader(payload)
+    if frame.tiles == 1 or not reader.f(1):
+        return frame.tiles - 1
+    reader.f(frame.tile_bits)
+    return reader.f(frame.tile_bits)

@@ -82,14 +82,18 @@ def tile_group(frame, tiles, first, last, tsb):
     return bytes(out)
 
 
-def pack_temporal_unit(frame, tiles):
-    """Bytes of one temporal unit from the frame and its tiles' bytes."""
+def pack_temporal_unit(frame, tiles, continues=False):
+    """Bytes of one frame from the frame and its tiles' bytes. A frame that starts a temporal unit
+    leads with the temporal delimiter and, if it has one, the sequence header. A frame that
+    continues an open unit has neither, whatever its seq_hdr."""
     sizes = [len(tile) for tile in tiles]
     tsb = tile_size_bytes(frame, sizes)
     frame_header = patch_frame_header(frame, tsb)
-    out = bytearray([obu_header(OBU_TEMPORAL_DELIMITER), 0])
-    if frame.seq_hdr:
-        out += bytes([obu_header(OBU_SEQUENCE_HEADER)]) + leb128(frame.seq_len) + frame.seq_payload
+    out = bytearray()
+    if not continues:
+        out += bytes([obu_header(OBU_TEMPORAL_DELIMITER), 0])
+        if frame.seq_hdr:
+            out += bytes([obu_header(OBU_SEQUENCE_HEADER)]) + leb128(frame.seq_len) + frame.seq_payload
 
     # write a frame OBU, or a frame header OBU and one tile group OBU a group
     if frame.groups == 1:

@@ -17,7 +17,7 @@ from gen_cases import skewed_row, uniform_row, fill_row, random_bytes
 from lane import (Lane, LaneError, code_lane, symbol_word, literal_word, row_load_words, tile_end_word,
                   TILE_BYTES_MAX)
 from luzon_model import read_hex
-from obu_parser import parse_temporal_unit, read_leb128, ParseError
+from obu_parser import parse_temporal_unit, parse_unit_frames, read_leb128, ParseError
 from range_coder import RangeEncoder, code_interval, floor_log2
 
 MODEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "luzon_model.py")
@@ -228,6 +228,39 @@ def test_packer(tally, count):
             tally.section(f"packer and parser: {number + 1} frames")
 
 
+def test_units(tally, count):
+    """Units of one to three frames read back whole, and a sequence header inside a unit refused."""
+    rnd = random.Random(17)
+    refused = 0
+    for number in range(count):
+        frames = []
+        tiles = []
+        for _ in range(rnd.randint(1, 3)):
+            frame, frame_tiles = random_frame(rnd)
+            frames.append(frame)
+            tiles.append(frame_tiles)
+        unit = b"".join(packer.pack_temporal_unit(frame, frame_tiles, continues=index > 0)
+                        for index, (frame, frame_tiles) in enumerate(zip(frames, tiles)))
+        try:
+            parsed = parse_unit_frames(unit, frames)
+            tally.check(f"unit {number}", parsed == tiles, "tiles differ")
+        except (ParseError, AssertionError) as error:
+            tally.check(f"unit {number}", False, str(error))
+
+        # repeat the sequence header ahead of the second frame
+        if len(frames) > 1:
+            later = frames[1]
+            later.seq_hdr = True
+            wrong = packer.pack_temporal_unit(frames[0], tiles[0]) + packer.pack_temporal_unit(later, tiles[1])[2:]
+            try:
+                parse_unit_frames(wrong, frames[:2])
+            except ParseError:
+                refused += 1
+            else:
+                tally.check(f"unit {number} with a second sequence header is refused", False)
+    tally.check("units with a second sequence header are refused", refused > 0)
+
+
 def test_lane_command(tally):
     rnd = random.Random(15)
     words = random_lane_words(rnd, 3)
@@ -313,6 +346,8 @@ def main():
     tally.section("tile limits")
     test_packer(tally, frames)
     tally.section("packer and parser")
+    test_units(tally, frames // 5)
+    tally.section("units of several frames")
     test_lane_command(tally)
     tally.section("lane command")
     if not arguments.inject_fault:

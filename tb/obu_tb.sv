@@ -57,6 +57,7 @@ module obu_tb;
   longint steady_start = 0;
   longint waiting_start = 0;
   longint held_start = 0;
+  int go_held_frame = -1;
 
   obu_tb_clock u_core_clock (.period_ns(core_period_ns), .first_edge_ns(1.0), .run(core_run), .clk(core_clk));
   obu_tb_clock u_reg_clock (.period_ns(reg_period_ns), .first_edge_ns(3.7), .run(reg_run), .clk(reg_clk));
@@ -259,6 +260,7 @@ module obu_tb;
   task automatic program_frames();
     logic [31:0] status;
     frames_running = 1;
+    frames_queued = 0;
     for (int frame = 0; frame < frame_count && !frames_stop; frame++) begin
       int seq_words = (int'(frame_hdr_cfg[frame][6:0]) + 3) / 4;
       int frm_words = (int'(frame_hdr_cfg[frame][15:8]) + 3) / 4;
@@ -278,10 +280,12 @@ module obu_tb;
           u_regs.write(RegSeqHdr + 12'(4 * word), frame_words[frame*FrameWords + 5 + word]);
       for (int word = 0; word < frm_words && word < 32; word++)
         u_regs.write(RegFrmHdr + 12'(4 * word), frame_words[frame*FrameWords + 21 + word]);
+      wait (go_held_frame != frame || frames_stop);
       if (frames_stop)
         break;
       u_regs.write(RegCtrl, 32'h1);
       go_written++;
+      frames_queued = frame + 1;
       if (verbose)
         note($sformatf("frame %0d of %s queued", frame, case_name));
       if (go_lost_wanted && !go_lost_done && frame > 0)
@@ -456,7 +460,7 @@ module obu_tb;
     32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff};
   localparam logic [31:0] MapExpect [MapSteps] = '{
     IdValue, IdValue, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
-    32'h0001_07ff, 32'h03ff_ff7f, 32'hfedc_ba98, 32'h7654_3210, 32'h0000_0123,
+    32'h0003_07ff, 32'h03ff_ff7f, 32'hfedc_ba98, 32'h7654_3210, 32'h0000_0123,
     IdValue, 0, 0, 0,
     0, 0, 0, 0, 0, 0};
 
@@ -513,12 +517,232 @@ module obu_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // temporal units of several frames
+
+  task automatic check_status_bits(logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] status;
+    u_regs.read(RegStatus, status);
+    note($sformatf("%s: STATUS %08h", what, status));
+    if ((status & mask) !== expected)
+      fail($sformatf("%s: STATUS reads %08h, expected %08h in the bits %08h", what, status, expected, mask));
+  endtask
+
+  // Check tu_open beside seq_hdr, each alone.
+  task automatic check_frame_cfg_bits();
+    note("registers: FRAME_CFG tu_open and seq_hdr read back alone");
+    u_regs.write(RegFrameCfg, 32'h0002_0000);
+    u_regs.check(RegFrameCfg, 32'h0002_0000, "FRAME_CFG with tu_open alone");
+    u_regs.write(RegFrameCfg, 32'hfffd_ffff);
+    u_regs.check(RegFrameCfg, 32'h0001_07ff, "FRAME_CFG with every bit but tu_open");
+    u_regs.write(RegFrameCfg, 32'h0);
+    u_regs.check(RegStatus, 32'h0, "STATUS before the first frame");
+  endtask
+
+  // Read STATUS between the frames of the units case, with out_ready held low
+  // so that no frame ends during the read. Frame 1 is queued while frame 0's
+  // long last tile is coded, and the go of frame 3 is held until frame 2 has
+  // ended, so the packer stands idle with the unit open.
+  localparam int IdleCycles = 64;
+
+  task automatic hold_and_check(logic [31:0] mask, logic [31:0] expected, string what);
+    u_stream.hold_low = 1;
+    check_status_bits(mask, expected, what);
+    u_stream.hold_low = 0;
+  endtask
+
+  // Take the last beats of a frame one at a time with out_ready low between
+  // them, and read STATUS before each: the frame is in progress until its last
+  // beat is taken, even while that beat waits behind another.
+  localparam int TailBytes = 64;
+
+  task automatic step_frame_tail(int frame, logic [31:0] mask, logic [31:0] expected);
+    int steps = 0;
+    wait (out_unit > frame || (out_unit == frame && unit_length[frame] - out_unit_bytes <= TailBytes));
+    u_stream.hold_low = 1;
+    repeat (IdleCycles) @(posedge core_clk);
+    while (out_unit == frame && steps < 16) begin
+      check_status_bits(mask, expected, $sformatf("frame %0d with %0d bytes left", frame,
+                                                  unit_length[frame] - out_unit_bytes));
+
+      // take one beat
+      @(posedge core_clk);
+      #(0.1);
+      u_stream.hold_low = 0;
+      @(posedge core_clk);
+      #(0.1);
+      u_stream.hold_low = 1;
+      repeat (4) @(posedge core_clk);
+      steps++;
+    end
+    if (steps < 2)
+      fail($sformatf("units: only %0d beats of frame %0d taken one at a time", steps, frame));
+  endtask
+
+  task automatic run_unit_steps();
+    note("units: STATUS pending, busy and tu_open at each frame of each unit");
+    go_held_frame = 3;
+    fork
+      run_case("units");
+      begin
+        wait (case_running);
+
+        // take of the queued frame at the end of an open frame
+        wait (go_written >= 2);
+        if (out_unit != 0)
+          fail("units: frame 0 ended before frame 1 was queued, so its take is not checked");
+        hold_and_check(32'h0000_0023, 32'h0000_0003, "frame 1 queued behind frame 0");
+        step_frame_tail(0, 32'h0000_0023, 32'h0000_0003);
+        hold_and_check(32'h0000_0023, 32'h0000_0022, "frame 0 ended with its unit open, frame 1 taken");
+        wait (out_unit >= 2);
+        hold_and_check(32'h0000_0020, 32'h0000_0000, "unit of two frames ended");
+
+        // idle between the frames of a unit
+        step_frame_tail(2, 32'h0000_0023, 32'h0000_0002);
+        u_stream.hold_low = 0;
+        repeat (IdleCycles) @(posedge core_clk);
+        if (out_valid !== 1'b0)
+          fail("units: a beat offered after frame 2 with nothing queued");
+        check_status_bits(32'hffff_ffff, 32'h0000_0020, "frame 2 ended with its unit open, nothing queued");
+        repeat (IdleCycles) @(posedge core_clk);
+        check_status_bits(32'hffff_ffff, 32'h0000_0020, "unit still open and idle");
+        go_held_frame = -1;
+        wait (out_unit >= 4);
+        hold_and_check(32'h0000_0020, 32'h0000_0020, "second frame of a unit of three ended");
+        wait (out_unit >= 5);
+        hold_and_check(32'h0000_0020, 32'h0000_0000, "unit of three frames ended");
+        wait (out_unit >= 7);
+        hold_and_check(32'h0000_0020, 32'h0000_0020, "first frame of a unit without sequence header ended");
+      end
+    join
+    go_held_frame = -1;
+  endtask
+
+  // An overflow in the second frame of a two-frame unit voids the unit, while
+  // the first frame stays counted as written.
+  task automatic run_unit_drops();
+    note("unit_drops: overflows inside temporal units");
+    fork
+      run_case("unit_drops");
+      begin
+        int written_before;
+        int dropped_before;
+        logic [31:0] expected_error;
+        wait (case_running);
+        written_before = frames_written;
+        dropped_before = frames_dropped;
+        if (!frame_cfg[0][17] || !frame_dropped[1] || frame_dropped[2] || expect_values[unit_start[2]] !== 12'h012)
+          fail("unit_drops: the case does not drop frame 1 of an open unit and start frame 2 with a delimiter");
+
+        // frame 1's first group leaves ahead of the overflow in its second
+        wait ((out_unit == 1 && out_unit_bytes > 0) || frames_dropped > dropped_before);
+        if (frames_dropped > dropped_before)
+          fail("unit_drops: frame 1 dropped before any of its bytes left");
+        else
+          note("unit_drops: frame 0 written with its unit open, frame 1 leaving");
+        wait (frames_dropped > dropped_before);
+        u_stream.hold_low = 1;
+        if (frames_written != written_before + 1)
+          fail($sformatf("unit_drops: %0d frames written before the abort, expected 1",
+                         frames_written - written_before));
+        u_regs.check(RegFrameCount, {16'(frames_dropped), 16'(frames_written)},
+                     "unit_drops: FRAME_COUNT after the abort of a unit of two frames");
+        expected_error = {pending_overflow_lanes, 15'h0, 1'b1};
+        u_regs.check(RegError, expected_error, "unit_drops: ERROR after the abort of a unit of two frames");
+        repeat (2) u_regs.step();
+        if (reg_irq !== 1'b1)
+          fail("unit_drops: reg_irq low after the abort of a unit of two frames");
+        check_status_bits(32'h0000_0020, 32'h0000_0000, "unit_drops: unit aborted");
+        u_stream.hold_low = 0;
+        wait (out_unit >= 3);
+        note("unit_drops: frame 2 written as a new unit after the abort");
+      end
+    join
+  endtask
+
+  // Groups of frames that continue a unit meet the latency bound too.
+  task automatic run_latency_units(inout int worst);
+    int groups = 0;
+    run_case("units", 1);
+    for (int frame = 0; frame < frame_count; frame++)
+      groups += unit_groups[frame];
+    if (latency_checked != groups)
+      fail($sformatf("case units: latency checked on %0d of %0d groups", latency_checked, groups));
+    worst = (latency_worst > worst) ? latency_worst : worst;
+  endtask
+
+  // A register port reset keeps FRAME_CFG, tu_open included, and the first
+  // access after it reads the value back.
+  task automatic check_reg_reset_access();
+    logic [31:0] value = 32'h0003_0213;
+    logic [31:0] data;
+    bit timed_out;
+    note("register port reset with tu_open set, FRAME_CFG read in the first cycle after it");
+    u_regs.write(RegFrameCfg, value);
+    u_regs.acquire();
+    #(2.1);
+    reg_rst_n = 1'b0;
+    u_ports.reg_armed = 0;
+    repeat (6) u_regs.step();
+    #(3.3);
+    reg_rst_n = 1'b1;
+    u_ports.reg_armed = 1;
+    u_regs.request(1'b0, RegFrameCfg, '0);
+    u_regs.wait_ack(data, timed_out);
+    if (timed_out || data !== value)
+      fail($sformatf("first read after a register port reset returns FRAME_CFG %08h, expected %08h", data, value));
+    u_regs.complete(data, 1'b0, RegFrameCfg);
+    u_regs.release_port();
+    u_regs.write(RegFrameCfg, 32'h0);
+  endtask
+
+  // Cut a case with a core reset while its first unit is open and nothing is
+  // queued, then run it again: its first frame must start with its delimiter.
+  task automatic cut_open_unit(string name);
+    logic [31:0] data;
+    note($sformatf("core reset: case %s cut with its first temporal unit open", name));
+    fork
+      run_case(name);
+      begin
+        wait (case_running);
+        wait (go_written >= 1);
+        frames_stop = 1;
+        wait (!frames_running);
+        wait (out_unit >= 1);
+        repeat (IdleCycles) @(posedge core_clk);
+        check_status_bits(32'hffff_ffff, 32'h0000_0020, "frame 0 ended with its unit open, nothing queued");
+        u_regs.write(RegFrameCfg, frame_cfg[0]);
+        u_regs.check(RegFrameCfg, frame_cfg[0], "FRAME_CFG of frame 0 before the core reset");
+        @(posedge core_clk);
+        #(0.3 * core_period_ns);
+        u_links.reset_hold = 1;
+        note($sformatf("core_rst_n low with the unit open, %0d bytes of frame 0 taken", unit_length[0]));
+        assert_core_reset();
+        repeat (12) @(posedge core_clk);
+        u_links.reset_hold = 0;
+        u_links.restart_request = 1;
+        u_stream.restart_request = 1;
+        repeat (3) @(posedge core_clk);
+        #(0.41);
+        release_core_reset();
+        u_regs.read(RegStatus, data);
+        if (data !== 32'h0)
+          fail($sformatf("STATUS reads %08h in the first access after a core reset with a unit open", data));
+        u_regs.check(RegFrameCfg, 32'h0, "FRAME_CFG after a core reset with tu_open set");
+        note($sformatf("case %s: rerun after the core reset", name));
+        frames_stop = 0;
+        program_frames();
+      end
+    join
+  endtask
+
+  //--------------------------------------------------------------------------
   // tests
 
   task automatic test_smoke();
     watchdog_ns = 100000.0;
     check_register_map();
     check_back_to_back();
+    check_frame_cfg_bits();
     run_case("smoke");
   endtask
 
@@ -579,6 +803,7 @@ module obu_tb;
       fail("go while pending: no frame was pending after a go, so go_lost was not checked");
     go_lost_wanted = 0;
     run_case("overflows");
+    run_unit_drops();
   endtask
 
   task automatic test_tiles();
@@ -598,6 +823,7 @@ module obu_tb;
         fail($sformatf("case %s: latency checked on %0d of %0d groups", names[index], latency_checked, groups));
       worst = (latency_worst > worst) ? latency_worst : worst;
     end
+    run_latency_units(worst);
     latency_armed = 0;
     $display("FIGURE group_latency_max_cycles %0d", worst);
   endtask
@@ -660,6 +886,7 @@ module obu_tb;
     watchdog_ns = 200000.0;
     run_case("early_close");
     run_held_case("early_close");
+    run_unit_steps();
   endtask
 
   task automatic test_stalls();
@@ -672,6 +899,7 @@ module obu_tb;
     run_case("smoke");
     run_case("early_close");
     run_case("sizes");
+    run_case("units");
   endtask
 
   // Cut a case with a core reset while every sym_valid is held high, access a
@@ -736,6 +964,8 @@ module obu_tb;
     cut_case("sizes", 0);
     cut_case("long_literals", 1);
     test_reset_after_ack();
+    check_reg_reset_access();
+    cut_open_unit("units");
     run_case("smoke");
   endtask
 
@@ -1249,6 +1479,28 @@ module obu_tb;
     run_case("smoke");
   endtask
 
+  // Longest span with a tile open in every lane, sampled on the falling edge
+  // because the link driver opens and closes tiles at the rising edge
+  real all_open_start_ns = -1.0;
+  real all_open_end_ns = -1.0;
+  real span_start_ns = -1.0;
+
+  always @(negedge core_clk) begin
+    bit every_lane_open;
+    every_lane_open = 1;
+    for (int lane = 0; lane < LaneCount; lane++)
+      every_lane_open &= u_links.tile_open[lane];
+    if (every_lane_open && span_start_ns < 0.0)
+      span_start_ns = $realtime;
+    if (!every_lane_open && span_start_ns >= 0.0) begin
+      if ($realtime - span_start_ns > all_open_end_ns - all_open_start_ns) begin
+        all_open_start_ns = span_start_ns;
+        all_open_end_ns = $realtime;
+      end
+      span_start_ns = -1.0;
+    end
+  end
+
   task automatic test_workload();
     real lane_rate = 0.0;
     real run_rate;
@@ -1266,6 +1518,8 @@ module obu_tb;
     run_rate = run_symbols / (run_last_beat_ns - run_first_word_ns);
     $display("FIGURE symbols_per_ns %0.4f", lane_rate);
     $display("FIGURE run_symbols_per_ns %0.4f", run_rate);
+    $display("FIGURE all_open_start_ns %0.3f", all_open_start_ns);
+    $display("FIGURE all_open_end_ns %0.3f", all_open_end_ns);
   endtask
 
   //--------------------------------------------------------------------------

@@ -99,6 +99,7 @@ package obu_tb_pkg;
   longint out_last_cycle = 0;
   int frames_written = 0;
   int frames_dropped = 0;
+  int frames_queued = 0;
   logic [15:0] pending_overflow_lanes = 0;
 
   // link statistics, kept by the link driver
@@ -827,9 +828,20 @@ package obu_tb_pkg;
             fail($sformatf("case %s: frame %0d is a dropped unit in expect.hex but not in frames.hex", name, unit));
           unit++;
           start = index + 1;
+        end else if (expect_values[index][9]) begin
+          unit_start[unit] = start;
+          unit_length[unit] = index - start + 1;
+          if (!frame_cfg[unit][17] || frame_dropped[unit])
+            fail($sformatf("case %s: frame %0d leaves its unit open in expect.hex but has no tu_open", name, unit));
+          else
+            parse_unit(unit);
+          unit++;
+          start = index + 1;
         end else if (expect_values[index][8]) begin
           unit_start[unit] = start;
           unit_length[unit] = index - start + 1;
+          if (frame_cfg[unit][17])
+            fail($sformatf("case %s: frame %0d has tu_open but ends its unit in expect.hex", name, unit));
           if (frame_dropped[unit])
             fail($sformatf("case %s: frame %0d is dropped in frames.hex but has bytes in expect.hex", name, unit));
           else
@@ -884,6 +896,11 @@ package obu_tb_pkg;
     int group = lane_group(frame, lane);
     int first = (group == 0) ? 0 : group_end(frame, group - 1) + 1;
     if (out_unit != frame || out_unit_bytes != group_offset[frame][group])
+      return 0;
+
+    // A frame that continues a unit has no delimiter ahead of its first group,
+    // so its own go is waited for as well.
+    if (frame >= frames_queued)
       return 0;
     if (cycle < out_last_cycle + 16)
       return 0;

@@ -55,6 +55,11 @@ module obu_tb_stream
     mismatches = 0;
   endfunction
 
+  // A frame written in full with tu_open leaves its temporal unit open.
+  function automatic bit frame_open(int frame);
+    return frame_cfg[frame][17] && !frame_dropped[frame];
+  endfunction
+
   // Compare one byte with the expected unit, and time a group OBU that starts here.
   function automatic void accept_byte(logic [7:0] data);
     int frame = out_unit;
@@ -110,6 +115,8 @@ module obu_tb_stream
     for (int i = 0; i < 16; i++)
       if (i < int'(out_count))
         accept_byte(out_data[8*i +: 8]);
+    if (out_last && !out_abort && frame_open(frame))
+      fail($sformatf("frame %0d of %s: out_last on a frame that leaves its temporal unit open", frame, case_name));
     if (out_abort) begin
       if (!frame_dropped[frame])
         fail($sformatf("frame %0d of %s: unit aborted, expected written", frame, case_name));
@@ -120,6 +127,9 @@ module obu_tb_stream
       else if (out_unit_bytes != unit_length[frame])
         fail($sformatf("frame %0d of %s: unit ends after %0d bytes, expected %0d", frame, case_name,
                        out_unit_bytes, unit_length[frame]));
+      end_unit(0);
+    end else if (frame_open(frame) && out_unit_bytes >= unit_length[frame]) begin
+      // the frame ends on its last byte and the unit goes on
       end_unit(0);
     end
   endfunction

@@ -426,6 +426,12 @@ def from_case(case, seed):
     return stim, expect
 
 
+def leaves_units_open(case):
+    """True when a frame of the case has tu_open (FRAME_CFG bit 17), which this bench leaves at 0."""
+    words = read_hex(os.path.join(case, "frames.hex"))
+    return any(words[i] >> 17 & 1 for i in range(0, len(words), FRAME_WORDS))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--scenario", help="name of a generated scenario")
@@ -433,6 +439,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.case and leaves_units_open(args.case):
+        print("stimulus: %s has frames with tu_open, which this bench does not drive; skipped" % args.case)
+        return
     if args.case:
         stim, expect = from_case(args.case, args.seed)
         stim.write(args.out, expect)
