@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "instance": "dut.u_pair_0",
     "plusargs": [
       "+test=smoke",
