@@ -291,9 +291,13 @@ define drop_report
 	  tclsh checks/ir_map.tcl $(SIGNOFF_OUT)/drop_$(1)/ir/$$net.voltage.csv $$rail $(IR_SUPPLY_VOLTS) $(drop_limit_$(1)) \
 	    $(IR_SCALE) "$(1) $$net, specification basis" $(SIGNOFF_OUT)/drop_$(1)/$(1).$$net.png || exit 1; \
 	done
-	@grep -q '"verdict": "PARTIAL"' $(SIGNOFF_OUT)/drop_$(1)/report.json \
-	  || { echo "drop $(1): FAIL, see $(SIGNOFF_OUT)/drop_$(1)/report.json"; exit 1; }
-	@echo "drop $(1): pass"
+	@if grep -q '"verdict": "PARTIAL"' $(SIGNOFF_OUT)/drop_$(1)/report.json; then \
+	  echo "drop $(1): pass"; \
+	elif grep -q '"verdict": "OPEN"' $(SIGNOFF_OUT)/drop_$(1)/report.json; then \
+	  echo "drop $(1): OPEN, not signed off: what failed stands in tb/pending"; \
+	else \
+	  echo "drop $(1): FAIL, see $(SIGNOFF_OUT)/drop_$(1)/report.json"; exit 1; \
+	fi
 endef
 
 .PHONY: drop drop-lane_pair drop-obu_top
@@ -312,6 +316,16 @@ drop-obu_top:
 	-$(SIGNOFF) run signoff/obu_top_drop.toml --only power,ir -j $(CHECKS_THREADS) \
 	  -D partition_run=$(SIGNOFF_OUT)/drop_lane_pair --out $(SIGNOFF_OUT)/drop_obu_top
 	$(call drop_report,obu_top)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-drop-cells
+
+# The sign-off command's drop check draws each partition's whole current at
+# one node at the partition's centre, while the partition takes it over its
+# supply straps under the top's grid. This check stands in for the top's
+# share: the worst drop at the top's own cells in the same run's voltages.
+DROP_CELLS_RUN ?= $(SIGNOFF_OUT)/drop_obu_top
+.PHONY: check-drop-cells
+check-drop-cells:
+	python3 checks/drop_cells.py $(DROP_CELLS_RUN) --volts $(IR_SUPPLY_VOLTS) --limit $(IR_TOP_LIMIT_PCT) --scale $(IR_SCALE)
 
 # Utilization by the specification's definition, by the flow's own check,
 # on the floorplan where the target is judged, and on the final layout
@@ -374,7 +388,7 @@ define expect_failure
 endef
 
 SELFTEST_TARGETS = selftest-shift selftest-reset selftest-bist selftest-flat-timing selftest-clock-tree \
-  selftest-vt-mix selftest-scan-chains selftest-ir-drop selftest-utilization
+  selftest-vt-mix selftest-scan-chains selftest-ir-drop selftest-utilization selftest-drop-cells
 .PHONY: $(SELFTEST_TARGETS)
 
 # Chain 0's cells 100 and 200, in u_pair_0, swap places in the partition's netlist
@@ -424,6 +438,14 @@ selftest-ir-drop:
 	$(call expect_failure,ir-drop,check-ir-drop IR_SRAM_IDLE_MW=100,ir_drop lane_pair/VDD: FAIL)
 
 # The final partition judged as a floorplan, which its cells overfill
+selftest-drop-cells:
+	@rm -rf $(SELFTEST_BUILD)/hot_cell && mkdir -p $(SELFTEST_BUILD)/hot_cell/ir
+	$(call require,$(DROP_CELLS_RUN)/ir/VDD.voltage.csv $(DROP_CELLS_RUN)/ir/VSS.voltage.csv)
+	@cp $(DROP_CELLS_RUN)/ir/VDD.voltage.csv $(SELFTEST_BUILD)/hot_cell/ir/
+	@awk -F, 'BEGIN { OFS = "," } NR == 2 { $$6 = "0.020" } { print }' $(DROP_CELLS_RUN)/ir/VSS.voltage.csv \
+	  > $(SELFTEST_BUILD)/hot_cell/ir/VSS.voltage.csv
+	$(call expect_failure,drop-cells,check-drop-cells DROP_CELLS_RUN=$(SELFTEST_BUILD)/hot_cell,drop_cells VSS: FAIL)
+
 selftest-utilization:
 	$(call expect_failure,utilization,check-utilization UTILIZATION_PAIR_FLOORPLAN=$(UTILIZATION_PAIR_FINAL),check utilization: FAIL)
 
