@@ -13,13 +13,19 @@ def own_regions(path, cell_name):
     top = layout.cell(cell_name) if cell_name else layout.top_cell()
     if top is None:
         sys.exit(f"gds_layer_diff: no cell {cell_name} in {path}")
+    # the router's vias are cells placed in the top cell, and count as its shapes
+    vias = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA")]
     regions = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        region = db.Region(top.shapes(index))
+        shapes = top.begin_shapes_rec(index)
+        shapes.unselect_all_cells()
+        shapes.select_cells([top.cell_index()] + vias)
+        region = db.Region(shapes)
         region.merge()
         regions[(info.layer, info.datatype)] = region
-    placements = sorted((layout.cell(inst.cell_index).name, str(inst.trans)) for inst in top.each_inst())
+    placements = sorted((layout.cell(inst.cell_index).name, str(inst.trans)) for inst in top.each_inst()
+                        if inst.cell_index not in vias)
     return layout.dbu, regions, placements
 
 
@@ -31,9 +37,9 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    # Read the top cell's own shapes, layer by layer, and its placements.
-    # The cells placed in it are compared by name and place only, because
-    # a metal-only change draws only in the top cell.
+    # Read the top cell's own shapes and vias, layer by layer, and its
+    # placements. The cells placed in it are compared by name and place
+    # only, because a metal-only change draws only in the top cell.
     dbu, base, base_placements = own_regions(args.base, args.cell)
     print(f"gds_layer_diff: read {args.base}, {len(base)} layers, {len(base_placements)} placements")
     _, changed, changed_placements = own_regions(args.changed, args.cell)
