@@ -272,3 +272,161 @@ specification's wording was short, the fix column says so.
      - The phase gates keep their test enable tied low and are left out of the tree steps. The two ``u_cg_product``
        gates are apart by hierarchy. The specification says both.
      - Run ``shift`` and the netlist shift simulation across the phase boundaries.
+
+Temporal units of several frames and the functional ECO (release 1.2)
+---------------------------------------------------------------------
+
+The change of release 1.2 was reviewed twice. The first review worked cases
+through the plan of the change and of its ECO (E1 to E5). The second took
+only the requirements and the changed specification and worked cases through
+them (D1 to D17). Runs named below are the top-level testbench's. The cases
+``units`` and ``unit_drops`` are compared byte for byte with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Frame A with ``tu_open`` is written and counted; frame B continues the unit and overflows. The abort voids A
+       too, but ``FRAME_COUNT`` counts only B as dropped, so a host that reads the counters re-sends B alone.
+     - serious
+     - The interface guide states that an abort voids every frame of its unit and that you send the unit again from
+       its first frame. ``STATUS.tu_open`` reads 0 after the abort.
+     - Run ``limits``, case ``unit_drops``: the abort beat, the next frame's delimiter, ``FRAME_COUNT``, ``ERROR``,
+       ``reg_irq`` and ``STATUS.tu_open`` after an overflow in the second frame of a unit.
+   * - E2
+     - A and B both have ``seq_hdr``, and the plan wrote a sequence header after A's frame OBU, out of AV1's order.
+     - serious
+     - A frame that continues a unit has neither delimiter nor sequence header, whatever its ``seq_hdr``.
+     - Runs ``early_close`` and ``stalls``, case ``units``: units of two and three frames with ``seq_hdr`` on every
+       frame. The model's OBU parser refuses a second sequence header in a unit.
+   * - E3
+     - A frame with ``tu_open`` and nothing after it leaves the receiver waiting, and a core reset then cuts the unit
+       with no sign.
+     - serious
+     - ``STATUS`` bit 5 reads the unit flag. The interface guide states that the unit must be closed by its next frame
+       and that a core reset cuts an open unit.
+     - Run ``early_close``: bit 5 between and after the frames of units of two and three. Run ``core_reset``: a reset
+       with a unit open, then a frame that starts with its delimiter, and the first access after the reset.
+   * - E4
+     - A patch copied from a resynthesis would carry the read and beat multiplexers, several hundred cells of kinds
+       the spares lack.
+     - serious
+     - The patch is 22 gates and 4 flip-flops at the base netlist's own pins, counted by kind before the spare mix
+       was fixed, and proved equal to the RTL before layout work.
+     - ``make eco-proof`` and its self-test; the ECO run record's table of spares used by kind and place; sign-off's
+       ``equiv``, ``rtl`` and ``frozen`` on the ECO's layout.
+   * - E5
+     - With ``beat_last`` held low, a packer that ends a frame on ``out_last`` never leaves finish, so the queued frame
+       is never taken.
+     - serious
+     - The frame ends on its last beat taken, with the skid register empty. ``beat_last`` is held low ahead of the
+       output register.
+     - Run ``early_close``: ``pending`` and ``busy`` at each beat of a frame's tail taken one at a time, and the take
+       of the queued frame. Run ``workload`` unchanged.
+   * - D1
+     - A drop inside a unit voids frames already counted as written, and a frame queued behind the drop starts a new
+       unit of its own.
+     - serious
+     - As E1. The interface guide tells you to read ``STATUS.tu_open`` after a drop and to end a unit that a queued
+       frame left open before sending the voided unit again.
+     - Run ``limits``, case ``unit_drops``, which also drops the first and the third frame of a unit. A frame queued
+       during the abort is not tested.
+   * - D2
+     - A core reset, BIST or scan with a unit open leaves the receiver with a unit that never ends, and the unit flag
+       is off the chains.
+     - serious
+     - The specification and the interface guide state that a core reset cuts an open unit, that scan and BIST are
+       entered with ``STATUS.tu_open`` low, that the core is reset after them, and that a register-port reset leaves
+       the unit as it is.
+     - Run ``core_reset``: a core reset with a unit open, and a register-port reset with bit 17 set. BIST and scan
+       with a unit open are not tested.
+   * - D3
+     - A unit has no limit of frames, so a receiver that buffers whole units can fill.
+     - minor
+     - The host keeps units within what its receiver holds, as the specification now states. No limit is enforced.
+     - None; a rule for the host.
+   * - D4
+     - The RTL of release 1.2 stands in the tree, and the base with spares is a new layout, not release 1.1's.
+     - minor
+     - The base is release 1.1's RTL laid out again with spares, built from its committed netlist so make rebuilds it
+       exactly, and signed off as a layout of its own. The patch lies in ``eco/`` and make applies it to a copy of the
+       base netlist. The specification names the three modules that change.
+     - Run record of the base (obu_top-base-2) and the release run, which rebuilds the base and applies the ECO.
+   * - D5
+     - Four flip-flops off the chains fall short of full scan, and stitching them would fit the 5% balance.
+     - minor
+     - The specification gives the reason (the chain definition and patterns of release 1.1 stay valid) and the cost:
+       4 of 5,564 flip-flops and about 0.1% of the top's stuck-at faults. The project has no ATPG figure.
+     - Own chain check and shift simulation on the ECO's layout, with the four flip-flops left out.
+   * - D6
+     - The router could add antenna diodes, and nothing repairs timing on the patch's new nets.
+     - minor
+     - The kit has no antenna rules and the ECO adds no cell. A timing miss would be answered by another mapping.
+     - Sign-off's ``frozen`` (no cell added, moved or removed) and ``slack`` at both corners on the ECO's layout.
+   * - D7
+     - The specification did not give the 12-cycle bound or its condition for a continuing frame.
+     - minor
+     - The specification states the bound, its condition and the assertion that checks it.
+     - Assertion ``group_latency`` in every run; run ``tiles`` with continuing frames.
+   * - D8
+     - ``STATUS.tu_open`` changes one edge after ``busy`` falls, so a read in that cycle sees a closed unit.
+     - minor
+     - The interface guide states the lag and tells you to read again. The take decides one edge after the flag, so
+       the packer never sees it stale.
+     - Run ``early_close`` reads bit 5 after the frame's end.
+   * - D9
+     - One tie cell drives some 35 spare pins.
+     - none
+     - The fanout is within sign-off's limits, and the tie nets are ``dont_touch``.
+     - Sign-off's ``electrical`` check on both base layouts.
+   * - D10
+     - The spare lattice might put groups in the channels between SRAMs or partitions.
+     - none
+     - Only row rectangles at least 4.32 um wide take groups. The partition's channels are 3.35 um, and the top's
+       channels have no rows.
+     - The spare counts and places in the base layouts' logs and the ECO's mapping report.
+   * - D11
+     - Spare flip-flops are not ``dont_touch``, so repair might remove them.
+     - minor
+     - The ECO's mapping report counts every spare by kind in the routed base.
+     - ECO mapping report (38 groups, 76 flip-flops at the top).
+   * - D12
+     - The clock gating table did not count ``tu_open`` in the frame configuration banks.
+     - minor
+     - The table now counts it in the register, the snapshot and the packer's copy.
+     - None; a correction of the specification.
+   * - D13
+     - Spares could push the partition over its utilization bar.
+     - minor
+     - The utilization check leaves spares out by name and prints their count; with them the partition stays within
+       the bar.
+     - Own utilization check on the base partition.
+   * - D14
+     - "The first beat taken" could be read as a beat taken on the edge that enters finish.
+     - none
+     - The specification says the first beat taken in finish.
+     - None; wording.
+   * - D15
+     - ``seq_hdr`` on a continuing frame is ignored without a flag.
+     - none
+     - The interface guide states it, and that software which wrote ones to unlisted bits now sets bit 17.
+     - Run ``early_close``, case ``units``, with ``seq_hdr`` on every frame.
+   * - D16
+     - Wording: which ``[frozen]`` exceptions can occur, which edit the proof's self-test leaves out, "tile" in the
+       lattice rule, and no distance rule in the partition.
+     - none
+     - The specification states that the patch needs no exception and names the edit. The lattice rule speaks of
+       lattice cells. The partition has no distance rule, only its share of at least 1%.
+     - None; wording.
+   * - D17
+     - Tests for the new function were not listed.
+     - minor
+     - The cases above. ``out_ready`` held low at a unit's end is in run ``early_close``. A ``go`` lost inside a unit
+       and a frame queued during an abort are not tested.
+     - Runs ``smoke``, ``early_close``, ``stalls``, ``tiles``, ``limits`` and ``core_reset``.

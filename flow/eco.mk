@@ -58,3 +58,20 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 .PHONY: eco-obu_top
 eco-obu_top: $(ECO_RESULTS)/6_final.gds
+
+# What the ECO changed: the masks whose shapes differ from the base's GDS,
+# and the routed length of the touched nets before and after
+ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(ECO_REPORTS)/eco_summary.txt: $(ECO_RESULTS)/6_final.gds $(obu_top_RESULTS)/6_final.gds \
+    $(call stamp,flow/scripts/gds_layer_diff.py flow/scripts/eco_wire_length.tcl)
+	$(ECO_PYTHON) flow/scripts/gds_layer_diff.py $(obu_top_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	  --cell obu_top --report $(ECO_REPORTS)/gds_layers.tsv | tee $@.written
+	for variant in base eco; do \
+	  echo "$$variant:"; \
+	  $(call pnr_script,flow/scripts/eco_wire_length.tcl,ECO_DB=$(FLOW_BUILD)/obu_top/results/asap7/obu_top/$$variant/6_final.odb \
+	    ECO_REPORT=$(ECO_REPORTS)/eco_mapping.tsv) | grep '^eco_wire_length'; \
+	done | tee -a $@.written
+	mv $@.written $@
+
+.PHONY: eco-summary
+eco-summary: $(ECO_REPORTS)/eco_summary.txt
