@@ -313,8 +313,20 @@ signoff-base:
 	@if [ -f $(BASE_SIGNOFF_OUT)/failed ]; then echo "signoff-base: not signed off"; exit 1; fi
 	@echo "signoff-base: the base layout and every own check passed"
 
-# Release: the sign-off above with the release bars, then the hand-off views
+# Release: the sign-off above with the release bars, then the base layout's
+# sign-off beside the drop on the specification's basis and the hand-off
+# views, since those read only the release's own layouts. Every step runs
+# even after one fails, and the target fails if any did.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_OUT)/release_failed
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || touch $(SIGNOFF_OUT)/release_failed
+	@{ $(sub_make) signoff-base SIGNOFF_FLAGS=--release > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 \
+	  || touch $(SIGNOFF_OUT)/release_failed; } & base=$$!; \
+	$(sub_make) drop || touch $(SIGNOFF_OUT)/release_failed; \
+	$(sub_make) handoff || touch $(SIGNOFF_OUT)/release_failed; \
+	wait $$base; \
+	tail -n 40 $(SIGNOFF_LOGS)/signoff_base.log
+	@if [ -f $(SIGNOFF_OUT)/release_failed ]; then echo "release: not released"; exit 1; fi
+	@echo "release: both levels, the base, the drop and the hand-off passed"
