@@ -302,7 +302,7 @@ BASE_SIGNOFF_OUT ?= build/signoff_base
 signoff-base:
 	@mkdir -p $(BASE_SIGNOFF_OUT)/logs
 	@rm -f $(BASE_SIGNOFF_OUT)/failed
-	$(MAKE) --no-print-directory gds-obu_top scan-chains-obu_top
+	$(MAKE) --no-print-directory gds-obu_top scan-chains-obu_top base-source
 	ln -sfn $(abspath $(SIGNOFF_OUT))/lane_pair $(BASE_SIGNOFF_OUT)/lane_pair
 	@$(call signoff_step,obu_top base sign-off; log in $(BASE_SIGNOFF_OUT)/logs/obu_top.log)
 	$(SIGNOFF) run signoff/obu_top_base.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BASE_SIGNOFF_OUT)/obu_top \
