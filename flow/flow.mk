@@ -279,7 +279,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-lane_pair views-lane_pair placed-views-lane_pair scan-chains-lane_pair picture-lane_pair
 	@$(call signoff_step,lane_pair sign-off beside the top's layout; log in $(SIGNOFF_LOGS)/lane_pair.log)
 	@{ $(call signoff_run,lane_pair); } & partition=$$!; \
-	$(sub_make) gds-obu_top eco-obu_top eco-summary scan-chains-obu_top signoff/obu_top_bumps.toml picture-obu_top \
+	$(sub_make) gds-obu_top eco-obu_top resynth-obu_top eco-summary scan-chains-obu_top signoff/obu_top_bumps.toml picture-obu_top \
 	  || touch $(SIGNOFF_OUT)/layout_failed; \
 	wait $$partition; \
 	cat $(SIGNOFF_LOGS)/lane_pair.log
