@@ -720,7 +720,12 @@ partition's clock pin, and a branch of its own along the south strip and up
 the east strip to the core clock mux, which stands at the centre of the top's
 registers. The tree builder builds only the trees behind the clock muxes and
 the phase gates. The partitions' reset, from the last reset pipeline stage
-beside the mux, is distributed the same way beside the trunk.
+beside the mux, runs beside the trunk to the array's centre. There the inner
+columns' taps hang on it directly, and each outer column's taps on a buffer at
+the inner column's pin, so the reset reaches column 1, which takes it on the
+next shift phase, without running out and back. The last reset stage is
+clocked two buffer levels below the core clock mux, early enough for that
+shift path and within the 100 ps skew.
 
 The insertion cap is there so that the chip can balance this block's clock
 against the tokenizer that feeds it. It therefore applies to the delay from

@@ -22,26 +22,32 @@ foreach net [$block getNets] {
 }
 puts "Clock: $trunk trunk nets at double width and spacing on M6 and M7"
 
-# Clock the last stage of the partitions' reset pipeline from the root of
-# the core tree, at the mux. In shift mode it launches the partitions' reset
+# Clock the last stage of the partitions' reset pipeline two buffer levels
+# below the core clock mux. In shift mode it launches the partitions' reset
 # across the die on shift_clk0, and the partitions of column 1 take it on
 # shift_clk1 1 ns later, 390 ps earlier in their tree than the top's
 # registers are clocked. Balanced with the top's registers behind their leaf
-# buffers, the path missed setup by 15 ps (obu_top-24). Two levels up it
-# passed until the spare cells of the base layout gave the shift clock's
-# branch to the mux a detour by the north edge, 145 ps longer, and it
-# missed by 51 ps (obu_top-base-1). Hold on it has 0.33 ns to spare.
+# buffers, the path missed setup by 15 ps (obu_top-24). Two levels up from
+# its leaf it passed until the spare cells of the base layout gave the shift
+# clock's branch to the mux a detour by the north edge, 145 ps longer, and it
+# missed by 51 ps (obu_top-base-1). Clocked at the mux it passed by 29 ps, but
+# 137 ps ahead of the latest register, over the skew limit of 100 ps
+# (obu_top-base-2). The reset tree now takes the shorter way to column 1.
 set reset_flop [$block findInst {pair_reset$_DFF_P_}]
 if {$reset_flop eq "NULL"} {
   utl::error FLW 971 "The partitions' reset pipeline register pair_reset was not found."
 }
 set clock_pin [$reset_flop findITerm CLK]
-set net [$clock_pin getNet]
-for {set level 0} {$level < 8} {incr level} {
-  set driver [[$net getFirstOutput] getInst]
+set nets [list [$clock_pin getNet]]
+for {set level 0} {$level < 12} {incr level} {
+  set driver [[[lindex $nets end] getFirstOutput] getInst]
   if {![string match BUF* [[$driver getMaster] getName]]} break
-  set net [[$driver findITerm A] getNet]
+  lappend nets [[$driver findITerm A] getNet]
 }
+if {[llength $nets] < 3} {
+  utl::error FLW 976 "pair_reset is only [expr {[llength $nets] - 1}] buffer levels below the core clock mux."
+}
+set net [lindex $nets end-2]
 $clock_pin disconnect
 $clock_pin connect $net
-puts "Clock: pair_reset clocked from [$net getName], $level levels up the core tree, driven by [[[$net getFirstOutput] getInst] getName]"
+puts "Clock: pair_reset clocked from [$net getName], two levels below the mux, driven by [[[$net getFirstOutput] getInst] getName]"

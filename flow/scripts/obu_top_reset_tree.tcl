@@ -5,8 +5,15 @@
 # pins over chains of 22 buffers and 600 ps, which missed setup into u_pair_3
 # by 36 ps and, in shift mode, into u_pair_1 by 77 ps (obu_top-19). The net
 # is built here instead, beside the clock trunk: down the east strip, west
-# along the south strip to the array's centre, split to each half and to a
-# tap under every partition's core_reset pin.
+# along the south strip to the array's centre, and to a tap under every
+# partition's core_reset pin.
+#
+# The inner columns' taps hang on the centre, and each outer column's taps
+# on a buffer at the inner column's pin. With the split at the midpoint of
+# the two columns, as the clock trunk has it, the path to column 1 ran 170 um
+# out and back, and the shift path into u_pair_1, which takes the reset on
+# the next phase 1 ns after the launch, set where the register's clock could
+# be taken (obu_top-base-2).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reset_register [$block findInst {pair_reset$_DFF_P_}]
@@ -98,17 +105,22 @@ set down_0 [reset_cell partition_reset_east_0 BUFx24_ASAP7_75t_SL $east_x [expr 
 set down_1 [reset_cell partition_reset_east_1 BUFx24_ASAP7_75t_SL $east_x $strip_y $down_0]
 set west_0 [reset_cell partition_reset_south_0 BUFx24_ASAP7_75t_SL [expr {($centre_x + $east_x) / 2}] $strip_y $down_1]
 set centre_net [reset_cell partition_reset_centre BUFx24_ASAP7_75t_SL $centre_x $strip_y $west_0]
-set reset_halves {}
+set outer_buffers {}
 foreach side {0 1} {
-  set x [expr {([lindex $pin_x [expr {2 * $side}]] + [lindex $pin_x [expr {2 * $side + 1}]]) / 2}]
-  lappend reset_halves [reset_cell partition_reset_half_$side BUFx24_ASAP7_75t_SL $x $strip_y $centre_net]
+  set inner_x [lindex $pin_x [expr {1 + $side}]]
+  lappend outer_buffers [reset_cell partition_reset_half_$side BUFx24_ASAP7_75t_SL $inner_x $strip_y $centre_net]
 }
 for {set pair 0} {$pair < 8} {incr pair} {
   set pin [[$block findInst u_pair_$pair] findITerm core_reset]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set tap [reset_cell partition_reset_tap_$pair BUFx12f_ASAP7_75t_SL $x $strip_y \
-    [lindex $reset_halves [expr {($pair % 4) / 2}]]]
+  set column [expr {$pair % 4}]
+  if {$column == 1 || $column == 2} {
+    set source $centre_net
+  } else {
+    set source [lindex $outer_buffers [expr {$column / 3}]]
+  }
+  set tap [reset_cell partition_reset_tap_$pair BUFx12f_ASAP7_75t_SL $x $strip_y $source]
   $pin connect $tap
 }
 # keep the tree from repair once it is wired
