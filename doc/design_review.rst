@@ -357,7 +357,7 @@ them (D1 to D17). Runs named below are the top-level testbench's. The cases
      - The base is release 1.1's RTL laid out again with spares, built from its committed netlist so make rebuilds it
        exactly, and signed off as a layout of its own. The patch lies in ``eco/`` and make applies it to a copy of the
        base netlist. The specification names the three modules that change.
-     - Run record of the base (obu_top-base-2) and the release run, which rebuilds the base and applies the ECO.
+     - Run record of the base (obu_top-base-3) and the release run, which rebuilds the base and applies the ECO.
    * - D5
      - Four flip-flops off the chains fall short of full scan, and stitching them would fit the 5% balance.
      - minor

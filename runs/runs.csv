@@ -39,3 +39,9 @@ lane_pair-11,lane_pair,signoff --record,0.043,0.000,0.006,0,0,16124
 obu_top-25,obu_top,signoff --record,0.033,0.000,0.023,0,0,189322
 release-1.1,lane_pair,signoff --release,0.043,0.000,0.006,0,0,16124
 release-1.1,obu_top,signoff --release,0.033,0.000,0.023,0,0,189322
+lane_pair-12,lane_pair,signoff --record,0.053,0.000,0.010,0,0,16124
+obu_top-base-1,obu_top,signoff --only timing (shift setup),-0.051,,,,,189322
+obu_top-base-2,obu_top,signoff --record (figures written again by obu_top-base-3),,,,0,0,189322
+obu_top-26,obu_top,signoff --record (own clock script: skew 136.8 ps),0.029,0.000,0.007,0,0,189322
+obu_top-base-3,obu_top,signoff --record,0.036,0.000,0.010,0,0,189322
+obu_top-27,obu_top,signoff --record,0.036,0.000,0.011,0,0,189322
