@@ -197,18 +197,25 @@ of each net every 6 um. The LEF abstract gives the bump pins.
      - Static drop, top (VDD, VSS)
      - Static drop, partition
    * - functional, all sixteen lanes at full rate
-     - 176.6 mW (estimate)
-     - 0.68%, 0.83%
-     - 0.39%
+     - 175.3 mW (estimate)
+     - 0.67%, 0.83%
+     - 0.24%
+   * - functional, while every tile is open, every active SRAM at 4 mW or more
+     - 377.5 mW (estimate)
+     - 0.59%, 0.72% at the top's cells
+     - 0.24%
    * - shift, half the scan flops toggling
      - 57.4 mW (estimate)
-     - 0.30%, 0.24%
-     - 0.23%
+     - 0.31%, 0.26%
+     - 0.22%
 
 The functional figures are the sign-off command's on the layouts of release
-1.1 (obu_top-25 and lane_pair-11), and the shift figures the project's drop
-script on the same layouts. Release 1.0 drew 311 mW, with drops of 1.20% and
-1.48% at the top and 0.49% in the partition. The macros are clocked only when
+1.2 (obu_top-27 and lane_pair-12), the second row that of ``make drop`` on the
+same layouts, and the shift figures the project's drop script. Release 1.1
+drew 176.6 mW with drops of 0.68% and 0.83% at the top and 0.39% in the
+partition, and release 1.0 311 mW with 1.20%, 1.48% and 0.49%. On the second
+row the sign-off command, which takes each partition's current at one node,
+reads 1.82% on VSS at ``u_pair_2``; see the release notes. The macros are clocked only when
 accessed and draw their idle 0.3 mW in shift. The drop limit of 2.4% of 0.7 V inside the block is shared: 1.8%
 from the bumps to the partition pins and 0.6% inside a partition. The chip's
 own drop to the bumps comes on top of that.
@@ -254,6 +261,14 @@ voids the whole unit, the frames of it written before the dropped one
 included, so the receiver must be able to discard everything since the last
 ``out_last``. The interface guide, section "Temporal units of several
 frames", gives the rules for the host.
+
+The change is made on the spare cells of release 1.2's base layout by metal
+alone, so every cell of the base keeps its place. Its four flops are spare
+scan flops that are stitched into no chain. The chains, their lengths and
+``scan/`` are unchanged, and scan does not test the new logic. The clock
+insertion from the ``core_clk`` pin is 491.1 ps nominal and 530.9 ps
+late-derated, with 64.7 and 71.7 ps of skew over both levels (release 1.1:
+490.7, 529.7, 62.2 and 68.0 ps).
 
 Known limits
 ------------

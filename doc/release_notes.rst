@@ -28,6 +28,109 @@ Changes that integration sees:
   written before the dropped one too, and ``FRAME_COUNT`` still counts them
   as written.
 
+Implementation
+~~~~~~~~~~~~~~
+
+The change is a functional ECO of the top in metal alone. The base layout is
+built from release 1.1's netlist of the top (commit 4262d6d, kept in
+``flow/base/obu_top.v.gz``), with 38 groups of spare cells at the top (570
+gates and flops) and 13 in each partition (195). The patch in
+``eco/tu_open.patch`` adds 22 gates (2 INV, 5 NAND2, 6 NOR2, 6 AND2, 3 OR2)
+and 4 flops at the base netlist's own nets and moves 6 input pins, and is
+proved equal to the new RTL. The ECO stage mapped every new cell onto a spare
+of four groups in the east strip, 2.2 to 24.7 um from its aim, and routed the
+54 touched nets again. Every cell placement of the base is kept, and 13 of the
+GDS's 45 layers change (M1 to M7 and V1 to V6). The partition is unchanged
+apart from its spares. The four new flops are on no scan chain.
+
+On the base layout the partitions' reset tree now hangs the inner columns on
+the array's centre, and its last register is clocked two buffer levels below
+the core clock mux, which keeps the shift path into column 1 and the skew
+within their limits.
+
+The figures below are those of lane_pair-12, obu_top-base-3 and obu_top-27;
+the release run (release-1.2 in ``runs/``) rebuilt them from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, slow
+     - Hold, fast
+     - Power, sustained workload
+     - Static drop, release 1.1's basis
+   * - ``lane_pair``
+     - SIGNOFF PASS
+     - +0.053 ns
+     - +0.010 ns
+     - 20.97 mW (release 1.1: 21.12 mW)
+     - 0.24% (limit 0.6%)
+   * - ``obu_top`` base
+     - SIGNOFF PASS
+     - +0.058 ns (+0.036 ns in shift)
+     - +0.010 ns
+     - 175.3 mW
+     - 0.83% (limit 1.8%)
+   * - ``obu_top`` after the ECO
+     - SIGNOFF PASS, ``frozen`` passing
+     - +0.057 ns (+0.036 ns in shift)
+     - +0.011 ns
+     - 175.3 mW (release 1.1: 176.6 mW; target 218 mW)
+     - 0.83% (limit 1.8%)
+
+After the ECO the core clock reaches its latest pin at 491.1 ps nominal and
+530.9 ps late-derated (limit 600 ps), with 64.7 and 71.7 ps of skew over both
+levels (limit 100 ps); the latest pin is the ECO's flop of the frame
+configuration.
+
+Drop on the specification's basis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's drop figures take each gated SRAM's Liberty power with the
+1.4 mW addition, averaged over the whole sustained run. On the specification's
+basis every active SRAM draws at least 4 mW, and the power is taken over the
+span in which every tile is open (567.05 to 1488.07 ns of the workload run).
+``make drop`` measures both levels so, each in a sign-off configuration of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Drop, VDD and VSS
+     - Limit
+   * - ``lane_pair``
+     - 46.24 mW
+     - 0.244%, 0.224%
+     - 0.6%
+   * - ``obu_top``, its own cells
+     - 377.5 mW
+     - 0.585%, 0.716%
+     - 1.8%
+   * - ``obu_top``, each partition at one node
+     - 377.5 mW
+     - 1.479%, 1.820%
+     - 1.8%
+
+The sign-off command's drop check takes each partition's whole current at
+one node at the partition's centre, while the partition draws it over 20
+supply straps a rail under the top's grid, so its 1.82% on VSS at
+``u_pair_2`` stays open as a tool item. The project's check of the top's own
+cells in the same run stands in. At 1.25 times the power the figures are
+0.305% and 0.281% in the partition and 0.731% and 0.895% at the top's cells.
+
+Open items
+~~~~~~~~~~
+
+- The top's drop on the specification's basis, as above.
+- The ECO's four flops are not scan-tested.
+- Four mutants of the partition survive the testbench, each unobservable at
+  the ports; the README gives the reason for each.
+- A ``go`` lost inside a unit and a frame queued during an abort are not
+  tested.
+
 Release 1.1
 -----------
 

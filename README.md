@@ -60,16 +60,17 @@ What stays open, none of it a sign-off item:
 - The four flops of the ECO are spare scan flops that are stitched into no
   chain, so scan tests neither them nor the gates that only they observe. The
   chains and the `scan/` definition are those of the base.
-- Mutants that survive the testbench. At the top (29 of 30, 20 of 20
-  control) the survivor is the resolver's comparison that matches a report
-  of the south row to a lane, with bit 2 of the row's lane number stuck at 0,
-  in the logic of the overflow flags. The report does not say which lane's
-  comparison was changed. In a simulation with the change made by hand in a
-  copy of the RTL, run `limits` fails for lanes 6, 7, 14 and 15 and passes for
-  lanes 2, 3, 10 and 11. The flag register of such a lane is clocked only in
-  the cycles in which that lane itself reports, and the south row reports one
-  lane at a time, so the changed match never reaches it, and the survivor is
-  taken to be one of these. In the partition (28 of 30, 18 of 20
+- Mutants that survive the testbench. At the top, obu_top-27 caught 30 of 30
+  and 20 of 20 control mutants, and proved mutant 14 equivalent: the
+  resolver's comparison that matches a report of the south row to a lane,
+  with bit 2 of the row's lane number stuck at 0, in the logic of the
+  overflow flags. In obu_top-26 and obu_top-base-3 its proof did not finish
+  within its 20 s of CPU, and it counted as a survivor (29 of 30). In a
+  simulation with the change made by hand in a copy of the RTL, run `limits`
+  fails for lanes 6, 7, 14 and 15 and passes for lanes 2, 3, 10 and 11. The
+  flag register of such a lane is clocked only in the cycles in which that
+  lane itself reports, and the south row reports one lane at a time, so the
+  changed match never reaches it. In the partition (28 of 30, 18 of 20
   control) four survive. The coder's `high_odd` stuck at 1 is an equivalent
   mutant: the sum that the coder halves is always even, so a term forced to
   1 is dropped by the halving. A model of the coder's arithmetic over every
