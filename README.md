@@ -125,7 +125,7 @@ passes with the same checks, so `checks/listed_misses.tsv` is empty.
 | Project's own scripts | all pass on the ECO's layouts; each seen to fail once on a bad input |
 | Drop on the specification's basis | partition passes; the top is a tool item (see above) |
 | Hand-off views of both levels | built and read back by `make handoff`; see `doc/integration.rst` |
-| CI | see "Using the repository" |
+| CI | a clean clone of commit 069001e passes in 12.6 minutes (below) |
 
 ## Targets and measured results
 
@@ -194,7 +194,7 @@ reason. These are its reasons in the runs of the three releases:
 |---|---|
 | `make model` | reference model self-test, and the test cases written again |
 | `make units` | unit testbenches of the lane, the partition and the packer |
-| `make units-ci` | the same, with the lane bench's listed miss reported by name (`checks/listed_misses.tsv`) and any other failure failing |
+| `make units-ci` | the same, with a bench's listed miss, if `checks/listed_misses.tsv` holds one, reported by name and any other failure failing; the list is empty |
 | `make equiv-lane_pair`, `make equiv-obu_top` | each level's placed netlist proved equal to its RTL |
 | `make bench` | the top-level testbench, every run |
 | `make place-lane_pair`, `make place-obu_top` | synthesis, floorplan and global placement of a level |
@@ -220,27 +220,33 @@ that wait on it are listed as not run. You can see this with
 `CI_STEPS="model pair-place pair-checks" SYNTH=false bash .ci/run`, in which
 synthesis fails, the partition's checks are not run, and CI exits 1.
 
-A clean clone of commit 53eebbe took 11.8 minutes with two steps at a time (`CI_JOBS=2`), beside the release run of release 1.1, and every step passed, the units step naming the lane bench's listed miss. Before release 1.1, clean clones took 10.6 minutes (commit 0ae6a5a), 8.9 minutes (commit
-f1bd595), 7.7 minutes (commit 34cb816) and 8.9 minutes (commit 43d63d5) at
-four threads, each with other work on the machine. The same checks one
-after another took 16.9 minutes at commit 97863b4, when the sign-off command
-still took all 15 cores. The top's mutant check sets the time, and the other
-steps finish beside it, as the table of the f1bd595 run shows (minutes from
-the start of CI).
+A clean clone of commit 069001e, release 1.2's record commit, took 12.6
+minutes with two steps at a time (`CI_JOBS=2`) and an empty home folder,
+beside the release run of release 1.2, and all 12 steps passed; the top's
+mutant check set the time (12.5 minutes) and the others ended within 8.7
+minutes beside it. A clean clone of commit 53eebbe took 11.8 minutes in the
+same way beside the release run of release 1.1. Before release 1.1, clean
+clones took 10.6 minutes (commit 0ae6a5a), 8.9 minutes (commit f1bd595), 7.7
+minutes (commit 34cb816) and 8.9 minutes (commit 43d63d5) at four threads,
+each with other work on the machine. The same checks one after another took
+16.9 minutes at commit 97863b4, when the sign-off command still took all 15
+cores. The table gives the steps of the 069001e run (minutes from the start
+of CI).
 
 | Step | What it runs | Start | End | Minutes |
 |---|---|---|---|---|
-| top-mutants | the top's mutant check | 0.0 | 8.9 | 8.9 |
-| pair-place | the partition's synthesis, floorplan and global placement | 0.0 | 0.8 | 0.8 |
-| model | the model's test cases against the committed ones | 0.0 | 0.2 | 0.2 |
-| units | the unit benches | 0.2 | 0.6 | 0.4 |
-| top-signoff | lock, design, bench and coverage of the top | 0.6 | 2.7 | 2.1 |
-| top-synth | the placed partition's views and the top's synthesis | 0.8 | 1.4 | 0.6 |
-| top-early | the top's early sign-off run | 1.4 | 4.5 | 3.1 |
-| pair-early | the partition's early sign-off run | 2.7 | 5.7 | 3.0 |
-| pair-equivalence | the placed partition against its RTL | 4.5 | 4.7 | 0.2 |
-| pair-checks | the partition's placed checks in every mode and its floorplan check | 4.7 | 4.9 | 0.2 |
-| check-test | the floorplan check on a wrong layer setting | 4.9 | 4.9 | 0.0 |
+| top-mutants | the top's mutant check | 0.0 | 12.6 | 12.5 |
+| pair-place | the partition's synthesis, floorplan and global placement | 0.0 | 0.5 | 0.5 |
+| model | the model's test cases against the committed ones | 0.5 | 0.7 | 0.1 |
+| units | the unit benches | 0.7 | 0.8 | 0.2 |
+| top-signoff | lock, design, bench and coverage of the top | 0.8 | 3.3 | 2.5 |
+| top-synth | the placed partition's views and the top's synthesis | 3.3 | 3.3 | 0.0 |
+| top-early | the top's early sign-off run | 3.3 | 5.7 | 2.4 |
+| pair-early | the partition's early sign-off run | 5.7 | 7.8 | 2.1 |
+| pair-equivalence | the placed partition against its RTL | 7.8 | 8.0 | 0.1 |
+| pair-checks | the partition's placed checks in every mode and its floorplan check | 8.0 | 8.1 | 0.2 |
+| check-test | the floorplan check on a wrong layer setting | 8.1 | 8.2 | 0.0 |
+| eco-proof | the base netlist with the patch against the new RTL | 8.2 | 8.7 | 0.6 |
 
 Synthesis, the layout stages and the benches' programs follow the content of
 the project's files rather than their dates. Each file that a stage reads has
