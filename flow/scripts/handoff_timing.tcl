@@ -38,9 +38,10 @@ foreach line [split $annotation \n] {
     if {[llength $pin] == 0} {
       set pin [get_ports -quiet $driver]
     }
+    # An open output, such as a spare cell's, gives the null net
     set net [get_nets -quiet -of_objects $pin]
     set loads 0
-    if {[llength $net]} {
+    if {[llength $net] && $net ne "NULL"} {
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     }
