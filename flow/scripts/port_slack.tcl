@@ -26,13 +26,38 @@ if {$side eq "layout"} {
   link_design obu_top
   read_spef $::env(SLACK_SPEF)
 
-  # Check that the parasitics belong to this netlist
-  with_output_to_variable text { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  # Check that the parasitics belong to this netlist. A driver without a
+  # load, such as a spare cell's open output, has no wire and is not counted.
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> drivers]} {
     fail "cannot read the parasitics' annotation report"
   }
+  set unannotated 0
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
+    if {$section ne "unannotated" || ![regexp {^\s+(\S+)$} $line -> driver]} continue
+    set pin [get_pins -quiet $driver]
+    set net {}
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $driver]]} {
+      set net [get_nets -quiet $driver]
+    } else {
+      incr unannotated
+      continue
+    }
+    set loads 0
+    if {[llength $net] && $net ne "NULL"} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads > 0} {
+      incr unannotated
+    }
+  }
   set nets [llength [get_nets *]]
-  puts "$label: $unannotated of $nets nets without parasitics"
+  puts "$label: $unannotated of $nets nets with loads without parasitics ($drivers unannotated drivers in all)"
   if {$unannotated > 0.01 * $nets} {
     fail "the parasitics in $::env(SLACK_SPEF) do not fit the netlist"
   }
