@@ -45,3 +45,6 @@ obu_top-base-2,obu_top,signoff --record (figures written again by obu_top-base-3
 obu_top-26,obu_top,signoff --record (own clock script: skew 136.8 ps),0.029,0.000,0.007,0,0,189322
 obu_top-base-3,obu_top,signoff --record,0.036,0.000,0.010,0,0,189322
 obu_top-27,obu_top,signoff --record,0.036,0.000,0.011,0,0,189322
+release-1.2,lane_pair,signoff --release,0.053,0.000,0.010,0,0,16124
+release-1.2,obu_top-base,signoff --release,0.036,0.000,0.010,0,0,189322
+release-1.2,obu_top,signoff --release,0.036,0.000,0.011,0,0,189322

@@ -20,8 +20,7 @@ Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-**Release 1.2** is the commit that the release run release-1.2 in `runs/`
-built. It lets a frame leave its temporal unit open (`FRAME_CFG` bit 17 and
+**Release 1.2** is commit aecc186, with base commit 4262d6d. It lets a frame leave its temporal unit open (`FRAME_CFG` bit 17 and
 `STATUS` bit 5, see `doc/release_notes.rst`), made on the top as a functional ECO in metal alone. The top's base layout is
 built from release 1.1's netlist of the top (commit 4262d6d), which is kept in
 `flow/base/obu_top.v.gz` with the target that writes it again
@@ -36,7 +35,18 @@ obu_top-base-3 (the base) and obu_top-27 (the ECO) at commit 4a3f684, whose
 sign-off runs and own checks give the figures below unless a row names
 another run.
 
-The release run from a clean checkout (`make release` at eight threads) is recorded as release-1.2 in `runs/`.
+From a clean checkout of commit 069001e, with an empty build folder at eight
+threads, `make release` rebuilt the base and applied the ECO with the same
+layouts, byte for byte, and the sign-off command said SIGNOFF PASS with
+`--release` on the partition (29 checks passed), on the ECO's top (31, with
+`frozen` and `record` judged) and on the base (30). Every own check passed on
+the ECO's and on the base's layouts, and `make drop` gave the figures below
+(run release-1.2 in `runs/`). Its hand-off failed in two read-back scripts
+that did not expect the spare cells' open outputs. Commit aecc186 fixes both
+and differs from 069001e in nothing else but documents, and `make handoff`
+at aecc186 on that run's build folder built and read back every view, the
+port slack comparison included. `tb/pending` holds one item,
+the tool item of the drop below.
 
 **Release 1.1** is commit 4262d6d. It gates the clocks of the 64 SRAM macros
 and of the register banks of both levels, and draws 176.6 mW in the
@@ -124,7 +134,7 @@ passes with the same checks, so `checks/listed_misses.tsv` is empty.
 | Clock insertion and skew through the hierarchy | met after the ECO, nominal and late-derated (project's clock script) |
 | Project's own scripts | all pass on the ECO's layouts; each seen to fail once on a bad input |
 | Drop on the specification's basis | partition passes; the top is a tool item (see above) |
-| Hand-off views of both levels | built and read back by `make handoff`; see `doc/integration.rst` |
+| Hand-off views of both levels | built and read back by `make handoff` at aecc186 on the release run's layouts; see `doc/integration.rst` |
 | CI | a clean clone of commit 069001e passes in 12.6 minutes (below) |
 
 ## Targets and measured results
