@@ -48,8 +48,13 @@ the array's centre, and its last register is clocked two buffer levels below
 the core clock mux, which keeps the shift path into column 1 and the skew
 within their limits.
 
-The figures below are those of lane_pair-12, obu_top-base-3 and obu_top-27;
-the release run (release-1.2 in ``runs/``) rebuilt them from a clean checkout.
+Release 1.2 is commit aecc186, with its RTL frozen at commit 871e365 and its
+base at commit 4262d6d. The figures below are those of lane_pair-12,
+obu_top-base-3 and obu_top-27. The release run (release-1.2 in ``runs/``)
+rebuilt the same layouts from a clean checkout of commit 069001e and passed
+the release bars at both levels and on the base, and the hand-off was built
+and read back at aecc186, which fixes two of its read-back scripts for the
+spare cells' open outputs.
 
 .. list-table::
    :header-rows: 1
