@@ -197,7 +197,7 @@ four threads for its first 13 minutes, and the hand-off at aecc186 another 8.3.
      - 13:20:43
      - 8.3
 
-Not run in this release run: the self-tests of the own checks and of the
-hand-off (``make checks-selftest``, ``make handoff-selftest``), which
-``make release`` does not call. ``make handoff-liberty-selftest`` was run at
-aecc186 on the same build folder and passed.
+``make release`` does not call the self-tests. ``make
+handoff-liberty-selftest`` and ``make handoff-selftest`` were run at aecc186
+on the same build folder and passed, each refusing its damaged input. ``make
+checks-selftest`` was not run for this release.
