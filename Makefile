@@ -21,6 +21,8 @@ include tb/lane/lane.mk
 include tb/pair/pair.mk
 include tb/packer/packer.mk
 include tb/bench.mk
+# Release 1.3's speed grade: the bench runs at the core clock's period
+BENCH_PERIOD_NS := 1.000
 include flow/flow.mk
 include flow/eco.mk
 include checks/checks.mk

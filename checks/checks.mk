@@ -16,9 +16,9 @@ CHECKS_BUILD ?= build/checks
 
 # Final results of both levels
 CHECKS_PAIR_RESULTS ?= $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
-# The top's final layout is the ECO's variant; FINAL_VARIANT_obu_top=base
-# checks the base layout
-FINAL_VARIANT_obu_top ?= eco
+# The top's final layout is the base variant; FINAL_VARIANT_obu_top=eco
+# checks a layout made by the ECO stage
+FINAL_VARIANT_obu_top ?= base
 CHECKS_TOP_RESULTS ?= $(FLOW_BUILD)/obu_top/results/asap7/obu_top/$(FINAL_VARIANT_obu_top)
 CHECKS_PAIR_NETLIST ?= $(CHECKS_PAIR_RESULTS)/6_final.v
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v

@@ -5,7 +5,7 @@
 
 # core_clk
 if {$mode in {func bist flow}} {
-  create_clock -name core_clk -period 1111 [get_ports core_clk]
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
 }
 
 # shift_clk, one high phase of test_clk in four
@@ -74,29 +74,30 @@ if {$mode in {func bist flow}} {
   set_output_delay {*}$core -min 0 $link_outputs
 
   # Command and response chains. A hop is a flop, about 12 um of wire and a
-  # flop, and each side of it gets 480 ps of the period. The inputs' early
+  # flop, and each side of it gets 430 ps of the 1,000 ps period: the other
+  # side's 430 ps and the 30 ps of setup uncertainty leave 540 ps outside. The inputs' early
   # arrival is the hop's 25 ps less 100 ps of skew, derate and uncertainty
   # between two partitions at the fast corner, so hold on the hop is met here.
-  set_input_delay {*}$core -max 600 $chain_inputs
+  set_input_delay {*}$core -max 540 $chain_inputs
   set_input_delay {*}$core -min -75 $chain_inputs
-  set_output_delay {*}$core -max 600 $chain_outputs
+  set_output_delay {*}$core -max 540 $chain_outputs
   set_output_delay {*}$core -min 0 $chain_outputs
 
   # Reset from the top's pipeline flop, a hop like the chains
-  set_input_delay {*}$core -max 600 [get_ports core_reset]
+  set_input_delay {*}$core -max 540 [get_ports core_reset]
   set_input_delay {*}$core -min -75 [get_ports core_reset]
 
   # Position, tied at the top
-  set_input_delay {*}$core -max 600 [get_ports pair_id*]
+  set_input_delay {*}$core -max 540 [get_ports pair_id*]
   set_input_delay {*}$core -min 0 [get_ports pair_id*]
 }
 
 if {$mode in {func bist}} {
   # Test pins and the shift clock, held by case analysis or unused in these modes
   set test_inputs [get_ports {shift_clk test_mode scan_en bist_mode scan_in*}]
-  set_input_delay {*}$core -max 600 $test_inputs
+  set_input_delay {*}$core -max 540 $test_inputs
   set_input_delay {*}$core -min 0 $test_inputs
-  set_output_delay {*}$core -max 600 [get_ports scan_out*]
+  set_output_delay {*}$core -max 540 [get_ports scan_out*]
   set_output_delay {*}$core -min 0 [get_ports scan_out*]
 }
 

@@ -5,7 +5,7 @@
 
 # core_clk and reg_clk
 if {$mode in {func bist flow}} {
-  create_clock -name core_clk -period 1111 [get_ports core_clk]
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
   create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 }
 
@@ -100,7 +100,7 @@ set_load 10 [all_outputs]
 # clock for the read data), and has no hold check between the asynchronous
 # clocks.
 if {$mode in {func bist flow}} {
-  set_max_delay 2222 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+  set_max_delay 2000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
   set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

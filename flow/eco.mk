@@ -3,7 +3,7 @@
 
 ECO_PATCH ?= eco/tu_open.patch
 ECO_PROOF = $(FLOW_BUILD)/obu_top/eco_proof
-OBU_TOP_RESYNTH = $(FLOW_BUILD)/obu_top/resynth
+OBU_TOP_RESYNTH = $(FLOW_BUILD)/obu_top/synth
 
 $(ECO_PROOF)/patched.v: $(call stamp,$(BASE_NETLIST) $(ECO_PATCH) flow/scripts/eco_patch_netlist.py)
 	mkdir -p $(@D)

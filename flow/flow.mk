@@ -10,10 +10,11 @@ endif
 
 FLOW_BUILD ?= build/flow
 
-# Layout variant that each level delivers: the top's is the functional ECO
-# made on its base layout
+# Layout variant that each level delivers. The top's ECO stage (flow/eco.mk)
+# makes a variant eco on the routed base for a late change; release 1.3 has
+# none and delivers the base.
 FINAL_VARIANT_lane_pair ?= base
-FINAL_VARIANT_obu_top ?= eco
+FINAL_VARIANT_obu_top ?= base
 
 # RTL of a level: the design file's list where the design file is written,
 # else the package and every module in rtl/
@@ -34,47 +35,13 @@ $(FLOW_BUILD)/lane_pair/synth/lane_pair.v: \
 	$(call synthesize,lane_pair,$(FLOW_BUILD)/lane_pair/synth,$(LANE_PAIR_RTL),constraints/lane_pair_flow.sdc,,$(FAKERAM_LIB))
 	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/lane_pair/synth/cell_count.txt
 
-# The top's layout starts from the base netlist: release 1.1's RTL as
-# synthesis wrote it, kept in flow/base so that the base layout, and the ECO
-# made on it, rebuild exactly. The current RTL is synthesized apart, as the
-# reference of the ECO's proofs.
-BASE_COMMIT := 4262d6dd1b3e031764a3de952d238b84f02dcf5a
-BASE_NETLIST := flow/base/obu_top.v.gz
-BASE_WORK := build/base_netlist
-
-$(FLOW_BUILD)/obu_top/synth/obu_top.v: $(call stamp,$(BASE_NETLIST))
-	mkdir -p $(@D)
-	gzip -d -c $(BASE_NETLIST) > $@
-	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/obu_top/synth/cell_count.txt
-
-# The base commit's RTL, constraints and testbench, taken from the history
-# for the base netlist and for the base layout's sign-off
-BASE_SOURCE_PATHS := rtl constraints designs/obu_top.json tools/synth.tcl tb
-.PHONY: base-source
-base-source: $(BASE_WORK)/source/designs/obu_top.json
-$(BASE_WORK)/source/designs/obu_top.json:
-	rm -rf $(BASE_WORK)/source && mkdir -p $(BASE_WORK)/source
-	git archive $(BASE_COMMIT) $(BASE_SOURCE_PATHS) | tar -x -C $(BASE_WORK)/source
-
-# Write the base netlist again from the base commit's RTL and constraints.
-# Synthesis is run from the project's root, as for release 1.1, because its
-# result was seen to change with the working folder.
-.PHONY: base-netlist
-base-netlist: $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib base-source
-	rm -rf $(BASE_WORK)/synth
-	$(call synthesize,obu_top,$(BASE_WORK)/synth,$$(python3 -c 'import json,sys; print(" ".join(sys.argv[1] + f for f in json.load(open(sys.argv[1] + "designs/obu_top.json"))["files"]))' $(BASE_WORK)/source/),$(BASE_WORK)/source/constraints/obu_top_flow.sdc,lane_pair,$(FAKERAM_LIB) $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib)
-	mkdir -p $(dir $(BASE_NETLIST))
-	{ echo "// Base netlist of obu_top: the RTL of commit $(BASE_COMMIT) synthesized by"; \
-	  echo "// make base-netlist (flow/flow.mk, tools/synth.tcl). Generated; do not edit."; \
-	  cat $(BASE_WORK)/synth/obu_top.v; } | gzip -n -9 > $(BASE_NETLIST)
-
-$(FLOW_BUILD)/obu_top/resynth/obu_top.v: \
+# The top is synthesized from the RTL like the partition, with the placed
+# partition's views as the boxes' timing. Its netlist is also the reference
+# of the ECO stage's proofs.
+$(FLOW_BUILD)/obu_top/synth/obu_top.v: \
     $(call stamp,$(OBU_TOP_RTL) constraints/obu_top_common.sdc constraints/obu_top_flow.sdc tools/synth.tcl)
-	$(call synthesize,obu_top,$(FLOW_BUILD)/obu_top/resynth,$(OBU_TOP_RTL),constraints/obu_top_flow.sdc,lane_pair,$(FAKERAM_LIB) $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib)
-	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/obu_top/resynth/cell_count.txt
-
-.PHONY: resynth-obu_top
-resynth-obu_top: $(FLOW_BUILD)/obu_top/resynth/obu_top.v
+	$(call synthesize,obu_top,$(FLOW_BUILD)/obu_top/synth,$(OBU_TOP_RTL),constraints/obu_top_flow.sdc,lane_pair,$(FAKERAM_LIB) $(LANE_PAIR_VIEWS)/lane_pair_placed_slow.lib)
+	python3 flow/checks/cell_count.py $@ | tee $(FLOW_BUILD)/obu_top/synth/cell_count.txt
 
 # Stages of the layout, each from the database the stage before saved
 define level_rules
@@ -210,7 +177,7 @@ $(LANE_PAIR_RESULTS)/lane_pair_placed_slow.lib: $(LANE_PAIR_RESULTS)/3_place.odb
 $(LANE_PAIR_RESULTS)/lane_pair_fast.lib: $(LANE_PAIR_RESULTS)/6_final.def
 	$(call partition_views,6_final,)
 
-$(FLOW_BUILD)/obu_top/resynth/obu_top.v: $(LANE_PAIR_RESULTS)/lane_pair_placed_slow.lib
+$(FLOW_BUILD)/obu_top/synth/obu_top.v: $(LANE_PAIR_RESULTS)/lane_pair_placed_slow.lib
 $(FLOW_BUILD)/obu_top/results/asap7/obu_top/base/1_synth.odb: $(LANE_PAIR_RESULTS)/lane_pair_fast.lib $(LANE_PAIR_RESULTS)/6_final.gds
 
 $(eval $(call level_rules,lane_pair))
@@ -279,7 +246,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-lane_pair views-lane_pair placed-views-lane_pair scan-chains-lane_pair picture-lane_pair
 	@$(call signoff_step,lane_pair sign-off beside the top's layout; log in $(SIGNOFF_LOGS)/lane_pair.log)
 	@{ $(call signoff_run,lane_pair); } & partition=$$!; \
-	$(sub_make) gds-obu_top eco-obu_top resynth-obu_top eco-summary scan-chains-obu_top signoff/obu_top_bumps.toml picture-obu_top \
+	$(sub_make) gds-obu_top scan-chains-obu_top signoff/obu_top_bumps.toml picture-obu_top \
 	  || touch $(SIGNOFF_OUT)/layout_failed; \
 	wait $$partition; \
 	cat $(SIGNOFF_LOGS)/lane_pair.log
@@ -295,38 +262,16 @@ signoff:
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: not signed off"; exit 1; fi
 	@echo "signoff: every level and check passed"
 
-# Sign-off of the top's base layout, before the ECO, with the own checks on
-# it. The partition's sign-off run is the one of the release's sign-off.
-BASE_SIGNOFF_OUT ?= build/signoff_base
-.PHONY: signoff-base
-signoff-base:
-	@mkdir -p $(BASE_SIGNOFF_OUT)/logs
-	@rm -f $(BASE_SIGNOFF_OUT)/failed
-	$(MAKE) --no-print-directory gds-obu_top scan-chains-obu_top base-source
-	ln -sfn $(abspath $(SIGNOFF_OUT))/lane_pair $(BASE_SIGNOFF_OUT)/lane_pair
-	@$(call signoff_step,obu_top base sign-off; log in $(BASE_SIGNOFF_OUT)/logs/obu_top.log)
-	$(SIGNOFF) run signoff/obu_top_base.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BASE_SIGNOFF_OUT)/obu_top \
-	  > $(BASE_SIGNOFF_OUT)/logs/obu_top.log 2>&1 || touch $(BASE_SIGNOFF_OUT)/failed
-	@tail -n 25 $(BASE_SIGNOFF_OUT)/logs/obu_top.log
-	$(sub_make) own-checks FINAL_VARIANT_obu_top=base SIGNOFF_OUT=$(BASE_SIGNOFF_OUT) \
-	  CHECKS_BUILD=build/checks_base || touch $(BASE_SIGNOFF_OUT)/failed
-	@if [ -f $(BASE_SIGNOFF_OUT)/failed ]; then echo "signoff-base: not signed off"; exit 1; fi
-	@echo "signoff-base: the base layout and every own check passed"
-
-# Release: the sign-off above with the release bars, then the base layout's
-# sign-off beside the drop on the specification's basis and the hand-off
-# views, since those read only the release's own layouts. Every step runs
-# even after one fails, and the target fails if any did.
+# Release: the sign-off above with the release bars, then the drop on the
+# specification's basis and the hand-off views, which read only the
+# release's own layouts. Every step runs even after one fails, and the
+# target fails if any did.
 .PHONY: release
 release:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_OUT)/release_failed
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || touch $(SIGNOFF_OUT)/release_failed
-	@{ $(sub_make) signoff-base SIGNOFF_FLAGS=--release > $(SIGNOFF_LOGS)/signoff_base.log 2>&1 \
-	  || touch $(SIGNOFF_OUT)/release_failed; } & base=$$!; \
-	$(sub_make) drop || touch $(SIGNOFF_OUT)/release_failed; \
-	$(sub_make) handoff || touch $(SIGNOFF_OUT)/release_failed; \
-	wait $$base; \
-	tail -n 40 $(SIGNOFF_LOGS)/signoff_base.log
+	$(sub_make) drop || touch $(SIGNOFF_OUT)/release_failed
+	$(sub_make) handoff || touch $(SIGNOFF_OUT)/release_failed
 	@if [ -f $(SIGNOFF_OUT)/release_failed ]; then echo "release: not released"; exit 1; fi
-	@echo "release: both levels, the base, the drop and the hand-off passed"
+	@echo "release: both levels, the drop and the hand-off passed"

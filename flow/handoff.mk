@@ -8,7 +8,7 @@ ifeq ($(origin stamp),undefined)
 include stamps.mk
 endif
 FINAL_VARIANT_lane_pair ?= base
-FINAL_VARIANT_obu_top ?= eco
+FINAL_VARIANT_obu_top ?= base
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow
 FINAL_VARIANT_lane_pair ?= base
-FINAL_VARIANT_obu_top ?= eco
+FINAL_VARIANT_obu_top ?= base
 HANDOFF_BUILD ?= build/handoff
 LIBERTY_WORK ?= build/handoff_work/liberty
 

@@ -7,7 +7,7 @@ include tools/handoff_test_tools.mk
 
 FLOW_BUILD ?= build/flow
 FINAL_VARIANT_lane_pair ?= base
-FINAL_VARIANT_obu_top ?= eco
+FINAL_VARIANT_obu_top ?= base
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_TEST_WORK ?= build/handoff_work/test
 

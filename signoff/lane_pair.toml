@@ -34,14 +34,14 @@ output_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["cmd_in_*", "rsp_in_*", "core_reset", "cmd_out_*", "rsp_out_*"]
 modes = ["func", "bist"]
-input_ns = [-0.075, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [-0.075, 0.54]
+output_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
 
 # Every port during scan shift: 1 ns outside the top and up to 200 ps of its wire
 [[timing.port]]
@@ -84,3 +84,8 @@ reason = "static test controls, set while core_clk and shift_clk are stopped low
 scheme = "static"
 from = ["pair_id"]
 reason = "the partition's position, tied at the top"
+
+# Speed grade of release 1.3: core_clk at 1.000 ns
+[[goal]]
+figure = "period_ns"
+max = 1.0

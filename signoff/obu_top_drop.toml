@@ -8,7 +8,7 @@ design = "designs/obu_top.json"
 partition_run = "build/signoff/drop_lane_pair"
 
 [files]
-synth = "build/flow/obu_top/resynth/obu_top.v"
+synth = "build/flow/obu_top/synth/obu_top.v"
 def = "build/flow/obu_top/results/asap7/obu_top/eco/6_final.def"
 gds = "build/flow/obu_top/results/asap7/obu_top/eco/6_final.gds"
 

@@ -1,7 +1,7 @@
 # obu_top wrapper, functional mode ports
 
 # Clocks at the ports
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 create_clock -name test_clk -period 1000 [get_ports test_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
