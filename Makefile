@@ -29,6 +29,7 @@ include checks/checks.mk
 include flow/handoff.mk
 include flow/handoff_liberty.mk
 include flow/handoff_test.mk
+include flow/paths.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
