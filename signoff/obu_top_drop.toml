@@ -9,8 +9,8 @@ partition_run = "build/signoff/drop_lane_pair"
 
 [files]
 synth = "build/flow/obu_top/synth/obu_top.v"
-def = "build/flow/obu_top/results/asap7/obu_top/eco/6_final.def"
-gds = "build/flow/obu_top/results/asap7/obu_top/eco/6_final.gds"
+def = "build/flow/obu_top/results/asap7/obu_top/base/6_final.def"
+gds = "build/flow/obu_top/results/asap7/obu_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
