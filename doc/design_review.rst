@@ -430,3 +430,72 @@ them (D1 to D17). Runs named below are the top-level testbench's. The cases
      - The cases above. ``out_ready`` held low at a unit's end is in run ``early_close``. A ``go`` lost inside a unit
        and a frame queued during an abort are not tested.
      - Runs ``smoke``, ``early_close``, ``stalls``, ``tiles``, ``limits`` and ``core_reset``.
+
+Speed grade of 1.0 GHz (release 1.3)
+------------------------------------
+
+The plan of release 1.3, which closes ``core_clk`` at 1.000 ns, was reviewed
+by working cases through it (S1 to S5 of this section). Runs named below are
+the top-level testbench's. The specification's "Speed grades" gives the
+budgets and rules that the fixes refer to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The row stage (the macro's read with its 10% derate, the forwarding mux, the 16:1 selects of the two CDF
+       values and their difference) is a likely miss at 1.000 ns, and a register after the macro breaks the
+       single-port bank. Symbol k reads in cycle 2k and writes back in cycle 2k+3, so reads fall in even cycles and
+       writes in odd ones. A read-data register moves the write to 2k+4, onto the read of symbol k+2. Moved on to
+       2k+5, the second A of a stream A, B, A reads its row before the first A's write, beyond the one-slot forward,
+       and codes with the unadapted row. Stalling instead loses a slot on every A, B, A.
+     - serious
+     - No register between the macro and the row stage. If the paths need it, the row stage is shortened within
+       its cycle: the one-hot entry selects are decoded from the skid word during the read, and the forward's
+       context compare is registered a cycle early.
+     - Runs ``contexts`` and ``workload``, with one context in consecutive and in alternate slots, byte for byte
+       against the model, on the RTL and on the final netlist.
+   * - S2
+     - A pipeline stage added to close timing breaks a cycle count of the interface guide. ``sym_ready`` falls in
+       cycle 7 or 8 after ``core_rst_n`` (two synchronizer stages, two pipeline flops, the partition's reset
+       register and the flop of ``sym_ready``), so one more reset stage makes it cycle 9. The BIST status outputs
+       keep 530 ps inside the block at 1.000 ns, against 641 ps at 1.111 ns, with their registers 700 um from their
+       pins. A register added there makes ``bist_done`` rise after 2,589 cycles instead of 2,588.
+     - serious
+     - Every cycle count stays. A miss is fixed by placement, sizing, buffering or earlier clocking, or by a
+       register moved beside its pins with a copy of its bank's clock gate.
+     - Runs ``core_reset``, ``reg_reset`` and ``bist``, on the RTL and on the final netlist.
+   * - S3
+     - The top's drop is over its share, and the stand-in measures the wrong path. On the specification's basis
+       the sign-off command, with each partition's current at one node, reads 1.82% on VSS at release 1.2's top
+       (run release-1.2). At 1.000 ns every term grows by 1.111, to about 2.02%. The stand-in check of the top's
+       own cells (about 7.6 mW in the strips) does not measure the drop from the bumps to the partition pins,
+       where the array draws about 370 mW over about 147,500 um2.
+     - serious
+     - The project's own drop script spreads each partition's current over its supply pins as the partition's own
+       current map gives it, and the top is judged at those pins against 1.8%. If it is over, the M7 and M8 straps
+       over the array are made denser. The one-node figure stays a tool item that cites the command's current
+       file.
+     - The drop run of release 1.3 on the specification's basis.
+   * - S4
+     - A fallback grade at a longer period fails its own throughput goal. The testbench's rate is fixed per cycle,
+       8.025/P symbols/ns at period P, so the goal of 8.0 fails for any period over 1.003 ns.
+     - moderate
+     - The goals stay at 1.000 ns and 8.0 symbols/ns. After three different, well-founded misses the item stays
+       pending with the best figure and its cause, release 1.2 stays released, and the remaining work goes on
+       from the best routed layouts, marked as not signed off.
+     - The sign-off runs of release 1.3, with goals on ``period_ns`` and ``bench_symbols_per_ns``.
+   * - S5
+     - The register port's crossing bound into ``core_clk`` kept the 900 MHz figure of 2,222 ps. The core samples
+       the held words 2,000 ps after the first synchronizer stage can see the request, so a path of 2,000 to
+       2,222 ps would pass and be sampled unsettled.
+     - serious
+     - The bound is two periods of the clock that takes the words, 2,000 ps at 1.000 ns.
+     - The sign-off command's crossing and timing checks at 1.000 ns in the sign-off runs of release 1.3, and the
+       derivation of the budgets in the specification's "Speed grades".

@@ -3,9 +3,14 @@ Luzon-OBU integration notes
 
 Luzon-OBU (``obu_top``) is a hard macro of 731.70 x 264.60 um in ASAP7. It
 holds eight copies of the hardened partition ``lane_pair`` and the top's own
-logic, and it is signed off at 900 MHz at the slow corner. This page is for
-the engineer who places it in the chip. What the block does at its ports is
-in the interface guide, and why it is built so is in the specification.
+logic. Release 1.3 is built for 1.0 GHz (``core_clk`` 1.000 ns) at the slow
+corner. Release 1.2 is the 900 MHz grade of the same design, signed off at the
+slow corner. This page is for the engineer who places it in the chip. What
+the block does at its ports is in the interface guide, and why it is built so
+is in the specification.
+
+Figures of release 1.1 and 1.2 on this page were measured at 900 MHz, and
+those of release 1.3 are in its run records.
 
 Views
 -----
@@ -41,6 +46,15 @@ fails on any error.
      - scan chain definition and the test protocol
    * - ``ir/``
      - static drop maps of both workloads, per rail, and the worst drop per rail
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+From release 1.3 the timing models of both levels are delivered for func mode
+and for shift mode, so you can time the scan ports from the models. Release
+1.2's models were written in func mode only and could not time them. Each
+level's hand-off holds Liberty models for each corner and mode, the LEF
+abstract, the GDS, the netlists, the SPEF and the SDC of each mode.
 
 Note that the kit ships one set of extraction rules, so the slow and the fast
 SPEF come from the same extraction. The SRAM (fakeram_256x128) has a typical
@@ -112,7 +126,7 @@ is what you balance against the tokenizer that feeds the links.
 
 These come from the project's clock script on the layouts of release 1.1
 (obu_top-25), with the clock gates in the tree. The limits are 600 ps of insertion and 100 ps of
-skew. The nominal arrival is the midpoint of the early (0.95) and late (1.05)
+skew, in release 1.3 as in the releases before it. The nominal arrival is the midpoint of the early (0.95) and late (1.05)
 derated arrivals. The driving cell ahead of the pin is not counted.
 
 .. list-table::
@@ -123,13 +137,17 @@ derated arrivals. The driving cell ahead of the pin is not counted.
      - Clocks
    * - ``func``
      - 0, 0, 0
-     - ``core_clk`` 1.111 ns, ``reg_clk`` 10 ns (asynchronous to it)
+     - ``core_clk`` 1.000 ns, ``reg_clk`` 10 ns (asynchronous to it)
    * - ``shift``
      - 1, 1, 0
      - ``test_clk`` 1.0 ns, divided inside into four shift clocks of 4 ns
    * - ``bist``
      - 1, 0, 1
-     - ``core_clk`` 1.111 ns, ``reg_clk`` 10 ns
+     - ``core_clk`` 1.000 ns, ``reg_clk`` 10 ns
+
+The at-speed capture pulses of a scan test and the BIST run are on
+``core_clk`` at the same period. Release 1.2 ran ``core_clk`` at 1.111 ns in
+func and bist mode.
 
 Port budgets
 ------------
@@ -170,7 +188,9 @@ by a BUFx2 and each output carries 10 fF.
      - 0, 1.0 ns
      - 0, 1.0 ns
 
-The exact constraints are the SDC files in ``sdc/``.
+The exact constraints are the SDC files in ``sdc/``. These budgets are the
+same in release 1.2 and 1.3. They are absolute, so at 1.000 ns the chip has
+the same time outside the block on each interface as at 1.111 ns.
 
 Resets
 ------
@@ -219,6 +239,13 @@ reads 1.82% on VSS at ``u_pair_2``; see the release notes. The macros are clocke
 accessed and draw their idle 0.3 mW in shift. The drop limit of 2.4% of 0.7 V inside the block is shared: 1.8%
 from the bumps to the partition pins and 0.6% inside a partition. The chip's
 own drop to the bumps comes on top of that.
+
+At 1.000 ns the power limit in the sustained workload stays at 218 mW, and the
+faster clock alone adds about 11% to the 175.3 mW of release 1.2
+(obu_top-27). The drop
+limits and their split stay. On the specification's basis every active SRAM
+counts 4.44 mW at 1.000 ns (4 mW scaled by 1.111/1.000) and an idle one
+0.3 mW. The power and drop figures of release 1.3 are in its run records.
 
 Test
 ----
@@ -269,6 +296,25 @@ scan flops that are stitched into no chain. The chains, their lengths and
 insertion from the ``core_clk`` pin is 491.1 ps nominal and 530.9 ps
 late-derated, with 64.7 and 71.7 ps of skew over both levels (release 1.1:
 490.7, 529.7, 62.2 and 68.0 ps).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 at 1.0 GHz. The function, the ports, the
+registers, the outline and the pins are those of release 1.2. Integration
+does the following differently:
+
+- Clock ``core_clk`` at 1.000 ns in func and bist mode, the at-speed capture
+  pulses included. ``reg_clk``, ``test_clk`` and the shift phases are
+  unchanged.
+- Nothing else in the ports' timing changes. Every count of cycles in the
+  interface guide and every budget in nanoseconds on this page is that of
+  release 1.2, and the insertion and skew limits are the same.
+- Use release 1.3's scan chain definition in ``scan/``. The four flops of
+  release 1.2's change are ordinary flops on the chains, so earlier chain
+  definitions and test patterns do not apply.
+- Time the scan ports from the shift-mode timing models (see "Hand-off
+  views").
 
 Known limits
 ------------

@@ -20,7 +20,7 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 1.111 ns (900 MHz). Lanes, top datapath, register file and memory BIST.
+     - Core clock, 1.000 ns (1.0 GHz) in release 1.3. Lanes, top datapath, register file and memory BIST.
    * - ``core_rst_n``
      - in
      - Asynchronous, active-low reset of the core domain.
@@ -37,6 +37,13 @@ Clocks and resets
 A count of cycles after an event counts rising edges of the clock named: the
 first rising edge after the event ends cycle 1, and the value seen in cycle
 ``k`` is the one that the ``k``-th edge samples.
+
+Release 1.3 is the 1.0 GHz grade of the block, with ``core_clk`` at 1.000 ns.
+Release 1.2 is the 900 MHz grade, with ``core_clk`` at 1.111 ns. The two
+grades differ only in the period of ``core_clk``. Every count of cycles on
+this page holds in both, and so do the budgets in nanoseconds that the
+integration notes give for the ports, so the only change at the ports is
+the faster clock.
 
 Each reset is synchronized in its own domain by two flip-flops. A reset must
 be held low for at least four cycles of its clock, and its clock must run

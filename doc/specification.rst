@@ -6,10 +6,13 @@ each take AV1 symbols from the tokenizer over a 32-bit link, code them with
 the AV1 multi-symbol range coder, adapt the CDFs and store the tile's bytes.
 When the tiles of a tile group have closed, the top resolves the tile and OBU
 sizes and writes the OBUs onto one 128-bit output stream. The block is built
-in ASAP7 for 900 MHz at the slow corner, as eight copies of one hardened
+in ASAP7 for 1.0 GHz at the slow corner, as eight copies of one hardened
 partition (``lane_pair``, two lanes and eight SRAM macros) under the top
 (``obu_top``). What is seen at the ports and registers is given in the
 interface guide; this page gives how the block works and why it is built so.
+
+This page describes release 1.3. Release 1.2 is the 900 MHz grade of the
+same design and is built from its own commit (see "Speed grades").
 
 Lane
 ----
@@ -422,7 +425,7 @@ buffer like the last read of a tile.
 Clocks, modes and resets
 ------------------------
 
-``core_clk`` (1.111 ns) enters at the southwest corner. ``reg_clk`` (10 ns)
+``core_clk`` (1.000 ns) enters at the southwest corner. ``reg_clk`` (10 ns)
 clocks only the register port front end. ``test_clk`` (1.0 ns) clocks only the
 shift phase generator, a two-flop Johnson counter that enables one of four
 clock gates in turn, so each shift clock is one high phase of ``test_clk`` in
@@ -691,18 +694,24 @@ Clock and power budgets
    * - Item
      - Budget
      - Split
+   * - ``core_clk`` period
+     - 1.000 ns in func and bist
+     - release 1.2: 1.111 ns (see "Speed grades")
    * - core clock insertion
      - 600 ps
      - top tree to the partition clock pins 300 ps, partition tree 270 ps, margin 30 ps
    * - skew through the hierarchy
      - 100 ps
      - top tree across the partition pins 40 ps, within a partition 50 ps, margin 10 ps
+   * - power, sustained workload
+     - 218 mW at the top
+     - the SRAM addition at 1.4 mW an instance
    * - static IR drop
      - 3% at 1.25 times the larger workload
      - 2.4% at the measured power: top (bumps to partition pins) 1.8%, partition 0.6%
    * - SLVT cells
      - 28% at most
-     - counted over every level
+     - counted over every level, with a working budget of 20% in release 1.3
 
 About 790 um of repeated minimum-width M7 from the southwest entry to the far
 partition pin costs about 324 ps at 0.41 ps/um, which is why the top's trunk
@@ -884,17 +893,251 @@ The procedure of a functional ECO on the top is as follows.
    netlist is proved equal to the RTL by sign-off, and the masks whose
    shapes differ from the base's GDS are listed in the run record.
 
-The flip-flops that release 1.2 takes from the spares are not stitched into
-a chain, and are listed as untested. A stitch by metal would fit the 5%
-balance, but it would add three connections a flip-flop to the scan nets and
-change the chain definition and the test patterns that integration already
-holds for release 1.1, for four flip-flops. Their scan inputs and scan
-enables stay tied low, so in shift they keep capturing their functional
-inputs, and a core reset is needed after scan. This leaves four of the top's
+In release 1.2 the flip-flops taken from the spares were not stitched into
+a chain, and were listed as untested. A stitch by metal would have fitted the
+5% balance, but it would have added three connections a flip-flop to the scan
+nets and changed the chain definition and the test patterns that integration
+already held for release 1.1, for four flip-flops. Their scan inputs and scan
+enables were tied low, so in shift they kept capturing their functional
+inputs, and a core reset was needed after scan. This left four of the top's
 5,564 flip-flops (0.07%) off the chains. The stuck-at faults on the pins of
 the patch's 26 cells, about 150 of the roughly 140,000 of the top's cell
-pins, lose the control or observation that their flip-flops would give
+pins, lost the control or observation that their flip-flops would give
 (about 0.1%). The project has no ATPG, so no coverage figure was measured.
+Release 1.3 lays the top out from the RTL, and these four are ordinary
+flip-flops on the chains (see "Speed grades").
+
+Speed grades
+------------
+
+Release 1.3 is the 1.0 GHz grade of the block. Its function, testbench,
+floorplan and every target other than the period are those of release 1.2,
+and ``core_clk`` is closed at 1.000 ns in func and bist mode at both levels.
+Release 1.2 (commit aecc186) is the 900 MHz grade, with ``core_clk`` at
+1.111 ns, and you build it from that commit.
+
+The goals of release 1.3 are a ``core_clk`` period of 1.000 ns at both levels
+and, at the top, a testbench rate of at least 8.0 symbols/ns while tiles are
+open. The testbench's rate is fixed per cycle, 8.025 symbols/ns at 1.000 ns
+(7.2229 symbols/ns at 1.111 ns in the sign-off run obu_top-27).
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Release 1.3
+     - Release 1.2
+   * - ``core_clk``
+     - func and bist, the at-speed capture pulses and the BIST run included
+     - 1.000 ns
+     - 1.111 ns
+   * - ``reg_clk``
+     - func and bist
+     - 10 ns
+     - 10 ns
+   * - ``test_clk``
+     - shift
+     - 1.0 ns
+     - 1.0 ns
+   * - ``shift_clk0`` to ``shift_clk3``
+     - shift
+     - 4.0 ns, 1 ns apart
+     - 4.0 ns, 1 ns apart
+
+Shift mode is timed as in release 1.2, so it gets no harder. Every clock has
+30 ps of setup and 8 ps of hold uncertainty. On-chip variation is 5% early
+and late, and 10% on the SRAMs, whose model has a typical view only.
+
+Budgets derived from the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port budget is the time outside the block, counted from the clock's arrival
+at the block's port registers. Where a budget follows the period, the time
+kept inside the block is fixed first, and the budget outside is the period
+less that time and the 30 ps of setup uncertainty. The table gives every
+port budget and crossing bound at both periods, those that do not follow the
+period included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 10 46
+
+   * - Ports or paths
+     - Level
+     - 1.111 ns
+     - 1.000 ns
+     - Derivation
+   * - command and response chains, input and output delay
+     - ``lane_pair``
+     - 600 ps
+     - 540 ps
+     - A hop is a flop, about 12 um of wire and a flop between two partitions.
+       Each side of it keeps 430 ps of the period (480 ps at 1.111 ns), which
+       leaves 1,000 - 430 - 30 = 540 ps outside.
+   * - chain inputs and ``core_reset``, early arrival
+     - ``lane_pair``
+     - -75 ps
+     - -75 ps
+     - The hop's 25 ps less 100 ps of skew, derate and uncertainty between two
+       partitions at the fast corner, so hold on the hop is met inside the
+       partition.
+   * - ``core_reset``
+     - ``lane_pair``
+     - 600 ps
+     - 540 ps
+     - It comes from the top's last reset pipeline flop, a hop like the chains.
+   * - ``pair_id``, test pins and ``scan_out``
+     - ``lane_pair``
+     - 600 ps
+     - 540 ps
+     - The chains' budget.
+   * - symbol links
+     - ``lane_pair``
+     - 650 ps
+     - 650 ps
+     - Absolute. 500 ps outside the top and up to 150 ps of the top's wire,
+       which reaches the south row over the north row.
+   * - symbol links
+     - ``obu_top``
+     - 500 ps
+     - 500 ps
+     - Absolute.
+   * - output stream, ``core_rst_n``, BIST status and test pins
+     - ``obu_top``
+     - 440 ps
+     - 440 ps
+     - Absolute.
+   * - BIST status, time inside the block
+     - ``obu_top``
+     - 641 ps
+     - 530 ps
+     - 1,000 - 440 - 30, for registers about 700 um from their pins.
+   * - register port's held address and data into ``core_clk``
+     - ``obu_top``
+     - 2,222 ps
+     - 2,000 ps
+     - Two periods of ``core_clk``, the clock that takes them.
+   * - register port's held read data into ``reg_clk``
+     - ``obu_top``
+     - 10,000 ps
+     - 10,000 ps
+     - One register clock.
+   * - register port inputs and outputs
+     - ``obu_top``
+     - 5,000 ps
+     - 5,000 ps
+     - On ``reg_clk``, absolute.
+   * - every port in shift mode
+     - both
+     - 1,000 ps at the top, 1,200 ps at the partition
+     - the same
+     - On the shift clocks. 1 ns outside the top and up to 200 ps of the top's
+       wire.
+
+The register port's words cross by a four-phase handshake through two-flop
+synchronizers, and each word is held from the edge that raises the request or
+the acknowledge. The core acts on a request, and samples the held address and
+data, two core clocks after the first synchronizer stage can see it. Their
+bound is therefore two periods of ``core_clk``, 2,000 ps at 1.000 ns. The
+2,222 ps of release 1.2 would pass a path of 2,000 to 2,222 ps that the core
+samples before it has settled.
+
+Budgets and counts that stay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The absolute budgets of "Clock and power budgets" stay. The core clock's
+insertion is at most 600 ps from the ``core_clk`` pin, which is what the chip
+balances against the tokenizer, and the skew through the hierarchy is at most
+100 ps. The 12-cycle bound from a group's last size report to its first byte
+is now 12 ns.
+
+The cycle counts of the interface guide stay as released:
+
+- ``sym_ready`` falls within eight cycles after ``core_rst_n`` falls, and
+  rises no earlier than the fourth cycle after it rises.
+- ``bist_done`` rises 2,588 cycles after ``bist_mode`` rises, and clears in
+  the third cycle after it falls.
+- A lane takes at most one link word in two cycles, and one in three while it
+  takes row loads after a tile end.
+- The register port's acknowledge comes after the same cycles of both clocks.
+- A group's first byte leaves within the 12-cycle bound.
+
+A path that misses at 1.000 ns is closed by placement, sizing, buffering or
+earlier clocking, or by moving a register beside its pins with a copy of its
+bank's clock gate. A stage that adds a cycle to one of these counts is not
+allowed. The reset path shows why: ``sym_ready`` falls in cycle 7 or 8 after
+``core_rst_n`` (two synchronizer stages, two pipeline flops, the partition's
+reset register and the flop of ``sym_ready``), so one more reset stage makes
+it cycle 9.
+
+The lane's slot stays as described in "Slot and pipeline". The CDF bank is
+read in the first cycle of a slot and written back in the second cycle of the
+next slot, three cycles after the read, so the single-port macros alternate
+between read and write, and the new row is forwarded to the next symbol of
+the same context. No register is placed between the macro's read data and the
+row stage. It would move the write-back onto the next symbol's read, and
+moved two cycles on, the write would fall past the forward's reach in a
+stream of contexts A, B, A. The range coder keeps its recurrence at exactly
+two cycles per symbol, with no multicycle path.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT cells were 5.3% of the cells of release 1.2 (5.31% of 192,593 in
+obu_top-27, spares left out). Release 1.3 may use SLVT on the paths that need
+it, within a working budget of 20% of the cells over every level, below the
+cap of 28%. The leakage that SLVT costs is measured at both levels. More SLVT
+makes hold at the fast corner harder, and hold is fixed with delay cells and
+sizing, not with slower clocks.
+
+Measured figures: see the run records.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power in the sustained workload stays at most 218 mW at the top, with the
+SRAM addition unchanged at 1.4 mW an instance. Release 1.2 drew 175.3 mW at
+900 MHz (obu_top-27), and the faster clock alone adds about 11%.
+
+The drop is judged at 1.000 ns on both bases of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Basis
+     - SRAM power
+     - Span
+   * - sign-off
+     - each SRAM's Liberty power with the 1.4 mW addition
+     - the whole sustained run
+   * - specification
+     - 4.44 mW for every active SRAM (4 mW scaled by 1.111/1.000), 0.3 mW idle
+     - while every tile is open
+
+The partition takes 0.6% and the top 1.8% at the measured power of the larger
+workload, so the sum at 1.25 times the power stays within 3%. The top's share
+covers the drop from the bumps to the partitions' supply pins. It is measured
+by the project's own drop script, with each partition's current spread over
+its supply pins as the partition's own current map gives it, and judged at
+those pins against 1.8%. The sign-off command's drop check draws each
+partition's current at one node at its centre, and that figure is listed as a
+tool item. If the top is over its share, its M7 and M8 straps over the array
+are made denser, keeping the M7 signal tracks that the south row's links
+need. The shift workload does not change.
+
+Measured figures: see the run records.
+
+Scan in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The four ``tu_open`` flip-flops of release 1.2's change are ordinary RTL
+flip-flops in release 1.3. They are stitched into the chains, counted in the
+5% chain balance, and reached by the shift simulation across every phase
+boundary. In release 1.2 they were flip-flops of the ECO on no chain.
 
 RTL freeze
 ----------
@@ -913,3 +1156,7 @@ release 1.2. The partition outline and
 the top's die stay as they were. From freeze on, an RTL change needs a reason from a sign-off report,
 a review finding or a failing test, and its commit message gives that
 reason.
+
+Release 1.3 synthesizes the top from this RTL and lays it out with no
+functional ECO. An RTL change that closing 1.000 ns needs follows the same
+rule and keeps the cycle counts of "Speed grades".
