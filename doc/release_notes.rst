@@ -1,6 +1,49 @@
 Luzon-OBU release notes
 =======================
 
+Release 1.3 (in work)
+---------------------
+
+Release 1.3 is the design of release 1.2 closed at a ``core_clk`` period of
+1.000 ns (1.0 GHz) in func and bist mode. With each of the sixteen lanes
+taking one symbol in two cycles, that is 8.0 symbols/ns sustained, where
+release 1.2 gives 7.2 symbols/ns at 1.111 ns. The release is in work, and its
+figures will be added from its run records.
+
+Changes that integration sees:
+
+- Only the period of ``core_clk`` changes, to 1.000 ns in func and bist
+  (release 1.2: 1.111 ns). The ports, registers, modes and cycle counts are
+  those of release 1.2.
+- The hand-off's timing models are written in func and in shift mode, so the
+  scan ports are modelled in shift as well.
+- The flops of the temporal-unit logic are on the scan chains, so scan tests
+  them.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The constraints that derive from the period are recomputed. Each side of a
+chain hop gets 430 ps of the 1,000 ps period (480 ps of 1,111 ps before), and
+with the other side's 430 ps and 30 ps of setup uncertainty that leaves
+540 ps outside the partition for the chains, the reset and the partition's
+other ports (600 ps before). The register port's held words must reach
+``core_clk`` within 2,000 ps, two periods (2,222 ps before).
+
+The top is synthesized from the RTL and laid out as the base variant. The
+temporal-unit logic, which release 1.2 made as an ECO of the top's layout, is
+ordinary RTL here, so its flops are placed and scan-stitched like every
+other. The ECO stage stays in the flow for the next late change, and release
+1.3 delivers the base variant.
+
+The sign-off configurations carry two new goals: a ``core_clk`` period of at
+most 1.000 ns at both levels, and a bench rate of at least 8.0 symbols/ns at
+the top.
+
+Release 1.2 stays the 900 MHz grade. To rebuild it, check out aecc186 into a
+clean folder and run ``make release THREADS=8`` there with an empty build
+folder, as its release record describes.
+
 Release 1.2
 -----------
 
@@ -42,6 +85,18 @@ of four groups in the east strip, 2.2 to 24.7 um from its aim, and routed the
 54 touched nets again. Every cell placement of the base is kept, and 13 of the
 GDS's 45 layers change (M1 to M7 and V1 to V6). The partition is unchanged
 apart from its spares. The four new flops are on no scan chain.
+
+``make base-netlist`` writes the base netlist again from commit 4262d6d, and
+``make eco-proof`` proves the patched base netlist equal to the new RTL before
+any layout work (``make eco-proof-selftest`` sees the proof refuse a patch
+without one of its edits). The ECO stage (``make eco-obu_top``) maps each new
+cell onto the nearest free spare of the routed base, reconnects it and routes
+only the touched nets again, as the layout variant ``eco``, and ``make
+eco-summary`` reports the layers and the rerouted wire that it changed. The
+base and the ECO share the constraints of func, shift and bist. ``make
+signoff-base`` signs off the base layout in a configuration of its own and
+runs the own checks on it, and ``make release`` runs it beside ``make drop``
+and ``make handoff``.
 
 On the base layout the partitions' reset tree now hangs the inner columns on
 the array's centre, and its last register is clocked two buffer levels below
@@ -89,6 +144,14 @@ After the ECO the core clock reaches its latest pin at 491.1 ps nominal and
 levels (limit 100 ps); the latest pin is the ECO's flop of the frame
 configuration.
 
+The reference model's self-test and round trips pass on its 15 test cases,
+which now include units of two and three frames and drops inside a unit. The
+top-level testbench's 12 runs pass, at 7.2229 symbols/ns while every tile is
+open (obu_top-27), and the top's line and branch coverage was last recorded
+at 99.8% and 99.3% (release-1.0). The lane's unit bench now drives its BIST
+inputs after the clock edge, as it drives its other inputs, so its BIST case
+passes with the same checks and ``checks/listed_misses.tsv`` is empty.
+
 Drop on the specification's basis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -129,12 +192,38 @@ cells in the same run stands in. At 1.25 times the power the figures are
 Open items
 ~~~~~~~~~~
 
-- The top's drop on the specification's basis, as above.
-- The ECO's four flops are not scan-tested.
-- Four mutants of the partition survive the testbench, each unobservable at
-  the ports; the README gives the reason for each.
-- A ``go`` lost inside a unit and a frame queued during an abort are not
-  tested.
+None of these is a sign-off item. ``tb/pending`` holds one row, the tool item
+of the drop.
+
+- The top's drop on the specification's basis, as above. The drop on release
+  1.1's basis, which the sign-off runs judge, passes at both levels.
+- The ECO's four flops are spare scan flops that are stitched into no chain,
+  so scan tests neither them nor the gates that only they observe. The chains
+  and the scan definition are those of the base.
+- Mutant 14 of the top survives in the runs where its proof does not
+  finish, and four mutants of the partition survive, none of them observable
+  at the ports. "Verification notes" below gives the reason for each.
+- Two cases of the changed specification are not tested, a ``go`` lost
+  inside a unit and a frame queued during an abort (the design review's D17).
+- A clock gate's enable stuck open changes only power, and the mutant check's
+  proof cannot model the clock gate cell, so such a mutant counts as a
+  survivor.
+- The literal-counter reset mutant of the project's own probe is caught on
+  15 of 16 lanes.
+- The top's register banks are spread over several leaves of the tree each,
+  so the layout gives their gates one copy for each leaf (the specification's
+  "Clock gating").
+- The SRAM model has a typical view only and no layout, so SRAM timing, power
+  and drop are estimates.
+- The hand-off's timing models are written in func mode only, so the scan
+  ports are not modelled in shift mode, and the typical model is checked for
+  its names, ports and corner order only.
+- The interface guide leaves some test timing unstated (the spacing of the
+  launch and capture pulses, the reset levels during shift and capture, and
+  whether ``bist_mode`` may change with the clocks running), as the test
+  protocol says.
+- The register port's registers sit in the east strip, not at the west edge,
+  which the specification's floorplan explains.
 
 Release 1.1
 -----------
@@ -223,7 +312,7 @@ Changes that integration sees:
   transfer, where release 1.0 followed the incoming lines.
 - Each partition's scan outputs are driven by BUFx6f.
 
-What stays open is listed in the README.
+What stayed open is carried into release 1.2's open items.
 
 Release 1.0
 -----------
@@ -369,3 +458,214 @@ None of these is a sign-off item, and ``signoff/pending`` is empty.
   from the current layout other than the order of ``make release``.
 - The register port's registers sit in the east strip, not at the west
   edge, which the specification's floorplan explains.
+
+Verification notes
+------------------
+
+Mutants that survive the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top, obu_top-27 caught 30 of 30 mutants and 20 of 20 control mutants
+and proved mutant 14 equivalent. Mutant 14 is the resolver's comparison that
+matches a report of the south row to a lane, with bit 2 of the row's lane
+number stuck at 0, in the logic of the overflow flags. In obu_top-26 and
+obu_top-base-3 its proof did not finish within its 20 s of CPU, and it
+counted as a survivor (29 of 30). In a simulation with the change made by
+hand in a copy of the RTL, run ``limits`` fails for lanes 6, 7, 14 and 15 and
+passes for lanes 2, 3, 10 and 11. The flag register of such a lane is clocked
+only in the cycles in which that lane itself reports, and the south row
+reports one lane at a time, so the changed match never reaches it.
+
+In the partition four mutants survive (28 of 30, 18 of 20 control):
+
+- The coder's ``high_odd`` stuck at 1 is an equivalent mutant. The sum that
+  the coder halves is always even, so a term forced to 1 is dropped by the
+  halving. A model of the coder's arithmetic over every operand, and a
+  simulation of the coder against the mutant for 4,000,000 random cycles,
+  found no difference. Neither is a check of the repository.
+- The tile buffer's write enable stuck high in the SRAM wrapper's multiplexer
+  (mutants 31 and 99) turns each tile read into a write of the same address.
+  The SRAM model answers it with the old word, and every such word is written
+  again before it is next read.
+- Control mutant 93, a BIST command decoded as a write as well, writes on a
+  BIST read the value that the march expects.
+
+A testbench that sees these would need a fault model that changes the stored
+word, or an assertion on the macros' write enables, which release 1.2 does
+not add.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI runs the steps of ``make ci`` three at a time, with each tool run pinned
+to four threads, and writes the log of each step to ``build/ci/``. Its log
+ends with a table of the steps, their start and end in minutes from the start
+of CI, their results and their logs. A step that fails fails CI, and the
+steps that wait on it are listed as not run. You can see this with
+``CI_STEPS="model pair-place pair-checks" SYNTH=false bash .ci/run``, in which
+synthesis fails, the partition's checks are not run, and CI exits 1.
+
+A clean clone of commit 069001e, release 1.2's record commit, passed all 12
+steps in 12.6 minutes with two steps at a time (``CI_JOBS=2``) and an empty
+home folder, beside the release run of release 1.2. The top's mutant check set
+the time (12.5 minutes), and the other steps ended within 8.7 minutes beside
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+     - Start
+     - End
+     - Minutes
+   * - top-mutants
+     - the top's mutant check
+     - 0.0
+     - 12.6
+     - 12.5
+   * - pair-place
+     - the partition's synthesis, floorplan and global placement
+     - 0.0
+     - 0.5
+     - 0.5
+   * - model
+     - the model's test cases against the committed ones
+     - 0.5
+     - 0.7
+     - 0.1
+   * - units
+     - the unit benches
+     - 0.7
+     - 0.8
+     - 0.2
+   * - top-signoff
+     - lock, design, bench and coverage of the top
+     - 0.8
+     - 3.3
+     - 2.5
+   * - top-synth
+     - the placed partition's views and the top's synthesis
+     - 3.3
+     - 3.3
+     - 0.0
+   * - top-early
+     - the top's early sign-off run
+     - 3.3
+     - 5.7
+     - 2.4
+   * - pair-early
+     - the partition's early sign-off run
+     - 5.7
+     - 7.8
+     - 2.1
+   * - pair-equivalence
+     - the placed partition against its RTL
+     - 7.8
+     - 8.0
+     - 0.1
+   * - pair-checks
+     - the partition's placed checks in every mode and its floorplan check
+     - 8.0
+     - 8.1
+     - 0.2
+   * - check-test
+     - the floorplan check on a wrong layer setting
+     - 8.1
+     - 8.2
+     - 0.0
+   * - eco-proof
+     - the base netlist with the patch against the new RTL
+     - 8.2
+     - 8.7
+     - 0.6
+
+A clean clone of commit 53eebbe took 11.8 minutes in the same way beside the
+release run of release 1.1. Before release 1.1, clean clones took 10.6
+minutes (commit 0ae6a5a), 8.9 minutes (commit f1bd595), 7.7 minutes (commit
+34cb816) and 8.9 minutes (commit 43d63d5) at four threads, each with other
+work on the machine. The same checks one after another took 16.9 minutes at
+commit 97863b4, when the sign-off command still took all 15 cores.
+
+Builds over a kept build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis, the layout stages and the benches' programs follow the content of
+the project's files rather than their dates. Each file that a stage reads has
+a SHA-256 stamp in ``build/stamps/``, which is written again only when the
+hash changes. After ``git ls-files | xargs touch``, ``make -n
+place-lane_pair`` prints only the stamp checks, and a changed constraint file
+redoes synthesis and each stage after it. Files of the kit keep their dates.
+
+Checks that do not apply
+------------------------
+
+The kit has no sign-off DRC deck. The sign-off command runs the flow's
+KLayout deck (258 rules) on 10 um windows of the GDS, 36 of the partition's
+176 and 400 of the top's 1,998, and fails on any marker in a rule that the
+kit's stock blocks do not break. The markers in rules that stock blocks also
+break are counted and not judged, and after a sign-off run they are listed in
+``build/signoff/LEVEL/drc/violations.txt``. No marker lay in any other rule
+in the runs below, and the router left no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Partition
+     - Top
+   * - 1.2 (lane_pair-12, obu_top-27)
+     - 12,826 markers in 11 rules
+     - 473,788 in 14 rules (base, obu_top-base-3: 473,708)
+   * - 1.1
+     - 13,254
+     - 477,521
+   * - 1.0
+     - 12,853
+     - 466,319
+
+The kit has no LVS deck either, so LVS traces the GDS's metal and vias to the
+pins of every cell, supplies included, and extracts no device. At the top
+the partitions are traced to their pins and checked inside by their own run.
+
+The sign-off command reports some checks as not applicable, each with its
+reason. These are its reasons in the runs of releases 1.0 to 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Reason
+   * - antenna
+     - both
+     - The kit's technology LEF has no antenna rules, so there is nothing to
+       check.
+   * - frozen
+     - ``lane_pair``, ``obu_top`` base
+     - No ECO was made at these levels, so their configurations freeze no
+       database. The ECO's top judges it and passes.
+   * - rebuilt
+     - both
+     - No view is committed. The hand-off views are built by ``make handoff``
+       and never committed.
+   * - faults
+     - both
+     - No fault special to this project is listed. The command's general
+       faults were tried on the command itself, and each of the project's own
+       checks is seen to fail on a bad input by ``make checks-selftest``.
+   * - levels
+     - ``lane_pair``
+     - The partition holds no hardened block, only the SRAM, which is a black
+       box with its LEF and Liberty.
+   * - goals
+     - ``lane_pair``
+     - Not applicable before the outline goal joined the limits at RTL freeze
+       (up to lane_pair-08). Later runs judge ``die_area_um2`` (16,689 um2)
+       and pass.
+   * - record
+     - every level
+     - Not applicable in the runs that wrote their figures with ``--record``:
+       obu_top-22 for release 1.0, lane_pair-11 and obu_top-25 for release
+       1.1, and lane_pair-12, obu_top-base-3 and obu_top-27 for release 1.2.
+       The release runs compare them.
