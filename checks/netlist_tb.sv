@@ -3,7 +3,7 @@
 
 module netlist_tb;
 
-  localparam real CoreHalf = 0.5555;
+  localparam real CoreHalf = 0.5;
   localparam real RegHalf = 5.0;
   localparam int ResetRegCycles = 8;
   localparam int SettleCycles = 16;

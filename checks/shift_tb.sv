@@ -4,7 +4,7 @@
 module shift_tb;
 
   localparam real TestHalf = 0.5;
-  localparam real CoreHalf = 0.5555;
+  localparam real CoreHalf = 0.5;
   localparam int BurstShifts = 128;
   localparam int ReportLimit = 10;
 

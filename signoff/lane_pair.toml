@@ -60,11 +60,11 @@ load_ff = 10.0
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-# SRAM power. An active macro counts 4 mW in the functional workload. Its
-# Liberty view gives 1.345 pJ on each clock edge, 2.42 mW at 900 MHz with the
-# clock running every cycle, 0.13 mW of leakage and at most 0.07 mW on its
-# address and data pins: 2.55 to 2.62 mW an instance in the functional
-# workload's run, the CDF banks highest. The other 1.4 mW is added here.
+# SRAM power. An active macro counts 4 mW in the functional workload at
+# 900 MHz. Its Liberty view gives 1.345 pJ on each clock edge, 2.42 mW at
+# 900 MHz and 2.69 mW at 1.0 GHz with the clock running every cycle, 0.13 mW
+# of leakage and at most 0.07 mW on its address and data pins. The other
+# 1.4 mW is added here, unchanged at 1.0 GHz.
 [power]
 macro_mw.fakeram_256x128 = 1.4
 
