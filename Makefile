@@ -26,6 +26,7 @@ BENCH_PERIOD_NS := 1.000
 include flow/flow.mk
 include flow/eco.mk
 include checks/checks.mk
+include checks/drop_pins.mk
 include flow/handoff.mk
 include flow/handoff_liberty.mk
 include flow/handoff_test.mk

@@ -317,6 +317,7 @@ drop-obu_top:
 	  -D partition_run=$(SIGNOFF_OUT)/drop_lane_pair --out $(SIGNOFF_OUT)/drop_obu_top
 	$(call drop_report,obu_top)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-drop-cells
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-drop-pins
 
 # The sign-off command's drop check draws each partition's whole current at
 # one node at the partition's centre, while the partition takes it over its
@@ -388,7 +389,8 @@ define expect_failure
 endef
 
 SELFTEST_TARGETS = selftest-shift selftest-reset selftest-bist selftest-flat-timing selftest-clock-tree \
-  selftest-vt-mix selftest-scan-chains selftest-ir-drop selftest-utilization selftest-drop-cells
+  selftest-vt-mix selftest-scan-chains selftest-ir-drop selftest-utilization selftest-drop-cells \
+  selftest-drop-pins
 .PHONY: $(SELFTEST_TARGETS)
 
 # Chain 0's cells 100 and 200, in u_pair_0, swap places in the partition's netlist

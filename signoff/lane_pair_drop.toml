@@ -16,14 +16,17 @@ name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
 # Power over the workload's longest span with a tile open in every lane,
-# which the testbench prints. The whole 4 mW is added to each macro, so an
-# instance counts at least 4 mW even where its clock gate holds it idle. Its
-# Liberty power in that span comes on top: about 2.2 mW for a CDF bank and
-# 0.13 mW, nearly all leakage, for a tile buffer.
+# which the testbench prints. An active SRAM counts 4 mW at 1.111 ns, scaled
+# with the clock to 4 x 1.111 / 1.000 = 4.44 mW at 1.000 ns (never less than
+# 4 mW), and an idle one 0.3 mW. Every SRAM is active while every tile is
+# open, so each of the eight counts 4.44 mW here and the idle figure does not
+# apply. The whole figure is added to each macro, on top of its Liberty power
+# in that span: in the drop run of the 1.000 ns layout about 2.3 mW for a CDF
+# bank and 0.13 to 0.15 mW, nearly all leakage, for a tile buffer.
 [power]
 from_ns = "all_open_start_ns"
 to_ns = "all_open_end_ns"
-macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x128 = 4.44
 
 [[inserted]]
 hold = { scan_en = 0 }
