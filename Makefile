@@ -120,10 +120,11 @@ ci-step-pair-equivalence: ci-step-pair-place
 ci-step-check-test: ci-step-pair-place
 	@$(call ci_step,check-test,check-test)
 
-# The functional patch proved on the base netlist, after the partition's
-# placement, whose views the top's synthesis reads
+# The ECO stage's proof on the top's netlist and its refusal of a wrong
+# patch, after the partition's placement, whose views the top's synthesis
+# reads
 ci-step-eco-proof: ci-step-pair-place
-	@$(call ci_step,eco-proof,eco-proof)
+	@$(call ci_step,eco-proof,eco-proof eco-proof-selftest)
 
 ci-step-pair-early: ci-step-pair-place
 	@$(call ci_step,pair-early,ci-early-lane_pair)

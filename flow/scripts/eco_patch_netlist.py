@@ -122,7 +122,7 @@ def main():
     counts = {}
     for kind, _, _, _ in resolved:
         counts[kind] = counts.get(kind, 0) + 1
-    print("patch: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+    print("patch: " + (", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())) or "no edits"))
     open(args.output, "w").write(text[:start] + body + text[end:])
 
 
