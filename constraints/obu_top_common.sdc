@@ -206,10 +206,11 @@ if {$mode eq "flow"} {
   set_output_delay {*}$test -max 440 [get_ports shift_phase*]
   set_output_delay {*}$test -min 0 [get_ports shift_phase*]
 
-  # The BIST status registers stand beside the core clock mux in the east
-  # strip, 700 um from their pins, and missed their budget by 79 ps at
-  # sign-off (obu_top-17). The flow times them 100 ps tighter.
-  set_output_delay {*}$core -max 540 $status_outputs
+  # The BIST status outputs are timed to sign-off's budget here. With 100
+  # ps less, set after a miss at 900 MHz (obu_top-17), the target lay 142 ps
+  # out of the flow's reach after global routing at 1.000 ns, and the
+  # repair, which goes by the worst end, stopped early and left the
+  # resolver 49 ps short (obu_top-28).
 
   # The scan outputs carry the last flop of each chain in functional and
   # BIST mode too, against core_clk with the test pins' budget there.

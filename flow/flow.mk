@@ -81,7 +81,8 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(call stamp,flow/scri
 cts-$(1): $$($(1)_RESULTS)/4_cts.odb
 
 # Global route, judged by its overflow before any detailed routing
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(call stamp,$$(wildcard flow/scripts/$(1)_route_layers.tcl))
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(call stamp,$$(wildcard flow/scripts/$(1)_route_layers.tcl) \
+    flow/scripts/vt_swap.tcl)
 	$$(call pnr,$(1),$$($(1)_WORK),do-5_1_grt)
 
 grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb

@@ -84,6 +84,14 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
+# global route: after repair, the logic of every path within 40 ps of
+# failing becomes SLVT. Repair goes by the worst end, and whichever end it
+# could not mend (the BIST status outputs, the links) stopped it early and
+# left the resolver's adder ripples, 96% cell delay, up to 49 ps short
+# (obu_top-28, obu_top-29 and obu_top-33).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/vt_swap.tcl
+export VT_SWAP_SLACK = 40
+
 # detailed route: the top's stopped gaining after about 15 rounds, and the
 # routing repair stage mends what stays
 export DETAILED_ROUTE_END_ITERATION = 20

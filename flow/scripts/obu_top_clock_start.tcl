@@ -97,6 +97,16 @@ foreach port {core_clk reg_clk test_clk} {
   }
   set mux [lindex $gates 0]
 
+  # Make the mux SLVT, as the partition's is. The top's registers, about
+  # 50 ps later on the clock than the partitions', set the reference of the
+  # links' input budget, and at 1.000 ns the links missed by up to 12 ps
+  # (obu_top-32).
+  set mux_master [[$mux getMaster] getName]
+  if {[regsub {_ASAP7_75t_[LR]$} $mux_master {_ASAP7_75t_SL} slvt_master]} {
+    $mux swapMaster [[ord::get_db] findMaster $slvt_master]
+    puts "Clock: core clock mux [$mux getName] from $mux_master to $slvt_master"
+  }
+
   # Centre of the registers behind the mux, found through its net's loads
   # and the placed flops of the top
   set sum_x 0.0

@@ -51,3 +51,45 @@ set net [lindex $nets end-2]
 $clock_pin disconnect
 $clock_pin connect $net
 puts "Clock: pair_reset clocked from [$net getName], two levels below the mux, driven by [[[$net getFirstOutput] getInst] getName]"
+
+# Clock the BIST status registers one buffer level below the core clock mux,
+# each through a copy of its bank's gate. They stand 700 um from their pins
+# on the south edge, and at 1.000 ns bist_done missed its 440 ps output
+# budget by 31 ps behind the gate's copy at its leaf (obu_top-30). A
+# register beside its pins would have moved the 700 um onto the enable and
+# data of the BIST controller and a clock branch of its own across the die.
+# The copies stand beside the buffer that drives them: beside bist_fail's
+# register in the south strip, the gate's wire on that buffer's net made
+# every register behind it 20 ps later (obu_top-31, obu_top-32).
+set status_net [lindex $nets end-1]
+set status_driver [[$status_net getFirstOutput] getInst]
+foreach name {u_bist/done$_SDFFE_PP0P_ u_bist/fail$_SDFFE_PP0P_} {
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    utl::error FLW 977 "The BIST status register $name was not found."
+  }
+  set register_clock [$register findITerm CLK]
+  set bank_gate [[[$register_clock getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$bank_gate getMaster] getName]]} {
+    utl::error FLW 978 "$name is clocked by [$bank_gate getName], not by its bank's gate."
+  }
+  set stem [string map {/ _ \$ _} [lindex [split $name \$] 0]]
+  set gate [odb::dbInst_create $block [$bank_gate getMaster] u_cg_status_${stem}]
+  set gated [odb::dbNet_create $block u_cg_status_${stem}_clk]
+  $gated setSigType CLOCK
+  [$gate findITerm CLK] connect $status_net
+  [$gate findITerm ENA] connect [[$bank_gate findITerm ENA] getNet]
+  [$gate findITerm SE] connect [[$bank_gate findITerm SE] getNet]
+  [$gate findITerm GCLK] connect $gated
+  $register_clock disconnect
+  $register_clock connect $gated
+  set old_clock [[$bank_gate findITerm GCLK] getNet]
+  if {[string match *_copy* [$bank_gate getName]] && [llength [$old_clock getITerms]] == 1} {
+    odb::dbInst_destroy $bank_gate
+    odb::dbNet_destroy $old_clock
+  }
+  lassign [$status_driver getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "Clock: $name behind [$gate getName], clocked from [$status_net getName], one level below the mux"
+}

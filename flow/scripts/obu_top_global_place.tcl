@@ -34,3 +34,10 @@ puts "Ports: $returned port buffers returned to their pins"
 # Add the spare cells once the chains are stitched and the port buffers are
 # back at their pins
 source [file join [file dirname [info script]] spare_cells.tcl]
+
+# Buffer every wire over 300 um. Repair left reg_irq's 811 um from the east
+# strip to its pin on the west edge with one buffer, which reached the port
+# buffer at 1.14 ns against a slew limit of 0.32 ns (obu_top-30); its slew
+# estimate on the placement had passed.
+estimate_parasitics -placement
+repair_design -max_wire_length 300

@@ -43,6 +43,11 @@ odb::dbBlockage_create $block \
 # and the nets from the pins to them are kept from the flow's changes, and
 # so are the nets from the links' buffers.
 set port_buffer_cell BUFx4f_ASAP7_75t_R
+
+# The links' buffers are SLVT: at 1.000 ns the RVT buffer took 48 of the
+# 79 ps from a link's pin to its partition, and 16 links missed setup by up
+# to 12 ps (obu_top-28).
+set link_buffer_cell BUFx6f_ASAP7_75t_SL
 set core [$block getCoreArea]
 set margin [expr {round(0.5 * $dbu)}]
 proc clamp {value low high} {
@@ -73,7 +78,11 @@ foreach bterm [$block getBTerms] {
   # of its own
   if {[string match scan_out* $port]} continue
   set stem [string map {[ _ ] {}} $port]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_buffer_$stem]
+  set master $port_buffer_cell
+  if {[string match sym_* $port] && $only_partitions} {
+    set master $link_buffer_cell
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_buffer_$stem]
   # the port keeps its net, and the cells move to a new one behind the buffer
   set port_net $net
   set inner_net [odb::dbNet_create $block port_net_$stem]
