@@ -102,3 +102,20 @@ paths-selftest:
 	@echo "# no clock" > $(PATHS_SELFTEST)/no_clock_func.sdc
 	$(call paths_expect_failure,no-clock,PATHS_SDC=$(PATHS_SELFTEST)/no_clock_MODE.sdc,path_groups .*: FAIL. no timed path)
 	@echo "paths-selftest: pass, the script failed on every bad input"
+
+# Leakage that the SLVT cells cost at each level, at the typical corner as
+# sign-off's power takes it: the kit cells as laid out, and with every SLVT
+# cell on its RVT twin
+LEAKAGE_LIBS_lane_pair = $(subst _SS_,_TT_,$(PATHS_KIT_LIBS)) $(PATHS_LIB_DIR)/fakeram_256x128.lib
+LEAKAGE_LIBS_obu_top = $(subst _SS_,_TT_,$(PATHS_KIT_LIBS)) $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base/lane_pair_typ.lib
+.PHONY: vt-leakage
+vt-leakage:
+	@mkdir -p $(PATHS_BUILD)
+	@for level in lane_pair obu_top; do \
+	  $(call pnr_script,flow/scripts/vt_leakage.tcl,LEAKAGE_LEVEL=$$level \
+	    LEAKAGE_DB=$(FLOW_BUILD)/$$level/results/asap7/$$level/$(PATHS_VARIANT)/6_final.odb \
+	    LEAKAGE_LIBS="$$([ $$level = lane_pair ] && echo '$(LEAKAGE_LIBS_lane_pair)' || echo '$(LEAKAGE_LIBS_obu_top)')" \
+	    LEAKAGE_SDC=constraints/$${level}_func.sdc) < /dev/null > $(PATHS_BUILD)/vt_leakage_$$level.log 2>&1 \
+	    || { tail -5 $(PATHS_BUILD)/vt_leakage_$$level.log; echo "vt-leakage: FAIL, $$level"; exit 1; }; \
+	  grep '^vt_leakage' $(PATHS_BUILD)/vt_leakage_$$level.log || { echo "vt-leakage: FAIL, no figure for $$level"; exit 1; }; \
+	done
