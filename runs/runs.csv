@@ -48,3 +48,12 @@ obu_top-27,obu_top,signoff --record,0.036,0.000,0.011,0,0,189322
 release-1.2,lane_pair,signoff --release,0.053,0.000,0.010,0,0,16124
 release-1.2,obu_top-base,signoff --release,0.036,0.000,0.010,0,0,189322
 release-1.2,obu_top,signoff --release,0.036,0.000,0.011,0,0,189322
+lane_pair-13,lane_pair,signoff --only slack (1.000 ns baseline),0.019,0.000,0.002,,,
+obu_top-28,obu_top,signoff --only slack (1.000 ns baseline),-0.049,-0.157,0.020,,,
+lane_pair-14,lane_pair,signoff --only slack,0.023,0.000,-0.004,,,
+obu_top-29,obu_top,signoff --only slack (electrical: reg_irq slew),-0.024,-0.062,0.003,,,
+obu_top-30,obu_top,signoff --only slack (electrical: reg_irq slew),-0.031,-0.031,0.011,,,
+obu_top-31,obu_top,signoff --only slack,-0.006,-0.023,0.015,,,
+obu_top-32,obu_top,signoff --only slack,-0.012,-0.101,0.026,,,
+obu_top-33,obu_top,signoff --only slack,-0.027,-0.042,0.022,,,
+obu_top-34,obu_top,signoff --only slack,0.009,0.000,0.005,,,
