@@ -52,18 +52,21 @@ $clock_pin disconnect
 $clock_pin connect $net
 puts "Clock: pair_reset clocked from [$net getName], two levels below the mux, driven by [[[$net getFirstOutput] getInst] getName]"
 
-# Clock the BIST status registers one buffer level below the core clock mux,
-# each through a copy of its bank's gate. They stand 700 um from their pins
-# on the south edge, and at 1.000 ns bist_done missed its 440 ps output
-# budget by 31 ps behind the gate's copy at its leaf (obu_top-30). A
-# register beside its pins would have moved the 700 um onto the enable and
-# data of the BIST controller and a clock branch of its own across the die.
-# The copies stand beside the buffer that drives them: beside bist_fail's
-# register in the south strip, the gate's wire on that buffer's net made
-# every register behind it 20 ps later (obu_top-31, obu_top-32).
-set status_net [lindex $nets end-1]
+# Clock bist_done two buffer levels below the core clock mux, through a copy
+# of its bank's gate beside the buffer that drives that level. It stands
+# beside the mux, 700 um from its pin on the south edge, and at 1.000 ns it
+# missed its 440 ps output budget by 31 ps behind the gate's copy at its
+# leaf (obu_top-30). One level below the mux it passed by 66 ps, but its
+# clock came 80 ps ahead of the mean of the port registers, over the 50 ps
+# that sign-off allows (obu_top-35). A register beside its pin would have
+# moved the 700 um onto the enable and data of the BIST controller and a
+# clock branch of its own across the die. A gate beside the register, where
+# bist_fail's stood in the south strip, made every register behind the
+# driving buffer 20 ps later (obu_top-31, obu_top-32); bist_fail keeps its
+# leaf and passed by 46 ps there (obu_top-29).
+set status_net [lindex $nets end-2]
 set status_driver [[$status_net getFirstOutput] getInst]
-foreach name {u_bist/done$_SDFFE_PP0P_ u_bist/fail$_SDFFE_PP0P_} {
+foreach name {u_bist/done$_SDFFE_PP0P_} {
   set register [$block findInst $name]
   if {$register eq "NULL"} {
     utl::error FLW 977 "The BIST status register $name was not found."
@@ -91,5 +94,5 @@ foreach name {u_bist/done$_SDFFE_PP0P_ u_bist/fail$_SDFFE_PP0P_} {
   lassign [$status_driver getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  puts "Clock: $name behind [$gate getName], clocked from [$status_net getName], one level below the mux"
+  puts "Clock: $name behind [$gate getName], clocked from [$status_net getName], two levels below the mux"
 }
