@@ -32,8 +32,10 @@ fails on any error.
      - LEF abstract: signal pins, the top's VDD and VSS bump pins on M9, and
        obstructions over every layer that the level routes on
    * - ``lib/``
-     - Liberty timing models at the slow, fast and typical corners; the top's
-       model times the eight partitions through their own models
+     - Liberty timing models in ``func`` and ``shift`` mode at the slow, fast
+       and typical corners, named ``LEVEL_MODE_CORNER.lib``, and the top's
+       port slack against its layout in each mode (``port_slack_MODE.txt``).
+       The top's models time the eight partitions through their own views.
    * - ``netlist/``
      - final netlist without supply pins, and with them (``_pwr``)
    * - ``spef/``

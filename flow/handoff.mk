@@ -19,6 +19,7 @@ VIEWS_MODES = func shift bist
 HANDOFF_MODES ?= $(VIEWS_MODES)
 HANDOFF_CORNERS ?= slow fast
 HANDOFF_LIB_CORNERS = slow fast typ
+HANDOFF_LIB_MODES = func shift
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_STA ?= sta
 views_sta = env $(2) $(HANDOFF_STA) -no_init -exit -threads $(THREADS) $(1)
@@ -50,16 +51,23 @@ views_session = mkdir -p $(dir $(2)); echo "$(1): running, log in $(2)"; \
 
 VIEWS_STA_FAULTS = ^(Warning|Error)
 
-# The top's timing models are written in func mode, which holds the shift
-# phase generator clear, so shift_phase has no timing group in them; the
-# model check makes sure that no other output goes untimed
-VIEWS_EXPECTED_obu_top = $(call handoff_pnr_untimed,shift_phase\[[01]\],obu_top)
+# The top's func models give shift_phase no timing group, since func mode
+# holds the shift phase generator clear. The model check makes sure that no
+# other output goes untimed.
+VIEWS_EXPECTED_obu_top_func = $(call handoff_pnr_untimed,shift_phase\[[01]\],obu_top)
 
 # Fail where a view is missing, naming it
 # $(call views_require,FILES)
 views_require = @for file in $(1); do \
   [ -s $$file ] || { echo "handoff: FAIL, missing view $$file"; exit 1; }; \
 done
+
+# The partition's model that times the top in a mode. The hand-off has no
+# bist model, so the top's bist constraints are read on the partition's
+# view from its layout, which the top's sign-off also reads.
+# $(call views_pair_model,MODE,CORNER)
+views_pair_model = $(if $(filter $(HANDOFF_LIB_MODES),$(1)),$(HANDOFF_LIBS_lane_pair)/lane_pair_$(1)_$(2).lib,\
+  $(HANDOFF_PAIR_VIEWS)/lane_pair_$(2).lib)
 
 # Rules of one level
 # $(call handoff_rules,LEVEL)
@@ -111,7 +119,9 @@ $$(foreach mode,$(VIEWS_MODES),$$(VIEWS_OUT_$(1))/sdc/$(1)_$$(mode).sdc): \
 VIEWS_$(1) = $$(VIEWS_OUT_$(1))/gds/$(1).gds $$(VIEWS_OUT_$(1))/lef/$(1).lef $$(VIEWS_OUT_$(1))/netlist/$(1).v \
   $$(VIEWS_ROUTER_$(1)) $$(foreach mode,$(VIEWS_MODES),$$(VIEWS_OUT_$(1))/sdc/$(1)_$$(mode).sdc)
 HANDOFF_LIBS_$(1) ?= $$(VIEWS_OUT_$(1))/lib
-VIEWS_LIBS_$(1) = $$(foreach corner,$(HANDOFF_LIB_CORNERS),$$(HANDOFF_LIBS_$(1))/$(1)_$$(corner).lib)
+VIEWS_LEFS_$(1) = $$(if $$(filter obu_top,$(1)),$(HANDOFF)/lane_pair/lef/lane_pair.lef) $$(VIEWS_OUT_$(1))/lef/$(1).lef
+VIEWS_LIBS_$(1) = $$(foreach mode,$(HANDOFF_LIB_MODES),$$(foreach corner,$(HANDOFF_LIB_CORNERS),\
+  $$(HANDOFF_LIBS_$(1))/$(1)_$$(mode)_$$(corner).lib))
 
 .PHONY: handoff-views-$(1) handoff-readback-$(1) handoff-$(1)
 handoff-views-$(1): $$(VIEWS_$(1))
@@ -136,39 +146,47 @@ handoff-read-gds-$(1):
 	$$(HANDOFF_PYTHON) flow/scripts/handoff_gds.py check $$(VIEWS_OUT_$(1))/gds/$(1).gds $(1) $$(VIEWS_FINAL_$(1))/6_final.def \
 	  $$(if $$(filter obu_top,$(1)),lane_pair) fakeram_256x128
 
-# Abstracts, the netlist with supplies and the slow timing model, where it
-# is built yet, in the router, then the abstract against the routed level
+# Abstracts, the netlist with supplies and the slow func model, where it is
+# built yet, in the router, then the abstracts with each other mode's slow
+# model, and the abstract against the routed level. The router warns of a
+# cell that two libraries hold, so each mode's model has a session of its own.
 handoff-read-lef-$(1):
 	$$(call views_require,$$(VIEWS_OUT_$(1))/lef/$(1).lef $$(VIEWS_OUT_$(1))/netlist/$(1)_pwr.v \
-	  $$(if $$(filter obu_top,$(1)),$(HANDOFF)/lane_pair/lef/lane_pair.lef $$(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib))
+	  $$(if $$(filter obu_top,$(1)),$(HANDOFF)/lane_pair/lef/lane_pair.lef $$(HANDOFF_LIBS_lane_pair)/lane_pair_func_slow.lib))
 	@$$(call views_session,handoff_read $(1) abstracts,$$(VIEWS_LOGS_$(1))/read_views.log,\
 	  $$(call handoff_pnr,flow/scripts/handoff_read_views.tcl,HANDOFF_LEVEL=$(1) HANDOFF_KIT_LEFS="$(HANDOFF_KIT_LEFS)" \
-	  HANDOFF_VIEW_LEFS="$$(if $$(filter obu_top,$(1)),$(HANDOFF)/lane_pair/lef/lane_pair.lef) $$(VIEWS_OUT_$(1))/lef/$(1).lef" \
-	  HANDOFF_KIT_LIBS="$$(HANDOFF_KIT_LIBS_slow)" \
-	  HANDOFF_BLOCK_LIBS="$$(if $$(filter obu_top,$(1)),$$(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib)" \
-	  HANDOFF_NETLIST=$$(VIEWS_OUT_$(1))/netlist/$(1)_pwr.v HANDOFF_VIEW_LIBS="$$(wildcard $$(HANDOFF_LIBS_$(1))/$(1)_slow.lib)"),$(HANDOFF_PNR_FAULTS),$(VIEWS_EXPECTED_$(1)))
+	  HANDOFF_VIEW_LEFS="$$(VIEWS_LEFS_$(1))" HANDOFF_KIT_LIBS="$$(HANDOFF_KIT_LIBS_slow)" \
+	  HANDOFF_BLOCK_LIBS="$$(if $$(filter obu_top,$(1)),$$(HANDOFF_LIBS_lane_pair)/lane_pair_func_slow.lib)" \
+	  HANDOFF_NETLIST=$$(VIEWS_OUT_$(1))/netlist/$(1)_pwr.v \
+	  HANDOFF_VIEW_LIBS="$$(wildcard $$(HANDOFF_LIBS_$(1))/$(1)_func_slow.lib)"),$(HANDOFF_PNR_FAULTS),$$(VIEWS_EXPECTED_$(1)_func))
+	@$$(foreach mode,$$(filter-out func,$(HANDOFF_LIB_MODES)),\
+	  $$(call views_session,handoff_read $(1) abstracts $$(mode),$$(VIEWS_LOGS_$(1))/read_views_$$(mode).log,\
+	  $$(call handoff_pnr,flow/scripts/handoff_read_views.tcl,HANDOFF_LEVEL=$(1) HANDOFF_KIT_LEFS="$(HANDOFF_KIT_LEFS)" \
+	  HANDOFF_VIEW_LEFS="$$(VIEWS_LEFS_$(1))" \
+	  HANDOFF_VIEW_LIBS="$$(wildcard $$(HANDOFF_LIBS_$(1))/$(1)_$$(mode)_slow.lib)"),$(HANDOFF_PNR_FAULTS),$$(VIEWS_EXPECTED_$(1)_$$(mode))))
 	python3 flow/scripts/handoff_lef.py $$(VIEWS_OUT_$(1))/lef/$(1).lef $$(VIEWS_FINAL_$(1))/6_final.def $(1) \
 	  $$(if $$(filter obu_top,$(1)),--bumps)
 
 # Timing models, each alone in the router and in OpenSTA
 handoff-read-lib-$(1):
 	$$(call views_require,$$(VIEWS_LIBS_$(1)))
-	@$$(foreach library,$$(VIEWS_LIBS_$(1)),\
+	@$$(foreach mode,$(HANDOFF_LIB_MODES),$$(foreach corner,$(HANDOFF_LIB_CORNERS),\
+	  $$(foreach library,$$(HANDOFF_LIBS_$(1))/$(1)_$$(mode)_$$(corner).lib,\
 	  $$(call views_session,handoff_read $$(notdir $$(library)),$$(VIEWS_LOGS_$(1))/read_$$(notdir $$(library)).log,\
-	    $$(call handoff_pnr,flow/scripts/handoff_read_views.tcl,HANDOFF_VIEW_LIBS=$$(library)),$(HANDOFF_PNR_FAULTS),$(VIEWS_EXPECTED_$(1))) \
+	    $$(call handoff_pnr,flow/scripts/handoff_read_views.tcl,HANDOFF_VIEW_LIBS=$$(library)),$(HANDOFF_PNR_FAULTS),$$(VIEWS_EXPECTED_$(1)_$$(mode))) \
 	  $$(call views_session,handoff_sta $$(notdir $$(library)),$$(VIEWS_LOGS_$(1))/sta_$$(notdir $$(library)).log,\
-	    $$(call views_sta,flow/scripts/handoff_read_views.tcl,HANDOFF_VIEW_LIBS=$$(library)),$(VIEWS_STA_FAULTS)))
+	    $$(call views_sta,flow/scripts/handoff_read_views.tcl,HANDOFF_VIEW_LIBS=$$(library)),$(VIEWS_STA_FAULTS)))))
 
 # Netlist, constraints and parasitics in OpenSTA, every mode at each corner
 handoff-read-timing-$(1):
 	$$(call views_require,$$(VIEWS_OUT_$(1))/netlist/$(1).v $$(foreach mode,$$(HANDOFF_MODES),$$(VIEWS_OUT_$(1))/sdc/$(1)_$$(mode).sdc) \
 	  $$(foreach corner,$$(HANDOFF_CORNERS),$$(VIEWS_OUT_$(1))/spef/$(1)_$$(corner).spef \
-	  $$(if $$(filter obu_top,$(1)),$$(HANDOFF_LIBS_lane_pair)/lane_pair_$$(corner).lib)))
+	  $$(if $$(filter obu_top,$(1)),$$(foreach mode,$$(HANDOFF_MODES),$$(call views_pair_model,$$(mode),$$(corner))))))
 	@$$(foreach corner,$$(HANDOFF_CORNERS),$$(foreach mode,$$(HANDOFF_MODES),\
 	  $$(call views_session,handoff_timing $(1) $$(mode) $$(corner),$$(VIEWS_LOGS_$(1))/timing_$$(mode)_$$(corner).log,\
 	    $$(call views_sta,flow/scripts/handoff_timing.tcl,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$(corner) \
 	    HANDOFF_MODE=$$(mode) HANDOFF_KIT_LIBS="$$(HANDOFF_KIT_LIBS_$$(corner))" \
-	    HANDOFF_BLOCK_LIBS="$$(if $$(filter obu_top,$(1)),$$(HANDOFF_LIBS_lane_pair)/lane_pair_$$(corner).lib)" \
+	    HANDOFF_BLOCK_LIBS="$$(if $$(filter obu_top,$(1)),$$(call views_pair_model,$$(mode),$$(corner)))" \
 	    HANDOFF_NETLIST=$$(VIEWS_OUT_$(1))/netlist/$(1).v HANDOFF_SDC=$$(VIEWS_OUT_$(1))/sdc/$(1)_$$(mode).sdc \
 	    HANDOFF_SPEF=$$(VIEWS_OUT_$(1))/spef/$(1)_$$(corner).spef \
 	    HANDOFF_REPORT=$$(VIEWS_LOGS_$(1))/paths_$$(mode)_$$(corner).rpt),$(VIEWS_STA_FAULTS))))
@@ -261,13 +279,14 @@ handoff-selftest: handoff-views-obu_top handoff-views-lane_pair
 	$(call views_expect_failure,spef,handoff-read-timing-obu_top HANDOFF=$(VIEWS_SELFTEST)/spef \
 	  HANDOFF_WORK=$(VIEWS_SELFTEST)/spef_logs HANDOFF_MODES=func HANDOFF_CORNERS=slow,obu_top_slow.spef line [0-9]+. syntax error)
 
-	$(call views_require,$(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib)
-	@mkdir -p $(VIEWS_SELFTEST)/lib
-	@sed -E 's/pin *\( *"?bist_mode"? *\)/pin("bist_modx")/' $(HANDOFF_LIBS_lane_pair)/lane_pair_slow.lib \
-	  > $(VIEWS_SELFTEST)/lib/lane_pair_slow.lib
-	@grep -q bist_modx $(VIEWS_SELFTEST)/lib/lane_pair_slow.lib \
+	$(call views_require,$(HANDOFF_LIBS_lane_pair)/lane_pair_func_slow.lib $(HANDOFF_LIBS_lane_pair)/lane_pair_shift_slow.lib)
+	@rm -rf $(VIEWS_SELFTEST)/lib && mkdir -p $(VIEWS_SELFTEST)/lib
+	@ln -s $(abspath $(HANDOFF_LIBS_lane_pair))/lane_pair_func_slow.lib $(VIEWS_SELFTEST)/lib/
+	@sed -E 's/pin *\( *"?bist_mode"? *\)/pin("bist_modx")/' $(HANDOFF_LIBS_lane_pair)/lane_pair_shift_slow.lib \
+	  > $(VIEWS_SELFTEST)/lib/lane_pair_shift_slow.lib
+	@grep -q bist_modx $(VIEWS_SELFTEST)/lib/lane_pair_shift_slow.lib \
 	  || { echo "handoff-selftest lib: FAIL, no pin bist_mode to rename"; exit 1; }
-	@echo "handoff-selftest lib: lane_pair_slow.lib with pin bist_mode renamed bist_modx"
+	@echo "handoff-selftest lib: lane_pair_shift_slow.lib with pin bist_mode renamed bist_modx"
 	$(call views_expect_failure,lib,handoff-read-lef-lane_pair HANDOFF_LIBS_lane_pair=$(abspath $(VIEWS_SELFTEST)/lib) \
 	  HANDOFF_WORK=$(VIEWS_SELFTEST)/lib_logs,and its abstract differ. model only: bist_modx)
 

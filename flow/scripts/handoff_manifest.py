@@ -7,6 +7,15 @@ import subprocess
 import sys
 
 LEVELS = ("lane_pair", "obu_top")
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast", "typ")
+
+# Views of each level, and the top's port slack tables
+VIEWS = ["gds/{level}.gds", "lef/{level}.lef", "netlist/{level}.v", "netlist/{level}_pwr.v",
+         "spef/{level}_slow.spef", "spef/{level}_fast.spef",
+         "sdc/{level}_func.sdc", "sdc/{level}_shift.sdc", "sdc/{level}_bist.sdc"]
+VIEWS += ["lib/{level}_%s_%s.lib" % (mode, corner) for mode in MODES for corner in CORNERS]
+TOP_VIEWS = ["lib/port_slack_%s.txt" % mode for mode in MODES]
 
 # Lines of a SPEF file that differ between two writes of one extraction
 STAMPS = (b"*DATE", b"*VERSION", b"*PROGRAM", b"*VENDOR")
@@ -15,6 +24,29 @@ STAMPS = (b"*DATE", b"*VERSION", b"*PROGRAM", b"*VENDOR")
 def spef_body(path):
     with open(path, "rb") as spef:
         return hashlib.sha256(b"".join(line for line in spef if not line.startswith(STAMPS))).hexdigest()
+
+
+def check_views(folder):
+    """Every view must be there, and no timing model of another name, such as
+    one of an earlier release left in the folder."""
+    missing, stale = [], []
+    for level in LEVELS:
+        expected = [os.path.join(level, view.format(level=level))
+                    for view in VIEWS + (TOP_VIEWS if level == "obu_top" else [])]
+        missing += [path for path in expected if not os.path.isfile(os.path.join(folder, path))]
+        models = os.path.join(folder, level, "lib")
+        for name in sorted(os.listdir(models)) if os.path.isdir(models) else []:
+            path = os.path.join(level, "lib", name)
+            if name.endswith(".lib") and path not in expected:
+                stale.append(path)
+    for path in missing:
+        print("handoff_manifest: FAIL, missing view %s" % path)
+    for path in stale:
+        print("handoff_manifest: FAIL, %s is no view of this release; remove it" % path)
+    if missing or stale:
+        sys.exit(1)
+    print("handoff_manifest: every view of both levels present, %d timing models"
+          % (len(LEVELS) * len(MODES) * len(CORNERS)))
 
 
 def readme(folder):
@@ -41,6 +73,14 @@ def readme(folder):
         "among them. LEVEL.v leaves out the cells without logic.",
         "Port delays in sdc/ count from the clock arrival at the named reference register "
         "(-reference_pin), as in the sign-off constraints.",
+        "The timing models in lib/ are named LEVEL_MODE_CORNER.lib, for func and shift mode at the slow, "
+        "fast and typical corners. Each was written from its mode's constraints without the driving cells.",
+        "In shift mode the partition's models time every port against shift_clk. The top's shift phases "
+        "shift_clk0 to shift_clk3 are generated inside it, so its shift models relate every register arc "
+        "to test_clk. Clock test_clk with the phases' waveform (4 ns, 500 ps high) and count each port's "
+        "budget from the reference arrival of its own phase, as obu_top/lib/port_slack_shift.txt was made.",
+        "No model is written in bist mode. Time bist mode flat, from both levels' netlists and SPEF "
+        "and the bist SDC.",
     ]
     with open(os.path.join(folder, "README"), "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -57,6 +97,7 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: handoff_manifest.py HANDOFF_FOLDER")
     folder = sys.argv[1]
+    check_views(folder)
     readme(folder)
 
     # A file whose content the last manifest lists keeps the commit it was

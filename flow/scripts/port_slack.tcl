@@ -140,21 +140,41 @@ lappend interfaces \
   "test and BIST controls" {test_mode scan_en bist_mode} {bist_done bist_fail} \
   "scan" {scan_in*} {scan_out* shift_phase*}
 
-# Worst slack of paths from the ports' first loads, or to the ports
+# Worst slack of paths from the ports' first loads, or to the ports, and
+# that path's credit for the clock path that its launch and capture share
 proc worst {pins extreme} {
+  # The report runs in a scope of its own and its errors are returned, not
+  # raised, so the command is passed whole and its result checked.
+  set error [with_output_to_variable report [list report_checks -through $pins -path_delay $extreme \
+    -group_path_count 1 -endpoint_path_count 1 -digits 3]]
+  if {$error ne ""} {
+    fail "cannot report the paths through [llength $pins] pins: $error"
+  }
   set worst ""
-  foreach path [find_timing_paths -through $pins -path_delay $extreme -group_path_count 1 -endpoint_path_count 1] {
-    set slack [expr {[$path slack] * 1e12}]
-    if {abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+  set shared 0
+  foreach path [lrange [split [string map {Startpoint: \x01} $report] \x01] 1 end] {
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $path -> slack]} {
+      fail "cannot read the slack of a path through [llength $pins] pins"
+    }
+    set credit 0
+    regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $path -> credit
+    if {$worst eq "" || $slack < $worst} {
       set worst $slack
+      set shared [expr {abs($credit)}]
     }
   }
-  return $worst
+  return [list $worst $shared]
 }
 
 set extreme [expr {$corner eq "slow" ? "max" : "min"}]
 set check [expr {$extreme eq "max" ? "setup" : "hold"}]
+
+# Write each worst slack, and the same path's slack without the credit for
+# the clock path that launch and capture share. The model holds no shared
+# path, so it is compared with the second figure. In shift mode the credit
+# reaches about 20 ps, for the path from test_clk through the phase gates.
 set channel [open $out w]
+set timed 0
 foreach {name inputs outputs} $interfaces {
   foreach direction {input output} ports [list $inputs $outputs] {
     if {![llength $ports]} continue
@@ -175,11 +195,15 @@ foreach {name inputs outputs} $interfaces {
     } else {
       set pins $found
     }
-    set slack [expr {[llength $pins] ? [worst $pins $extreme] : ""}]
-    set shown [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
-    puts $channel [join [list $name $direction $check $corner $shown] \t]
-    puts [format "  %-24s %-6s %-5s %8s ps" $name $direction $check $shown]
+    lassign [expr {[llength $pins] ? [worst $pins $extreme] : {{} 0}}] slack shared
+    set shown [expr {$slack eq "" ? {- -} : [list [format %.1f $slack] [format %.1f [expr {$slack - $shared}]]]}]
+    incr timed [expr {$slack ne ""}]
+    puts $channel [join [list $name $direction $check $corner {*}$shown] \t]
+    puts [format "  %-24s %-6s %-5s %8s ps, %8s ps without the shared clock path" $name $direction $check {*}$shown]
   }
 }
 close $channel
-puts "$label: pass, slacks in $out"
+if {!$timed} {
+  fail "no path is timed through any interface"
+}
+puts "$label: pass, $timed interfaces timed, slacks in $out"
