@@ -858,8 +858,8 @@ project's own checks leave spare cells out by name and print how many.
 
 The procedure of a functional ECO on the top is as follows.
 
-#. The change is written as a patch at the base netlist's own pins
-   (``eco/tu_open.patch``): new flip-flops, new gates, and existing
+#. The change is written as a patch at the base netlist's own pins (in
+   release 1.2, ``eco/tu_open.patch`` at commit aecc186): new flip-flops, new gates, and existing
    input pins moved onto new nets. A source is named by a pin of a base
    instance, whose name synthesis gave and the layout kept. The patch is
    counted by kind before any layout work.

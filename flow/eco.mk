@@ -2,8 +2,8 @@
 # equal to the current RTL before any layout work
 
 # The base is the top's own synthesized netlist, which the routed base layout
-# is made from. Release 1.2's base and patch stay usable on the command line:
-#   make eco-proof ECO_BASE_NETLIST=flow/base/obu_top.v.gz ECO_PATCH=eco/tu_open.patch
+# is made from. Another base and patch can be given on the command line, as
+# ECO_BASE_NETLIST and ECO_PATCH.
 ECO_BASE_NETLIST ?= $(FLOW_BUILD)/obu_top/synth/obu_top.v
 ECO_PATCH ?= eco/none.patch
 ECO_PROOF = $(FLOW_BUILD)/obu_top/eco_proof
