@@ -216,6 +216,23 @@ check-scan-chains:
 	  $(call checks_pnr,checks/chain_clocks.tcl,CHECK_LIBS="$(CHECKS_LIBS_slow)" CHECK_PAIR_NETLIST=$(CHECKS_PAIR_NETLIST) \
 	  CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_SDC=$(subst MODE,shift,$(FLAT_SDC)) CHECK_CELLS=$(CHAIN_BUILD)/cells.txt)
 
+# The partitions' scan outputs on core_clk, bounded by the constraints to
+# one shift period in func and bist mode: every load behind them must be a
+# scan input that the mode's case analysis deselects
+SCAN_EXCEPTION_MODES ?= func bist
+.PHONY: check-scan-exceptions
+check-scan-exceptions:
+	$(call require,$(CHECKS_TOP_NETLIST) $(CHECKS_PAIR_RESULTS)/lane_pair_slow.lib)
+	@failed=""; \
+	for mode in $(SCAN_EXCEPTION_MODES); do \
+	  checks/run_session.sh "scan_exceptions $$mode" $(CHECKS_BUILD)/scan_exceptions/$$mode.log \
+	    $(call checks_pnr,checks/scan_exceptions.tcl,CHECK_MODE=$$mode CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
+	    CHECK_LIBS="$(filter-out %/fakeram_256x128.lib,$(CHECKS_LIBS_slow)) $(CHECKS_PAIR_RESULTS)/lane_pair_slow.lib" \
+	    CHECK_SDC=$(subst MODE,$$mode,$(FLAT_SDC))) || failed="$$failed $$mode"; \
+	done; \
+	[ -z "$$failed" ] || { echo "scan_exceptions: FAIL in$$failed"; exit 1; }; \
+	echo "scan_exceptions: pass"
+
 # Static IR drop of the shift workload at both levels, and the maps of both
 # workloads. The sign-off command judges the functional workload and leaves
 # its voltage files, which are only drawn here. The limits are the shares
@@ -353,7 +370,8 @@ check-utilization:
 
 # Every check, run to the end whatever fails on the way. The first group
 # reads only the layouts, the second the sign-off runs' parasitics and drop.
-OWN_CHECKS_LAYOUT = check-shift-sim check-reset-sim check-bist-sim check-vt-mix check-scan-chains check-utilization
+OWN_CHECKS_LAYOUT = check-shift-sim check-reset-sim check-bist-sim check-vt-mix check-scan-chains check-utilization \
+  check-scan-exceptions
 OWN_CHECKS_SIGNOFF = check-flat-timing check-clock-tree check-ir-drop
 OWN_CHECK_TARGETS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
 own-checks:
@@ -390,8 +408,12 @@ endef
 
 SELFTEST_TARGETS = selftest-shift selftest-reset selftest-bist selftest-flat-timing selftest-clock-tree \
   selftest-vt-mix selftest-scan-chains selftest-ir-drop selftest-utilization selftest-drop-cells \
-  selftest-drop-pins
+  selftest-drop-pins selftest-scan-exceptions
 .PHONY: $(SELFTEST_TARGETS)
+
+# Shift mode's constraints, where scan_en selects every scan input
+selftest-scan-exceptions:
+	$(call expect_failure,scan-exceptions,check-scan-exceptions SCAN_EXCEPTION_MODES=shift,whose SE is 1 in shift mode)
 
 # Chain 0's cells 100 and 200, in u_pair_0, swap places in the partition's netlist
 selftest-shift:
