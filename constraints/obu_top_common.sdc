@@ -165,6 +165,14 @@ if {$mode in {func bist}} {
   # check.
   set_max_delay 4000 -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]
+
+  # The partitions' scan outputs reach only the scan inputs of the top's
+  # chain flops, which scan_en deselects in these modes, so they are bounded
+  # the same way (make check-scan-exceptions). On core_clk such a hop ran
+  # through 25 buffers from u_pair_1 to the register file and missed setup
+  # by 25 ps (obu_top-37).
+  set_max_delay 4000 -through [get_pins u_pair_*/scan_out*]
+  set_false_path -hold -through [get_pins u_pair_*/scan_out*]
 }
 
 if {$mode in {shift flow}} {
@@ -211,6 +219,11 @@ if {$mode eq "flow"} {
   # out of the flow's reach after global routing at 1.000 ns, and the
   # repair, which goes by the worst end, stopped early and left the
   # resolver 49 ps short (obu_top-28).
+
+  # The partitions' scan outputs into the top's chain flops, bounded on
+  # core_clk as in the functional modes
+  set_max_delay 4000 -from [get_clocks core_clk] -through [get_pins u_pair_*/scan_out*]
+  set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_pair_*/scan_out*]
 
   # The scan outputs carry the last flop of each chain in functional and
   # BIST mode too, against core_clk with the test pins' budget there.

@@ -44,9 +44,12 @@ odb::dbBlockage_create $block \
 # so are the nets from the links' buffers.
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 
-# The links' buffers are SLVT: at 1.000 ns the RVT buffer took 48 of the
-# 79 ps from a link's pin to its partition, and 16 links missed setup by up
-# to 12 ps (obu_top-28).
+# The south row's links are reached over the north row, and their buffers
+# are SLVT: at 1.000 ns the RVT buffer took 48 of the 79 ps from a link's
+# pin to its partition there, and 16 links missed setup by up to 12 ps
+# (obu_top-28). The north row's links are short, and with SLVT buffers they
+# missed hold by 3.6 ps (obu_top-38). Neither can be repaired, since the
+# link nets are kept from the flow's changes.
 set link_buffer_cell BUFx6f_ASAP7_75t_SL
 set core [$block getCoreArea]
 set margin [expr {round(0.5 * $dbu)}]
@@ -79,7 +82,8 @@ foreach bterm [$block getBTerms] {
   if {[string match scan_out* $port]} continue
   set stem [string map {[ _ ] {}} $port]
   set master $port_buffer_cell
-  if {[string match sym_* $port] && $only_partitions} {
+  if {[string match sym_* $port] && $only_partitions
+      && [regexp {^u_pair_[4-7]$} [[[lindex $iterms 0] getInst] getName]]} {
     set master $link_buffer_cell
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] port_buffer_$stem]

@@ -40,13 +40,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.456 0.456}
 
 # Partitions: M7 straps of their own over each partition, which take the
-# place of the core grid's there, reach its M6 supply pins. The analysis
-# draws a partition's current at the middle of each supply pin, 78.84 um
-# from its west edge, and with the core grid's straps up to 5 um away the
-# pins' own M6 carried it there with 1.9% of drop (obu_top-17). A VSS and a
-# VDD strap now stand 0.6 um either side of that middle, and pairs repeat
-# every 5.4 um, all at least 1.1 um clear of the partition's edges.
+# place of the core grid's there, reach its M6 supply pins. The sign-off
+# command draws a partition's current at the middle of each supply pin,
+# 78.84 um from its west edge, and with the core grid's straps up to 5 um
+# away the pins' own M6 carried it there with 1.9% of drop (obu_top-17). A
+# VSS and a VDD strap stand 0.6 um either side of that middle, and pairs
+# repeat every 5.4 um, at least 2.3 um clear of the partition's edges. With
+# the pairs 1.2 um further west the VSS strap stood 1.8 um from the middle,
+# and the command read 2.01% on VSS at 1.000 ns (obu_top-36).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lane_pair -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.656 -pitch 5.4 -offset 1.44
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.656 -pitch 5.4 -offset 2.64
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
