@@ -57,3 +57,6 @@ obu_top-31,obu_top,signoff --only slack,-0.006,-0.023,0.015,,,
 obu_top-32,obu_top,signoff --only slack,-0.012,-0.101,0.026,,,
 obu_top-33,obu_top,signoff --only slack,-0.027,-0.042,0.022,,,
 obu_top-34,obu_top,signoff --only slack,0.009,0.000,0.005,,,
+obu_top-35,obu_top,signoff --record (clocks: bist_done port skew 79.7 ps; bist_fail clock slew),0.009,0.000,0.005,0,0,189322
+lane_pair-13,lane_pair,signoff --record (rebuilt in obu_top-35),0.019,0.000,0.002,0,0,16124
+obu_top-36,obu_top,signoff --record --only slack clocks electrical power ir,0.035,0.000,0.005,,,189322

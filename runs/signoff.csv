@@ -1,39 +1,39 @@
 name,figure,value
-lane_pair,bench_all_open_end_ns,1488.07
-lane_pair,bench_all_open_start_ns,567.054
+lane_pair,bench_all_open_end_ns,1346.5
+lane_pair,bench_all_open_start_ns,517.5
 lane_pair,bench_group_latency_max_cycles,24
-lane_pair,bench_run_symbols_per_ns,4.2677
-lane_pair,bench_symbols_per_ns,7.2229
-lane_pair,cell_area_um2,2745.06
+lane_pair,bench_run_symbols_per_ns,4.7414
+lane_pair,bench_symbols_per_ns,8.0247
+lane_pair,cell_area_um2,2742.44
 lane_pair,core_area_um2,16124.3
 lane_pair,die_area_um2,16688.9
 lane_pair,excepted_endpoints,0
 lane_pair,exceptions,9
-lane_pair,hold_slack_ns,0.009542
-lane_pair,period_ns,1.111
-lane_pair,power_mw,20.9682
-lane_pair,setup_slack_ns,0.052884
-lane_pair,synth_cells,15443
-lane_pair,timed_endpoints,19559
-lane_pair,wire_length_um,204770
-obu_top,bench_all_open_end_ns,1488.07
-obu_top,bench_all_open_start_ns,567.054
+lane_pair,hold_slack_ns,0.001926
+lane_pair,period_ns,1
+lane_pair,power_mw,21.7999
+lane_pair,setup_slack_ns,0.019344
+lane_pair,synth_cells,15658
+lane_pair,timed_endpoints,19551
+lane_pair,wire_length_um,211537
+obu_top,bench_all_open_end_ns,1346.5
+obu_top,bench_all_open_start_ns,517.5
 obu_top,bench_group_latency_max_cycles,24
-obu_top,bench_run_symbols_per_ns,4.2677
-obu_top,bench_symbols_per_ns,7.2229
-obu_top,cell_area_um2,4898.34
+obu_top,bench_run_symbols_per_ns,4.7414
+obu_top,bench_symbols_per_ns,8.0247
+obu_top,cell_area_um2,4801.6
 obu_top,core_area_um2,189322
 obu_top,die_area_um2,193608
-obu_top,excepted_endpoints,1752
-obu_top,exceptions,21
-obu_top,hold_slack_ns,0.010917
-obu_top,max_delays_ns,16.222
-obu_top,period_ns,1.111
-obu_top,power_mw,175.315
-obu_top,setup_slack_ns,0.036065
-obu_top,synth_cells,16983
-obu_top,timed_endpoints,41424
-obu_top,wire_length_um,395561
+obu_top,excepted_endpoints,1800
+obu_top,exceptions,23
+obu_top,hold_slack_ns,0.011769
+obu_top,max_delays_ns,16
+obu_top,period_ns,1
+obu_top,power_mw,182.216
+obu_top,setup_slack_ns,0.020886
+obu_top,synth_cells,16963
+obu_top,timed_endpoints,40812
+obu_top,wire_length_um,394038
 obu_top-base,bench_group_latency_max_cycles,24
 obu_top-base,bench_run_symbols_per_ns,4.2677
 obu_top-base,bench_symbols_per_ns,7.2229
