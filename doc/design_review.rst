@@ -436,8 +436,11 @@ Speed grade of 1.0 GHz (release 1.3)
 
 The plan of release 1.3, which closes ``core_clk`` at 1.000 ns, was reviewed
 by working cases through it (S1 to S5 of this section). Runs named below are
-the top-level testbench's. The specification's "Speed grades" gives the
-budgets and rules that the fixes refer to.
+the top-level testbench's, which the sign-off command runs on the RTL (its
+``bench`` check) and on the final netlist (``gatesim``) in the release run
+release-1.3. The specification's "Speed grades" gives the budgets and rules
+that the fixes refer to. Release 1.3 closed without a change of the RTL, so
+the rows below are the only findings.
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +483,12 @@ budgets and rules that the fixes refer to.
      - serious
      - The project's own drop script spreads each partition's current over its supply pins as the partition's own
        current map gives it, and the top is judged at those pins against 1.8%. If it is over, the M7 and M8 straps
-       over the array are made denser. The one-node figure stays a tool item that cites the command's current
-       file.
-     - The drop run of release 1.3 on the specification's basis.
+       over the array are made denser. The command's current file showed each partition's current drawn at the
+       middle of each of its supply pins, not at one node, so its figure is no tool item: the top's M7 strap pairs
+       over the partitions moved so that each net's strap stands 0.6 um from that middle (runs obu_top-37 to
+       obu_top-39).
+     - ``make drop`` in release-1.3: at the partitions' pins 0.358% VDD and 0.319% VSS; the sign-off command
+       1.67% VSS (2.01% before the straps moved).
    * - S4
      - A fallback grade at a longer period fails its own throughput goal. The testbench's rate is fixed per cycle,
        8.025/P symbols/ns at period P, so the goal of 8.0 fails for any period over 1.003 ns.

@@ -1,14 +1,15 @@
 Luzon-OBU release notes
 =======================
 
-Release 1.3 (in work)
----------------------
+Release 1.3
+-----------
 
 Release 1.3 is the design of release 1.2 closed at a ``core_clk`` period of
 1.000 ns (1.0 GHz) in func and bist mode. With each of the sixteen lanes
-taking one symbol in two cycles, that is 8.0 symbols/ns sustained, where
-release 1.2 gives 7.2 symbols/ns at 1.111 ns. The release is in work, and its
-figures will be added from its run records.
+taking one symbol in two cycles, the testbench's workload runs at
+8.0247 symbols/ns while tiles are open, where release 1.2 gives
+7.2229 symbols/ns at 1.111 ns. The RTL is that of release 1.2 (commit
+871e365); no RTL change was needed.
 
 Changes that integration sees:
 
@@ -17,8 +18,9 @@ Changes that integration sees:
   those of release 1.2.
 - The hand-off's timing models are written in func and in shift mode, so the
   scan ports are modelled in shift as well.
-- The flops of the temporal-unit logic are on the scan chains, so scan tests
-  them.
+- The flops of the temporal-unit logic are on the scan chains (chains 9 and
+  26), so the chain definition differs from release 1.2's and scan tests them.
+- Power in the sustained workload is 182.2 mW (release 1.2: 175.3 mW).
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -33,16 +35,83 @@ other ports (600 ps before). The register port's held words must reach
 The top is synthesized from the RTL and laid out as the base variant. The
 temporal-unit logic, which release 1.2 made as an ECO of the top's layout, is
 ordinary RTL here, so its flops are placed and scan-stitched like every
-other. The ECO stage stays in the flow for the next late change, and release
-1.3 delivers the base variant.
+other. The ECO stage stays in the flow for the next late change; its proof
+and self-test run in CI on release 1.3's netlist with an empty patch.
 
-The sign-off configurations carry two new goals: a ``core_clk`` period of at
-most 1.000 ns at both levels, and a bench rate of at least 8.0 symbols/ns at
-the top.
+The partition met 1.000 ns as laid out (lane_pair-13). The top missed by
+49 ps in the resolver's adder ripples and by 12 ps on 16 links
+(obu_top-28). The changes that closed it, each justified by the paths in the
+run records obu_top-34, obu_top-36 and obu_top-39:
+
+- Threshold voltage: after global routing the flow swaps to SLVT the logic
+  of every path within 40 ps of failing (93 cells); the south row's link
+  buffers (BUFx6f) and the core clock mux are SLVT. SLVT is 7.7% of the
+  cells over every level, and costs 0.235 mW of leakage at the typical
+  corner.
+- Placement and clock: the flow times the BIST status outputs to sign-off's
+  budget instead of 100 ps tighter, since a target out of the repair's reach
+  stopped it early; ``bist_done`` is clocked two buffer levels below the core
+  clock mux through a copy of its gate (earlier clocking within the port
+  registers' 50 ps); wires over 300 um are buffered after global placement.
+- Constraints: the partitions' scan outputs into the top's chain flops are
+  bounded to one shift period on ``core_clk`` in func, bist and the flow, as
+  the scan inputs are, and ``make check-scan-exceptions`` proves that each
+  reaches only a scan input that scan_en deselects in those modes.
+- Grid: the top's M7 strap pairs over each partition moved 1.2 um east, so
+  that both nets' straps stand 0.6 um from the middle of the partition's
+  supply pins, where the sign-off command draws the partition's current. Its
+  drop on the specification's basis fell from 2.01% to 1.67% on VSS, and
+  the drop's tool item of release 1.2 is closed.
+
+Drop at 1.000 ns, both bases of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Basis
+     - Partition
+     - Top
+   * - sign-off (each SRAM's Liberty power and 1.4 mW, whole run)
+     - 0.31% at 21.8 mW (lane_pair-13)
+     - 0.71% at 182.2 mW (obu_top-39)
+   * - specification (every SRAM at 4.44 mW, while every tile is open)
+     - 0.319% VSS, 51.1 mW a partition
+     - at the partitions' supply pins 0.358% VDD and 0.319% VSS (own check); the top's own cells 0.62% VDD and 0.82% VSS; the sign-off command 1.62% VDD and 1.67% VSS at 417 mW
+
+The specification's basis counts 4.44 mW on every SRAM, the tile buffers
+included, although their Liberty power in that window is about 0.14 mW,
+nearly all leakage.
 
 Release 1.2 stays the 900 MHz grade. To rebuild it, check out aecc186 into a
 clean folder and run ``make release THREADS=8`` there with an empty build
-folder, as its release record describes.
+folder, as its release record describes. Its base netlist of the top
+(``flow/base/obu_top.v.gz``), its patch (``eco/tu_open.patch``) and the base
+layout's sign-off configuration are in that commit and have left the branch.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Timing margins are thin. Setup is +19 ps in the partition and +21 ps at the
+  top (``bist_fail``), and hold on the partition's response chain inputs is
+  +2 ps against a budget that assumes 100 ps of skew between partitions (flat
+  timing gives those hops +29 ps). Their capture registers were clocked 50 ps
+  after the port budget's reference at the fast corner and 10 ps before it at
+  the slow one (lane_pair-14).
+- The hand-off has no bist-mode timing model; the top's bist read-back uses
+  the partition's view from its layout. Four shift-mode rows of the port
+  slack comparison stand on notes in ``flow/scripts/port_slack_notes.tsv``:
+  the test and BIST outputs and the scan outputs, whose registers OpenSTA
+  leaves untimed behind gates that scan_en holds open, and a register port
+  input that the router and OpenSTA time 11 ps apart.
+- The bound on the partitions' scan outputs rests on case analysis of
+  scan_en, as the bound on the scan inputs does; the structure is checked,
+  the value of scan_en in func and bist mode is the modes' definition.
+- The router's timer makes a clock gating check on the partition's clock mux
+  from the clock that the mode holds off (-316 ps in func); the sign-off
+  command and OpenSTA make none, and the path reports leave it out.
+- Leakage is measured at the typical corner, where sign-off takes power.
+- The open items of release 1.2 below stay, but for its drop's tool item and
+  the ECO's four flops on no chain, which release 1.3 closes.
 
 Release 1.2
 -----------

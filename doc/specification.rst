@@ -1094,7 +1094,11 @@ cap of 28%. The leakage that SLVT costs is measured at both levels. More SLVT
 makes hold at the fast corner harder, and hold is fixed with delay cells and
 sizing, not with slower clocks.
 
-Measured figures: see the run records.
+Release 1.3 uses SLVT on the logic of every path within 40 ps of failing
+after global routing, on the south row's link buffers and on the top's core
+clock mux. SLVT is 7.7% of the cells over every level, and costs 0.020 mW of
+leakage in a partition and 0.075 mW at the top at the typical corner
+(``make vt-leakage``, run obu_top-34).
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1123,13 +1127,18 @@ workload, so the sum at 1.25 times the power stays within 3%. The top's share
 covers the drop from the bumps to the partitions' supply pins. It is measured
 by the project's own drop script, with each partition's current spread over
 its supply pins as the partition's own current map gives it, and judged at
-those pins against 1.8%. The sign-off command's drop check draws each
-partition's current at one node at its centre, and that figure is listed as a
-tool item. If the top is over its share, its M7 and M8 straps over the array
-are made denser, keeping the M7 signal tracks that the south row's links
-need. The shift workload does not change.
+those pins against 1.8% (``make check-drop-pins``). The sign-off command's
+drop check reports each partition as one terminal at its centre, but draws
+the partition's current at the middle of each of its supply pins, so the
+pins' own M6 between that middle and the top's M7 straps counts in its
+figure. The top's M7 strap pairs over each partition therefore stand with
+each net's strap 0.6 um from that middle. The shift workload does not
+change.
 
-Measured figures: see the run records.
+At 1.000 ns a partition draws 51.1 mW on the specification's basis and drops
+0.319%. The top drops 0.358% on VDD and 0.319% on VSS at the partitions'
+pins, and the sign-off command's figure is 1.67% on VSS at 417 mW (runs
+obu_top-38 and obu_top-39).
 
 Scan in release 1.3
 ~~~~~~~~~~~~~~~~~~~

@@ -60,3 +60,6 @@ obu_top-34,obu_top,signoff --only slack,0.009,0.000,0.005,,,
 obu_top-35,obu_top,signoff --record (clocks: bist_done port skew 79.7 ps; bist_fail clock slew),0.009,0.000,0.005,0,0,189322
 lane_pair-13,lane_pair,signoff --record (rebuilt in obu_top-35),0.019,0.000,0.002,0,0,16124
 obu_top-36,obu_top,signoff --record --only slack clocks electrical power ir,0.035,0.000,0.005,,,189322
+obu_top-37,obu_top,signoff --only slack,-0.025,-0.025,0.002,,,
+obu_top-38,obu_top,signoff --record --only slack clocks electrical power ir,0.047,0.000,-0.004,,,
+obu_top-39,obu_top,signoff --record --only slack clocks electrical power ir exceptions routing placement,0.021,0.000,0.012,0,,189322
