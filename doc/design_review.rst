@@ -487,7 +487,7 @@ the rows below are the only findings.
        middle of each of its supply pins, not at one node, so its figure is no tool item: the top's M7 strap pairs
        over the partitions moved so that each net's strap stands 0.6 um from that middle (runs obu_top-37 to
        obu_top-39).
-     - ``make drop`` in release-1.3: at the partitions' pins 0.358% VDD and 0.319% VSS; the sign-off command
+     - ``make drop`` in release-1.3: at the partitions' pins 0.373% VDD and 0.356% VSS; the sign-off command
        1.67% VSS (2.01% before the straps moved).
    * - S4
      - A fallback grade at a longer period fails its own throughput goal. The testbench's rate is fixed per cycle,

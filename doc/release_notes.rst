@@ -76,7 +76,7 @@ Drop at 1.000 ns, both bases of release 1.2:
      - 0.71% at 182.2 mW (obu_top-39)
    * - specification (every SRAM at 4.44 mW, while every tile is open)
      - 0.319% VSS, 51.1 mW a partition
-     - at the partitions' supply pins 0.358% VDD and 0.319% VSS (own check); the top's own cells 0.62% VDD and 0.82% VSS; the sign-off command 1.62% VDD and 1.67% VSS at 417 mW
+     - at the partitions' supply pins 0.373% VDD and 0.356% VSS (own check); the top's own cells 0.58% VDD and 0.82% VSS; the sign-off command 1.62% VDD and 1.67% VSS at 417 mW (release-1.3)
 
 The specification's basis counts 4.44 mW on every SRAM, the tile buffers
 included, although their Liberty power in that window is about 0.14 mW,

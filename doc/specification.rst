@@ -1136,9 +1136,9 @@ each net's strap 0.6 um from that middle. The shift workload does not
 change.
 
 At 1.000 ns a partition draws 51.1 mW on the specification's basis and drops
-0.319%. The top drops 0.358% on VDD and 0.319% on VSS at the partitions'
-pins, and the sign-off command's figure is 1.67% on VSS at 417 mW (runs
-obu_top-38 and obu_top-39).
+0.319%. The top drops 0.373% on VDD and 0.356% on VSS at the partitions'
+pins, and the sign-off command's figure is 1.67% on VSS at 417 mW (run
+release-1.3).
 
 Scan in release 1.3
 ~~~~~~~~~~~~~~~~~~~

@@ -20,59 +20,62 @@ are in `doc/`. Every run that decided something has a record in `runs/`.
 
 ## Status
 
-**Release 1.3** is in work: closing at 1.000 ns; the figures below are release
-1.2's until release 1.3's run records replace them. Only the period of
-`core_clk` changes for integration. The top is synthesized and laid out from
-the RTL, in which the temporal-unit logic is ordinary, scan-stitched logic,
-and the ECO stage stays in the flow for a late change.
-
-**Release 1.3 runs and figures:** none recorded yet.
+**Release 1.3** is the 1.0 GHz grade: the design of release 1.2 closed at
+`core_clk` = 1.000 ns in func and bist at both levels, with the interface,
+its cycle counts and the floorplan unchanged. Only the period of `core_clk`
+changes for integration. The top is synthesized and laid out from the RTL
+(commit 871e365, unchanged since release 1.2), so the temporal-unit flops
+are ordinary flops on the scan chains. The layouts are lane_pair-13 and
+obu_top-39; the runs that closed them are recorded in `runs/` (obu_top-28,
+the baseline at 1.000 ns, to obu_top-39). Release 1.3 is commit 3efbe21;
+the commits after it change only documents and run records. From a clean
+checkout of it, with an empty build folder at eight threads, `make release`
+rebuilt both layouts byte for byte, and the sign-off command said SIGNOFF
+PASS with `--release` on the partition (29 checks) and on the top (30), with
+the goals on the period and on 8.0 symbols/ns judged and passing (run
+release-1.3).
 
 | Release | Commit | Contents | Release record |
 |---|---|---|---|
+| 1.3 | 3efbe21 | the 1.0 GHz grade, 8.0 symbols/ns | release-1.3 |
 | 1.2 | aecc186, base 4262d6d | the 900 MHz grade, with temporal units of several frames made on the top as a metal-only ECO | release-1.2 |
 | 1.1 | 4262d6d | clock gates on the 64 SRAM macros and the register banks, 176.6 mW against 311 mW | release-1.1 |
 | 1.0 | a97da7c | both levels laid out, signed off and handed off | release-1.0 |
 
 Release 1.2 stays the 900 MHz grade. To rebuild it, run `make release
 THREADS=8` in a clean checkout of aecc186 with an empty build folder, as its
-release record describes. The earlier releases build from their commits in
-the same way.
+release record describes; its base netlist and patch are in that commit.
+The earlier releases build from their commits in the same way.
 
 ## Targets and measured results
 
-Every row is a target of release 1.2 unless it names release 1.3. The
-figures are release 1.2's, from the layouts of lane_pair-12, obu_top-base-3
-(the base) and obu_top-27 (the ECO) at commit 4a3f684, which release-1.2
-rebuilt byte for byte.
+Figures of release 1.3 at 1.000 ns. Sign-off figures are the sign-off
+command's; flat timing, clock, Vt, chains, simulations and the drop at the
+partition pins are the project's own checks (`make own-checks`, `make
+drop`). The release notes give the figures of earlier releases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock period, func and bist (release 1.3) | at most 1.000 ns | open | none yet |
-| Bench rate while tiles are open (release 1.3) | at least 8.0 symbols/ns | open | none yet |
-| Power, sustained workload | at most 218 mW at the top, the SRAM addition kept at 1.4 mW an instance | 175.3 mW (release 1.1: 176.6 mW), partition 20.97 mW (21.12 mW), base 175.3 mW | obu_top-27, lane_pair-12, obu_top-base-3 (sign-off) |
-| Throughput while tiles are open | at least 7.2 symbols/ns | 7.2229 symbols/ns (whole run 4.2677) | obu_top-27 (testbench, run workload) |
-| Setup, slow corner, func and bist | no violation | partition +0.053 ns, top +0.057 ns (base +0.057 ns) | lane_pair-12, obu_top-27 |
-| Hold, fast corner, every mode | no violation | partition +0.010 ns, top +0.011 ns (base +0.010 ns) | lane_pair-12, obu_top-27 |
-| Setup, shift mode | no violation | partition +2.342 ns, top +0.036 ns (base +0.036 ns) | lane_pair-12, obu_top-27 |
-| Flat timing across both levels, every mode and corner | no violation | setup +41.0 ps slow (shift, +52.9 ps in func and bist), hold +20.9 ps fast, every clock gate enable timed in func with setup +230.5 ps slow and hold +50.7 ps fast | obu_top-27 (own flat timing script) |
-| Core clock insertion through the hierarchy | at most 600 ps from the `core_clk` pin, slow corner | 491.1 ps nominal, 530.9 ps late-derated (slow), 348.6 and 375.5 ps (fast), to the latest register or SRAM clock pin with the gates in the tree | obu_top-27 (own clock script) |
-| Top tree to the partition clock pins | at most 300 ps, 40 ps across the pins | 249.9 ps to the latest pin (266.0 ps late-derated), 15.5 ps across them (slow) | obu_top-27 (own clock script) |
-| Partition tree | at most 270 ps, 50 ps of skew | 233.5 ps, 19.4 ps of skew (slow, worst copy, SRAMs included) | obu_top-27 (own clock script) |
-| Skew through the hierarchy | at most 100 ps | 64.7 ps nominal, 71.7 ps late-derated (slow), 50.5 and 55.6 ps (fast), over every register and SRAM of both levels with the ECO's flops | obu_top-27 (own clock script) |
-| SLVT share, every level | at most 28% of cells | 5.31% of 192,593 cells, spares left out | obu_top-27 (own Vt script) |
-| Partition utilization and outline | outline of release 1.0, at most 52.5% | 48.45% at the floorplan, spares left out (87.2% after routing in sign-off's count, macros included), core 155.52 x 103.68 um | lane_pair-12 (floorplan check) |
-| Channels between partitions | at most 12 um | 10.80 to 10.90 um, die 731.70 x 264.60 um | obu_top-27 (floorplan check) |
-| Layers | partition M1 to M6, top M7, M8 and M9 supplies | met | lane_pair-12, obu_top-27 (routing check) |
-| Frozen base | base layers, pins, ports and outline kept by the ECO | 0 changes in each | obu_top-27 (sign-off's `frozen`) |
-| Static drop, functional workload, release 1.1's basis (each SRAM's Liberty power and 1.4 mW, whole run) | partition 0.6%, top 1.8% (2.4% in all), at 1.25 times the larger workload | partition 0.24% VDD, 0.22% VSS, top 0.67% VDD, 0.83% VSS | lane_pair-12, obu_top-27 |
-| Static drop, functional workload, the specification's basis (every active SRAM at 4 mW or more, while every tile is open) | the same | partition 0.244% VDD, 0.224% VSS at 46.24 mW, top at 377.5 mW with its own cells at 0.585% VDD and 0.716% VSS and the sign-off command's node at each partition at 1.48% VDD and 1.82% VSS (a tool item) | release-1.2 (`make drop` on the layouts of obu_top-27) |
-| Static drop, shift workload | the same | partition 0.215% VDD, 0.195% VSS, top 0.313% VDD, 0.260% VSS (0.392% and 0.325% at 1.25 times the power), shift power 57.4 mW | obu_top-27 (own drop script) |
-| Scan chains | 32, lengths within 5% | 32 of 842 to 844 flops, 52,628 bits compared by the shift simulation over every chain, the ECO's flops on no chain | obu_top-27 (own chain and shift scripts) |
-| Memory BIST on the final netlist | every macro passes, a stuck bit is found and named | every macro passes in 2,588 cycles, and the stuck bit of macro 46 is found and named | obu_top-27 (own BIST simulation) |
-| DRC | no rule broken beyond those a stock block breaks | no marker outside those rules | lane_pair-12, obu_top-27 |
-| LVS | every pin and port on its net | pass at both levels (wires traced to the cells' pins, no device extraction in the kit) | lane_pair-12, obu_top-27 |
-| Cells | about 207,000 and 64 macros | 140,527 over both levels in sign-off's count (partition 15,443, the top's own 16,983 from the new RTL), 192,593 after layout with spares left out | obu_top-27 (synthesis and own Vt script) |
+| Core clock period, func and bist | at most 1.000 ns at both levels | 1.000 ns, goal passed | obu_top-35, release-1.3 |
+| Bench rate while tiles are open | at least 8.0 symbols/ns | 8.0247 symbols/ns (whole run 4.7414) | obu_top-35 (testbench, run workload) |
+| Power, sustained workload | at most 218 mW at the top, the SRAM addition 1.4 mW an instance | 182.2 mW (release 1.2: 175.3 mW), partition 21.80 mW | obu_top-39, lane_pair-13 |
+| Setup, slow corner, func and bist | no violation | partition +0.019 ns, top +0.021 ns | lane_pair-13, obu_top-39 |
+| Hold, fast corner, every mode | no violation | partition +0.002 ns, top +0.012 ns | lane_pair-13, obu_top-39 |
+| Setup, shift mode | no violation | partition +2.359 ns, top +0.156 ns | lane_pair-13, obu_top-39 |
+| Flat timing across both levels, every mode and corner | no violation | setup +24.3 ps slow (func; bist +30.5, shift +197.7), hold +20.3 ps fast (shift +22.7), the chain hops' hold +25.4 ps fast; every clock gate enable timed in func, setup +171.0 ps slow, hold +73.5 ps fast | obu_top-39 (own flat timing script) |
+| Core clock insertion through the hierarchy | at most 600 ps from the `core_clk` pin, slow corner | 482.1 ps nominal, 520.1 ps late-derated (slow), 351.2 and 377.7 ps (fast), to the latest register or SRAM clock pin | obu_top-39 (own clock script) |
+| Skew through the hierarchy | at most 100 ps | 87.6 ps nominal, 95.6 ps late-derated (slow), 57.7 and 63.7 ps (fast), over every register and SRAM of both levels | obu_top-39 (own clock script) |
+| Top tree and partition tree | at most 300 ps and 270 ps, 40 ps and 50 ps of skew | top 240.8 ps to the latest partition pin, 13.3 ps across them; partition 241.7 ps, 28.6 ps (slow, worst copy) | obu_top-39 (own clock script) |
+| SLVT share, every level | at most 28% of cells (working budget 20%) | 7.68% of 193,093 cells, spares left out; SLVT costs 0.235 mW of leakage over the block at the typical corner | obu_top-39 (own Vt script), obu_top-34 (`make vt-leakage`) |
+| Partition utilization and outline | outline of release 1.0, at most 52.5% | 48.81% at the floorplan, spares left out; core 155.52 x 103.68 um | lane_pair-13 (floorplan check) |
+| Channels, pins and floorplan | as released, channels at most 12 um | unchanged, channels 10.80 to 10.90 um, die 731.70 x 264.60 um | obu_top-39 (floorplan check) |
+| Static drop, sign-off basis (each SRAM's Liberty power and 1.4 mW, whole run) | partition 0.6%, top 1.8%, at the measured power | partition 0.31%, top 0.71% | lane_pair-13, obu_top-39 |
+| Static drop, specification's basis (every SRAM at 4.44 mW, while every tile is open) | the same | partition 0.319% at 51.1 mW; top at the partitions' supply pins 0.373% VDD and 0.356% VSS, its own cells 0.583% and 0.822%, the sign-off command's figure 1.62% and 1.67% at 417 mW | release-1.3 (`make drop`) |
+| Static drop, shift workload | the same | partition 0.220% VDD, 0.224% VSS; top 0.339% VDD, 0.238% VSS | obu_top-39 (own drop script) |
+| Scan chains | 32, lengths within 5% | 32 of 842 to 844 flops (0.24% apart), the temporal-unit flops on the chains, 51,387 bits compared by the shift simulation | obu_top-39 (own chain and shift scripts) |
+| Memory BIST on the final netlist at 1.000 ns | every macro passes, a stuck bit is found and named | every macro passes in 2,588 cycles, and the stuck bit of macro 46 is found and named | obu_top-39 (own BIST simulation) |
+| DRC and LVS | no rule broken beyond those a stock block breaks; every pin on its net | pass at both levels | release-1.3 |
+| Spare cells | at least 1% in the partition, 2% at the top with a group within 40 um | partition 14 groups, 210 gates and flops (1.24% of 16,974 cells); top 38 groups, 570 gates and flops (2.92% of 19,532 cells), every cell within 30.9 um of a group | lane_pair-13, obu_top-39 (layout logs) |
 
 ## Using the repository
 
@@ -85,8 +88,9 @@ rebuilt byte for byte.
 | `make check-LEVEL`, `placed-check-LEVEL`, `equiv-LEVEL` | the floorplan and scan check, the placed design against its constraints in every mode, and the placed netlist proved equal to the RTL |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks, with independent steps side by side |
 | `make own-checks` | the project's own sign-off scripts, after a sign-off run (`make checks-selftest` runs each on a bad input, which it must refuse) |
-| `make drop` | power and drop of both levels on the specification's basis, and the top's cells by `make check-drop-cells` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back, with a manifest (`make handoff-selftest`, `handoff-liberty-selftest` and `handoff-scan-selftest` must refuse damaged views) |
+| `make drop` | power and drop of both levels on the specification's basis, the top's own cells (`make check-drop-cells`) and the top judged at the partitions' supply pins (`make check-drop-pins`) |
+| `make paths-modes-LEVEL`, `make vt-leakage` | setup paths by unit at any stage (`PATHS_STAGE`), and the leakage that the SLVT cells cost |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, with timing models in func and shift mode, each read back, with a manifest (`make handoff-selftest`, `handoff-liberty-selftest` and `handoff-scan-selftest` must refuse damaged views) |
 | `make release` | `make signoff` with the release bars (`--release`), then `make drop` and `make handoff` |
 | `make pictures` | the committed pictures of the routed top and of the drop maps |
 | `make ci` | what CI runs, one step after another |
@@ -95,7 +99,9 @@ The test command is `bash .ci/run`, which runs the steps of `make ci` three
 at a time and logs each in `build/ci/`.
 
 The ECO stage (`make eco-obu_top`) maps a patched netlist onto the spare cells
-of the routed top, and is kept for a late change. Synthesis and the layout
+of the routed top, and is kept for a late change; `make eco-proof` proves
+the patched top equal to the RTL (with the empty patch `eco/none.patch`,
+the top's own netlist), and runs in CI with its self-test. Synthesis and the layout
 stages follow content stamps of their input files (`build/stamps/`), so a
 fresh checkout over a kept build folder redoes only what changed.
 
@@ -113,17 +119,16 @@ Build results go to `build/`, which is never committed. The project needs:
 
 ## Open items
 
-These are release 1.2's, and none is a sign-off item. The release notes give
-each at length.
+None is a sign-off item; `tb/pending` is empty. The release notes give each
+at length.
 
-- The sign-off command's drop check on the specification's basis reads 1.82% on VSS at the top (limit 1.8%), a tool item in `tb/pending`.
-- The ECO's four flops are on no scan chain, so scan does not test them.
-- Mutants survive the testbench, mutant 14 of the top where its proof does not finish and four of the partition.
-- Two cases of the changed specification are not tested, a `go` lost inside a unit and a frame queued during an abort.
+- Timing margins are thin: setup +19 ps in the partition and +21 ps at the top, hold +2 ps on the partition's response chain inputs against their budget, and 95.6 ps of late-derated skew against 100.
+- Mutants survive the testbench: mutant 14 of the top where its proof does not finish, and four of the partition that no check can observe.
+- Two cases of the specification are not tested, a `go` lost inside a unit and a frame queued during an abort.
 - A clock gate's enable stuck open changes only power, so the mutant check counts such a mutant as a survivor.
 - The literal-counter reset mutant of the project's own probe is caught on 15 of 16 lanes.
 - The top's register banks span several leaves of the tree, so each of their gates has a copy for each leaf.
 - The SRAM model has a typical view only and no layout, so SRAM timing, power and drop are estimates.
-- The hand-off's timing models are written in func mode only, and the typical model is checked for its names, ports and corner order only.
+- The hand-off has no bist-mode timing model, four shift-mode rows of its port slack comparison stand on written notes, and the typical model is checked for its names, ports and corner order only.
 - The interface guide leaves some test timing unstated, as the test protocol notes.
 - The register port's registers sit in the east strip, not at the west edge.
