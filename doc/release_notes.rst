@@ -98,11 +98,13 @@ Open items of release 1.3
   after the port budget's reference at the fast corner and 10 ps before it at
   the slow one (lane_pair-14).
 - The hand-off has no bist-mode timing model; the top's bist read-back uses
-  the partition's view from its layout. Four shift-mode rows of the port
+  the partition's view from its layout. Five shift-mode rows of the port
   slack comparison stand on notes in ``flow/scripts/port_slack_notes.tsv``:
-  the test and BIST outputs and the scan outputs, whose registers OpenSTA
-  leaves untimed behind gates that scan_en holds open, and a register port
-  input that the router and OpenSTA time 11 ps apart.
+  the test and BIST outputs and the scan outputs (setup and hold), whose
+  registers OpenSTA leaves untimed behind gates that scan_en holds open, and
+  a register port input that the router and OpenSTA time 11 ps apart. The
+  scan outputs' hold row was added after release-1.3's hand-off failed on
+  it (-11.1 ps against a tolerance of 10).
 - The bound on the partitions' scan outputs rests on case analysis of
   scan_en, as the bound on the scan inputs does; the structure is checked,
   the value of scan_en in func and bist mode is the modes' definition.

@@ -63,3 +63,5 @@ obu_top-36,obu_top,signoff --record --only slack clocks electrical power ir,0.03
 obu_top-37,obu_top,signoff --only slack,-0.025,-0.025,0.002,,,
 obu_top-38,obu_top,signoff --record --only slack clocks electrical power ir,0.047,0.000,-0.004,,,
 obu_top-39,obu_top,signoff --record --only slack clocks electrical power ir exceptions routing placement,0.021,0.000,0.012,0,,189322
+release-1.3,lane_pair,signoff --release,0.019,0.000,0.002,0,0,16124
+release-1.3,obu_top,signoff --release,0.021,0.000,0.012,0,0,189322

@@ -33,7 +33,11 @@ checkout of it, with an empty build folder at eight threads, `make release`
 rebuilt both layouts byte for byte, and the sign-off command said SIGNOFF
 PASS with `--release` on the partition (29 checks) and on the top (30), with
 the goals on the period and on 8.0 symbols/ns judged and passing (run
-release-1.3).
+release-1.3). Every own check and `make drop` passed. Its `make handoff`
+built and read back every view but failed on one shift-mode row of the
+port slack comparison, whose two worst paths end at different ports for the
+cause that the row beside it already notes; commit 10f6961 adds that note,
+and `make handoff` at 10f6961 on the run's build folder passed (67 files).
 
 | Release | Commit | Contents | Release record |
 |---|---|---|---|
@@ -129,6 +133,6 @@ at length.
 - The literal-counter reset mutant of the project's own probe is caught on 15 of 16 lanes.
 - The top's register banks span several leaves of the tree, so each of their gates has a copy for each leaf.
 - The SRAM model has a typical view only and no layout, so SRAM timing, power and drop are estimates.
-- The hand-off has no bist-mode timing model, four shift-mode rows of its port slack comparison stand on written notes, and the typical model is checked for its names, ports and corner order only.
+- The hand-off has no bist-mode timing model, five shift-mode rows of its port slack comparison stand on written notes, and the typical model is checked for its names, ports and corner order only.
 - The interface guide leaves some test timing unstated, as the test protocol notes.
 - The register port's registers sit in the east strip, not at the west edge.
