@@ -219,35 +219,27 @@ of each net every 6 um. The LEF abstract gives the bump pins.
      - Static drop, top (VDD, VSS)
      - Static drop, partition
    * - functional, all sixteen lanes at full rate
-     - 175.3 mW (estimate)
-     - 0.67%, 0.83%
-     - 0.24%
-   * - functional, while every tile is open, every active SRAM at 4 mW or more
-     - 377.5 mW (estimate)
-     - 0.59%, 0.72% at the top's cells
-     - 0.24%
+     - 182.2 mW (estimate)
+     - 0.71%
+     - 0.31%
+   * - functional, while every tile is open, every SRAM at 4.44 mW
+     - 416.7 mW (estimate)
+     - 0.373%, 0.356% at the partition pins; 0.58%, 0.82% at the top's cells
+     - 0.32%
    * - shift, half the scan flops toggling
-     - 57.4 mW (estimate)
-     - 0.31%, 0.26%
+     - 57.8 mW (estimate)
+     - 0.34%, 0.24%
      - 0.22%
 
-The functional figures are the sign-off command's on the layouts of release
-1.2 (obu_top-27 and lane_pair-12), the second row that of ``make drop`` on the
-same layouts, and the shift figures the project's drop script. Release 1.1
-drew 176.6 mW with drops of 0.68% and 0.83% at the top and 0.39% in the
-partition, and release 1.0 311 mW with 1.20%, 1.48% and 0.49%. On the second
-row the sign-off command, which takes each partition's current at one node,
-reads 1.82% on VSS at ``u_pair_2``; see the release notes. The macros are clocked only when
-accessed and draw their idle 0.3 mW in shift. The drop limit of 2.4% of 0.7 V inside the block is shared: 1.8%
-from the bumps to the partition pins and 0.6% inside a partition. The chip's
-own drop to the bumps comes on top of that.
-
-At 1.000 ns the power limit in the sustained workload stays at 218 mW, and the
-faster clock alone adds about 11% to the 175.3 mW of release 1.2
-(obu_top-27). The drop
-limits and their split stay. On the specification's basis every active SRAM
-counts 4.44 mW at 1.000 ns (4 mW scaled by 1.111/1.000) and an idle one
-0.3 mW. The power and drop figures of release 1.3 are in its run records.
+The figures are those of release 1.3 at 1.000 ns (run release-1.3). The
+first row is the sign-off command's, the second that of ``make drop``, and
+the shift figures the project's drop script. On the second row the sign-off
+command's own figure is 1.62% on VDD and 1.67% on VSS. Release 1.2 drew
+175.3 mW at 900 MHz; the release notes give the figures of earlier
+releases. The macros are clocked only when accessed and draw their idle
+0.3 mW in shift. The drop limit of 2.4% of 0.7 V inside the block is
+shared: 1.8% from the bumps to the partition pins and 0.6% inside a
+partition. The chip's own drop to the bumps comes on top of that.
 
 Test
 ----
