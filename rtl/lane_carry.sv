@@ -10,13 +10,12 @@ module lane_carry (
   input  logic [7:0] push_second,
   input  logic       push_last,
   output logic [3:0] level,
-  // bytes to the packer: an optional head byte, then fill bytes
-  output logic       chunk_valid,
-  output logic       chunk_head,
-  output logic [7:0] chunk_head_byte,
-  output logic [7:0] chunk_fill_byte,
-  output logic [4:0] chunk_count,
-  output logic       chunk_final
+  // bytes to the packer: a head byte, then fill bytes
+  output logic        chunk_valid,
+  output logic [7:0]  chunk_head_byte,
+  output logic [7:0]  chunk_fill_byte,
+  output logic [13:0] chunk_count,
+  output logic        chunk_final
 );
 
   // value queue
@@ -35,21 +34,14 @@ module lane_carry (
   logic        pending_valid;
   logic [7:0]  pending_byte;
   logic [13:0] run;
-  logic [13:0] drain_left;
-  logic [7:0]  drain_byte;
-  logic        drain_final;
   logic        final_due;
 
   // release of the pending byte and its run
-  logic        draining;
   logic        release_value;
   logic        release_final;
   logic        release_any;
   logic [7:0]  release_head;
   logic [7:0]  release_fill;
-  logic        run_long;
-  logic [4:0]  release_count;
-  logic [4:0]  drain_count;
 
   assign head_entry = entries[read_pointer];
   assign head_valid = (level != 4'd0);
@@ -58,19 +50,14 @@ module lane_carry (
   assign head_byte = head_entry[7:0];
   assign plain_ff = !head_carry && (head_byte == 8'hff);
 
-  assign draining = (drain_left != 14'd0);
-
-  // a value that releases waits while the packer port is taken by a run or the tile's last release
-  assign release_final = final_due && !draining;
-  assign pop = head_valid && !(pending_valid && !plain_ff && (draining || final_due));
+  // the packer takes a whole run in one chunk, so only the tile's last release holds a value back
+  assign release_final = final_due;
+  assign pop = head_valid && !(pending_valid && !plain_ff && final_due);
   assign release_value = pop && pending_valid && !plain_ff;
   assign release_any = release_value || release_final;
 
   assign release_head = pending_byte + {7'd0, release_value & head_carry};
   assign release_fill = (release_value && head_carry) ? 8'h00 : 8'hff;
-  assign run_long = (run > 14'd15);
-  assign release_count = run_long ? 5'd16 : {1'b0, run[3:0]} + 5'd1;
-  assign drain_count = (drain_left > 14'd16) ? 5'd16 : drain_left[4:0];
 
   // queue pointers
   always_ff @(posedge clk) begin
@@ -117,45 +104,21 @@ module lane_carry (
     end
   end
 
-  // run left over after the first chunk of a release
-  always_ff @(posedge clk) begin
-    if (reset | clear) begin
-      drain_left <= 14'd0;
-    end else if (draining) begin
-      drain_left <= drain_left - {9'd0, drain_count};
-    end else if (release_any && run_long) begin
-      drain_left <= run - 14'd15;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!draining && release_any) begin
-      drain_byte <= release_fill;
-      drain_final <= release_final;
-    end
-  end
-
   // chunk register
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       chunk_valid <= 1'b0;
     end else begin
-      chunk_valid <= draining || release_any;
+      chunk_valid <= release_any;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (draining) begin
-      chunk_head <= 1'b0;
-      chunk_fill_byte <= drain_byte;
-      chunk_count <= drain_count;
-      chunk_final <= drain_final && (drain_left <= 14'd16);
-    end else if (release_any) begin
-      chunk_head <= 1'b1;
+    if (release_any) begin
       chunk_head_byte <= release_head;
       chunk_fill_byte <= release_fill;
-      chunk_count <= release_count;
-      chunk_final <= release_final && !run_long;
+      chunk_count <= run + 14'd1;
+      chunk_final <= release_final;
     end
   end
 

@@ -109,10 +109,9 @@ module tile_lane
   // carry resolver and packer
   logic [3:0]  queue_level;
   logic        chunk_valid;
-  logic        chunk_head;
   logic [7:0]  chunk_head_byte;
   logic [7:0]  chunk_fill_byte;
-  logic [4:0]  chunk_count;
+  logic [13:0] chunk_count;
   logic        chunk_final;
   logic         tile_write;
   logic [8:0]   tile_write_address;
@@ -465,7 +464,6 @@ module tile_lane
     .push_last       (output_tile_end),
     .level           (queue_level),
     .chunk_valid     (chunk_valid),
-    .chunk_head      (chunk_head),
     .chunk_head_byte (chunk_head_byte),
     .chunk_fill_byte (chunk_fill_byte),
     .chunk_count     (chunk_count),
@@ -478,7 +476,6 @@ module tile_lane
     .scan_en         (scan_en),
     .clear           (overflow_hit),
     .chunk_valid     (chunk_valid),
-    .chunk_head      (chunk_head),
     .chunk_head_byte (chunk_head_byte),
     .chunk_fill_byte (chunk_fill_byte),
     .chunk_count     (chunk_count),
