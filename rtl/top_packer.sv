@@ -616,9 +616,9 @@ module top_packer (
 
   // Each group's first byte leaves within 12 cycles of its last size report, measured while the
   // packer waits for that group with nothing of the frame left to write ahead of it. A cycle with
-  // out_ready low or a dropped frame lifts the bound.
+  // out_ready low, a dropped frame or a core reset, which discards the group, lifts the bound.
   assign group_closed = group_closing && (state == StateWaitGroup) && !frame_overflow;
-  assign group_left = (out_valid && out_ready && out_group_head) || !out_ready || frame_overflow;
+  assign group_left = (out_valid && out_ready && out_group_head) || !out_ready || frame_overflow || reset;
 
   group_latency : assert property (@(posedge clk) disable iff (reset || !checks_armed)
       $past($past(group_closed, 6), 6)
