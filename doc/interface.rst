@@ -26,7 +26,7 @@ Clocks and resets
      - Asynchronous, active-low reset of the core domain.
    * - ``reg_clk``
      - in
-     - Register port clock, 10 ns, asynchronous to ``core_clk``.
+     - Register port clock, 10 ns or longer, asynchronous to ``core_clk``.
    * - ``reg_rst_n``
      - in
      - Asynchronous, active-low reset of the register port front end.
@@ -132,7 +132,9 @@ Lane flow control
 ~~~~~~~~~~~~~~~~~
 
 A lane takes at most one word every two cycles, and codes at most one symbol,
-or one literal bit, every two cycles. With ``sym_valid`` held high, a lane
+or one literal bit, every two cycles. The lane may take the words after a
+literal before their slots come, and takes each word at the latest when the
+slots of the words before it have been coded. With ``sym_valid`` held high, a lane
 takes one symbol word every two cycles without a gap, and the tile end that
 follows the last symbol two cycles after it. An idle lane that is out of reset
 raises ``sym_ready`` in every other cycle.
@@ -342,8 +344,8 @@ controller runs March C- on all 64 macros at once: up(w0); up(r0, w1);
 up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-zero and all-one
 words. The run starts in the third ``core_clk`` cycle after ``bist_mode``
 rises. ``bist_done`` rises 2,588 cycles after ``bist_mode``, and ``bist_fail``
-shows whether any macro failed. Both stay until the third cycle
-after ``bist_mode`` falls, or until a core reset. The failing macros are in
+shows whether any macro failed. Both read low from the fourth cycle after
+``bist_mode`` falls, or after a core reset. The failing macros are in
 ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``, which hold until the next run or a core
 reset. Each run reports only the macros that fail in that run, even when no
 core reset came after an earlier failing run.
@@ -442,7 +444,8 @@ A frame has ``tiles_minus_1`` + 1 tiles, coded by lanes 0 to
 ``tiles_minus_1``, in ``groups_minus_1`` + 1 tile groups. Group 0 holds tiles
 0 to ``GROUP_END[0]``, and group ``g`` holds tiles ``GROUP_END[g-1]`` + 1 to
 ``GROUP_END[g]``. The last group must end at the last tile, ends must rise
-from group to group, and a one-tile frame has one group. ``tile_bits`` is
+from group to group, and a one-tile frame has one group. Entries past the
+last group are ignored. ``tile_bits`` is
 the frame's ``TileColsLog2 + TileRowsLog2`` (0 to 4), which sets the width of
 ``tg_start`` and ``tg_end`` in a tile-group header. ``tsb_pos`` is the bit
 position, counted from the most significant bit of payload byte 0, of the
@@ -471,13 +474,17 @@ written at once. Each tile group then leaves as soon as its own tiles have
 closed and the group before it has left. Tiles may close in any order. With
 ``out_ready`` high and everything ahead of a group in its temporal unit
 already written, the first byte of the group's OBU leaves within 12 cycles of
-the last size report of that group reaching the top.
+the last size report of that group reaching the top. A tile's size report
+reaches the top at most 20 cycles after the slot of its tile end, and one
+cycle later for each 16 bytes of runs of 0xFF bytes pending or not yet
+written at the tile end.
 
 When a tile of the frame reports an overflow, the packer stops the frame's
 output after the beat in progress and sends the abort beat. It then waits
 until every tile of the frame has closed and releases their lanes without
 reading them, and takes the next frame. ``ERROR.overflow`` and the lane's bit
-of ``overflow_lanes`` are set, and ``FRAME_COUNT`` counts a dropped frame.
+of ``overflow_lanes`` are set once every tile of the dropped frame has
+closed, and ``FRAME_COUNT`` counts the drop one cycle after ``busy`` falls.
 
 A lane may close its tile of the next frame while the packer still writes the
 current one. Its report is held until the packer takes that frame. A tile of
@@ -577,10 +584,11 @@ Core reset alone
 ``sym_ready`` and ``out_valid`` fall within eight ``core_clk`` cycles after
 ``core_rst_n`` falls, and stay low until the core has left reset. Every link
 word taken since ``core_rst_n`` fell, and every tile, frame and beat in
-progress, is discarded. A temporal unit cut by the reset has no ``out_last``.
-Registers return to their reset values, the frame queue empties, and SRAM
-contents are kept, although a row that was being adapted or loaded around
-the reset may hold either its old or its new value.
+progress, is discarded. From the fall of ``core_rst_n`` until the core has
+left reset, a link may withdraw or change its offered word. A temporal unit
+cut by the reset has no ``out_last``. Registers return to their reset values
+and the frame queue empties. The CDF rows are not specified after a core
+reset until they are loaded again.
 
 The reset also cuts a unit that a frame with ``tu_open`` has left open, even
 with ``busy`` low. The frames of that unit have left in full, no beat with

@@ -1059,8 +1059,9 @@ The cycle counts of the interface guide stay as released:
 
 - ``sym_ready`` falls within eight cycles after ``core_rst_n`` falls, and
   rises no earlier than the fourth cycle after it rises.
-- ``bist_done`` rises 2,588 cycles after ``bist_mode`` rises, and clears in
-  the third cycle after it falls.
+- ``bist_done`` rises 2,588 cycles after ``bist_mode`` rises. Both
+  ``bist_done`` and ``bist_fail`` read low from the fourth cycle after
+  ``bist_mode`` falls, or after a core reset.
 - A lane takes at most one link word in two cycles, and one in three while it
   takes row loads after a tile end.
 - The register port's acknowledge comes after the same cycles of both clocks.

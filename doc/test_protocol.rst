@@ -255,8 +255,8 @@ The BIST controller runs March C- on all 64 macros at once, at speed on
 #. Stop every clock low, lower ``bist_mode`` and ``test_mode``, and give a core
    reset before functional use. Load every CDF row again.
 
-``bist_done`` and ``bist_fail`` stay until the third ``core_clk`` cycle after
-``bist_mode`` falls, or until a core reset. The fail registers keep their
+``bist_done`` and ``bist_fail`` read low from the fourth ``core_clk`` cycle
+after ``bist_mode`` falls, or after a core reset. The fail registers keep their
 value until the next run or a core reset, so read them before that reset.
 While ``bist_mode`` is high, every ``sym_ready`` is low, and from the third
 cycle no beat leaves.
