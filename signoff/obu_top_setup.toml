@@ -56,14 +56,14 @@ reason = "the interrupt level crosses into reg_clk in a two-flop synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "outside pins, asynchronous, active low; synchronized by u_core_reset and u_reg_reset"
+modes = ["func", "bist"]
+reason = "outside pins, asynchronous, active low; synchronized by u_core_reset and u_reg_reset, which core_clk and reg_clk clock in both modes"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift", "bist"]
-reason = "in the test modes the resets are held inactive by the tester and their synchronizers shift on shift_clk0"
+modes = ["shift"]
+reason = "in shift mode the resets are held inactive by the tester and their synchronizers shift on shift_clk0"
 
 # Test controls and the BIST mode pin are static
 [[crossing]]
