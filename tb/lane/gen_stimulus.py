@@ -4,6 +4,11 @@
 import argparse
 import os
 import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+from lane import code_lane
 
 TILE_BYTES_MAX = 8192
 
@@ -357,6 +362,81 @@ def case_limits(rnd):
     return words
 
 
+def long_run(tile, context, row, size, length, carry):
+    """Hold the interval across the next byte boundary for length bytes, then leave it below or above.
+
+    Returns the index of the releasing symbol's word.
+    """
+    encoder = tile.encoder
+
+    # reach an interval that holds the boundary of the next byte to leave
+    while True:
+        shift = encoder.cnt + 16
+        boundary = ((encoder.position >> shift) + 1) << shift
+        if encoder.position < boundary < encoder.position + encoder.rng:
+            break
+        tile.symbol(context, row, size, tile.rnd.randrange(size))
+
+    # Every symbol that keeps the boundary inside its sub-interval adds one-bits, and so 0xFF bytes
+    # to the run. The run ends only once a value lies wholly on the side asked for, because near a
+    # sub-interval's edge only the values on the other side may be left.
+    start = encoder.values
+    while True:
+        inside = []
+        release = []
+        for value in range(size):
+            increment, rng = encoder.interval(row, size, value)
+            low = encoder.position + increment
+            if low < boundary < low + rng:
+                inside.append(value)
+            elif (low >= boundary) if carry else (low + rng <= boundary):
+                release.append(value)
+        if encoder.values - start > length and release:
+            tile.symbol(context, row, size, tile.rnd.choice(release))
+            return len(tile.words) - 1
+        if not inside:
+            raise RuntimeError("no value holds the byte boundary")
+        boundary <<= tile.symbol(context, row, size, inside[0])
+
+
+def longest_run(data, byte):
+    longest = 0
+    current = 0
+    for value in data:
+        current = current + 1 if value == byte else 0
+        longest = max(longest, current)
+    return longest
+
+
+def case_ff_release(rnd, runs):
+    """One tile with long runs of 0xFF bytes, each released below the boundary or by a carry, at full rate."""
+    row = uniform_row(16)
+    tile = Tile(rnd)
+    tile.load(9, row)
+    for _ in range(rnd.randrange(1, 4)):
+        tile.symbol(9, row, 16, rnd.randrange(16))
+    releases = []
+    for length, carry in runs:
+        releases.append(long_run(tile, 9, row, 16, length, carry))
+        for _ in range(rnd.randrange(2, 8)):
+            tile.symbol(9, row, 16, rnd.randrange(16))
+    tile.load(10, row)
+    for _ in range(600):
+        tile.symbol(10, row, 16, rnd.randrange(16))
+    tile.end()
+
+    # check the tile on the model before it is used
+    records = code_lane(tile.words)
+    if len(records) != 1 or records[0].overflow:
+        raise RuntimeError("the long-run tile does not close as one tile")
+    data = records[0].data
+    for length, carry in runs:
+        byte = 0x00 if carry else 0xFF
+        if longest_run(data, byte) < length:
+            raise RuntimeError(f"no run of {length} {byte:#04x} bytes in the long-run tile")
+    return tile.words, len(data), releases
+
+
 def write_case(folder, name, words, options):
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
@@ -381,6 +461,14 @@ def main():
     write_case(arguments.out, "carry", case_carry(rnd, [1, 2, 3, 5, 8, 12, 15, 16, 17, 20, 24, 31, 33, 40, 47], 0), 0)
     write_case(arguments.out, "carry_long", case_carry(rnd, [100, 300, 700], 40), STALLS_ALLOWED)
     write_case(arguments.out, "limits", case_limits(rnd), 0)
+
+    # long runs released mid-tile, with no stall allowed
+    for name, runs in (("ff_release", [(7000, False)]), ("ff_carry", [(7000, True)]),
+                       ("ff_runs", [(7000, False), (30, True), (400, True), (30, False)])):
+        words, size, releases = case_ff_release(rnd, runs)
+        print(f"gen_stimulus: {name}: runs of {', '.join(str(length) for length, _ in runs)} bytes released "
+              f"at words {', '.join(str(index) for index in releases)}, {size} bytes in the tile")
+        write_case(arguments.out, name, words, 0)
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ endif
 PYTHON ?= python3
 LANE_THREADS ?= 4
 LANE_BUILD := build/lane
-LANE_CASES := mixed hazards gaps carry carry_long limits
+LANE_CASES := mixed hazards gaps carry carry_long limits ff_release ff_carry ff_runs
 
 LANE_RTL := rtl/luzon_pkg.sv sim/fakeram_256x128.sv rtl/sram_256x128.sv rtl/lane_adapt.sv rtl/lane_coder.sv \
 	rtl/lane_carry.sv rtl/lane_packer.sv rtl/tile_lane.sv
@@ -51,7 +51,7 @@ lane-test: lane-lint lane-stimulus $(LANE_BUILD)/obj/tb_lane $(LANE_BUILD)/files
 		echo "lane-test: $$name, two-state"; \
 		if $(LANE_BUILD)/obj/tb_lane $$arguments > $$folder/two_state.log 2>&1 \
 			&& grep -q "lane tb: PASS" $$folder/two_state.log; then \
-			grep "lane tb: [0-9]* tiles\|back to back\|per cycle" $$folder/two_state.log; \
+			grep "lane tb: [0-9]* tiles\|back to back\|late symbol\|per cycle" $$folder/two_state.log; \
 		else \
 			echo "lane-test: $$name FAILED in two states, see $$folder/two_state.log"; failed=1; \
 		fi; \

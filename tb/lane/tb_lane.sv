@@ -100,6 +100,9 @@ module tb;
   int  last_symbol_cycle = -1;
   int  symbol_gaps = 0;
   int  symbol_pairs = 0;
+  int  first_gap_word = -1;
+  int  first_gap_cycles = 0;
+  int  longest_gap = 0;
   logic previous_was_symbol = 1'b0;
   logic previous_held = 1'b0;
 
@@ -135,6 +138,13 @@ module tb;
                 symbol_pairs <= symbol_pairs + 1;
                 if (cycle - last_symbol_cycle > 2 && !(rpt_valid && rpt_overflow) && cycle > overflow_cycle + 2) begin
                   symbol_gaps <= symbol_gaps + 1;
+                  if (first_gap_word < 0) begin
+                    first_gap_word <= word_index;
+                    first_gap_cycles <= cycle - last_symbol_cycle;
+                  end
+                  if (cycle - last_symbol_cycle > longest_gap) begin
+                    longest_gap <= cycle - last_symbol_cycle;
+                  end
                 end
               end
               previous_was_symbol <= 1'b1;
@@ -454,6 +464,10 @@ module tb;
     $display("lane tb: %0d tiles (%0d overflow), %0d bytes compared, %0d cycles", tile_number, overflow_tiles,
              checked_bytes, cycle);
     $display("lane tb: symbol words back to back %0d, taken later than two cycles %0d", symbol_pairs, symbol_gaps);
+    if (symbol_gaps != 0) begin
+      $display("lane tb: first late symbol word %0d, taken %0d cycles after the one before, longest wait %0d cycles",
+               first_gap_word, first_gap_cycles, longest_gap);
+    end
     if (figure_cycles > 0) begin
       $display("lane tb: symbols per cycle while %0d tiles are open %0d / %0d = %f", figure_tiles, figure_symbols,
                figure_cycles, real'(figure_symbols) / real'(figure_cycles));

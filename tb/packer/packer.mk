@@ -10,7 +10,9 @@ PACKER_RTL := rtl/luzon_pkg.sv rtl/packer_resolver.sv rtl/packer_reader.sv rtl/p
 	rtl/top_packer.sv
 PACKER_TB := tb/packer/packer_tb.sv
 PACKER_BIN := $(PACKER_BUILD)/obj/packer_tb
-PACKER_SCENARIOS := one_group groups order early drops mixed stall
+# core reset 1 to 11 cycles after a group's last size report
+PACKER_RESET_DELAYS := 1 2 3 4 5 6 7 8 9 10 11
+PACKER_SCENARIOS := one_group groups order early drops mixed stall $(addprefix core_reset_,$(PACKER_RESET_DELAYS))
 PACKER_CASES := $(notdir $(patsubst %/expect.hex,%,$(wildcard tests/cases/*/expect.hex)))
 
 # backpressure: percent of cycles with out_ready high

@@ -8,6 +8,7 @@ import sys
 
 FRAME_WORDS = 53
 TOKEN_DROPPED = 0x400
+TOKEN_CUT = 0x800
 
 
 def leb128(value):
@@ -201,11 +202,16 @@ class Stimulus:
         self.rng = random.Random(seed)
         self.frames = []
         self.tiles = []
+        self.core_reset = (0, 0, 0, 0)
 
     def add(self, frame, tiles):
         """tiles: list of (bytes or None, overflow, delay) for lanes 0 .. frame.tiles - 1."""
         self.frames.append(frame)
         self.tiles.append(tiles)
+
+    def cut(self, lane, delay, cycles):
+        """Reset the core delay cycles after lane's report of the last frame added reaches the packer."""
+        self.core_reset = (cycles, len(self.frames) - 1, lane, delay)
 
     def write(self, folder, expect=None):
         os.makedirs(folder, exist_ok=True)
@@ -215,13 +221,18 @@ class Stimulus:
         tile_lines = []
         group_lines = []
         expect_lines = []
-        for frame, tiles in zip(self.frames, self.tiles):
+        cycles, cut_frame, _, _ = self.core_reset
+        for number, (frame, tiles) in enumerate(zip(self.frames, self.tiles)):
             for data, overflow, delay in tiles:
                 size = len(data) if data else 1
                 tile_lines.append("%032x" % (size | (int(overflow) << 16) | (delay << 32)))
                 padded = bytes(data or [0]) + bytes(-size % 16)
                 for i in range(0, len(padded), 16):
                     tile_lines.append("%032x" % int.from_bytes(padded[i:i + 16], "little"))
+            if cycles and number == cut_frame:
+                expect_lines.append("%03x" % TOKEN_CUT)
+                group_lines += ["%05x" % 0xFFFFF] * 16
+                continue
             if frame.dropped:
                 expect_lines.append("%03x" % TOKEN_DROPPED)
                 group_lines += ["%05x" % 0xFFFFF] * 16
@@ -237,7 +248,7 @@ class Stimulus:
                             ("groups.hex", group_lines), ("expect.hex", expect_lines)):
             with open(os.path.join(folder, name), "w") as f:
                 f.write("\n".join(lines) + "\n")
-        meta = [len(self.frames), len(tile_lines), len(expect_lines), len(group_lines)]
+        meta = [len(self.frames), len(tile_lines), len(expect_lines), len(group_lines)] + list(self.core_reset)
         with open(os.path.join(folder, "meta.hex"), "w") as f:
             f.write("\n".join("%08x" % m for m in meta) + "\n")
 
@@ -387,6 +398,20 @@ def scenario_stall(stim):
         stim.add(frame, [tile(rng, rng.randint(1, 40), 2) for _ in range(tiles)])
 
 
+def scenario_core_reset(stim, delay):
+    rng = stim.rng
+
+    # lane 11's report comes last, long after the other twelve tiles have closed
+    frame = make_frame(rng, 13, seq_hdr=1)
+    delays = [400 if lane == 11 else rng.randint(2, 60) for lane in range(13)]
+    stim.add(frame, [tile(rng, rng.randint(20, 300), d) for d in delays])
+    stim.cut(11, delay, 4)
+
+    # the frame after the reset must come out whole
+    frame = make_frame(rng, 13, seq_hdr=1)
+    stim.add(frame, [tile(rng, rng.randint(1, 300), rng.randint(2, 60)) for _ in range(13)])
+
+
 SCENARIOS = {
     "one_group": scenario_one_group,
     "groups": scenario_groups,
@@ -396,6 +421,8 @@ SCENARIOS = {
     "mixed": scenario_mixed,
     "stall": scenario_stall,
 }
+for reset_delay in range(1, 12):
+    SCENARIOS[f"core_reset_{reset_delay}"] = lambda stim, delay=reset_delay: scenario_core_reset(stim, delay)
 
 
 def read_hex(path):

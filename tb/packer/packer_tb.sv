@@ -17,13 +17,22 @@ module packer_tb;
   int    seed;
 
   // case files
-  logic [31:0]  meta_mem [4];
+  logic [31:0]  meta_mem [8];
   logic [31:0]  frame_mem [MaxFrames * 53];
   logic [127:0] tile_mem [MaxTileWords];
   logic [11:0]  expect_mem [MaxExpect];
   logic [19:0]  group_mem [MaxFrames * 16];
   int frame_total;
   int expect_total;
+
+  // core reset in mid-traffic: lane reset_lane's report of frame reset_frame reaching the packer in
+  // cycle T holds the reset high from cycle T + reset_delay for reset_cycles cycles
+  int reset_frame;
+  int reset_lane;
+  int reset_delay;
+  int reset_cycles;
+  logic started = 1'b0;
+  logic core_reset_done = 1'b0;
 
   // tiles of each lane in order
   int lane_tiles [16];
@@ -172,12 +181,25 @@ module packer_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    for (int m = 0; m < 8; m++) begin
+      meta_mem[m] = '1;
+    end
     $readmemh({folder, "/meta.hex"}, meta_mem);
     frame_total = int'(meta_mem[0]);
     expect_total = int'(meta_mem[2]);
+    reset_cycles = int'(meta_mem[4]);
+    reset_frame = int'(meta_mem[5]);
+    reset_lane = int'(meta_mem[6]);
+    reset_delay = int'(meta_mem[7]);
+    if (meta_mem[7] === '1 || $isunknown(meta_mem[7])) begin
+      $fatal(1, "PACKER FAIL: %s/meta.hex holds fewer than 8 lines", folder);
+    end
     if (frame_total < 1 || frame_total > MaxFrames || int'(meta_mem[1]) > MaxTileWords
         || expect_total > MaxExpect) begin
       $fatal(1, "PACKER FAIL: case %s is out of the bench's range", folder);
+    end
+    if (reset_cycles > 0 && (reset_frame >= frame_total - 1 || reset_lane > 15 || reset_delay < 1)) begin
+      $fatal(1, "PACKER FAIL: core reset of case %s is out of the bench's range", folder);
     end
     $readmemh({folder, "/frames.hex"}, frame_mem, 0, frame_total * 53 - 1);
     $readmemh({folder, "/tiles.hex"}, tile_mem, 0, int'(meta_mem[1]) - 1);
@@ -221,6 +243,10 @@ module packer_tb;
     end
     $display("packer_tb: case %s, %0d frames (%0d dropped), %0d expected bytes, out_ready %0d%%",
              folder, frame_total, dropped_total, expect_total, ready_percent);
+    if (reset_cycles > 0) begin
+      $display("packer_tb: core reset of %0d cycles, %0d cycles after lane %0d's report of frame %0d",
+               reset_cycles, reset_delay, reset_lane, reset_frame);
+    end
   end
 
   // clock and reset
@@ -229,17 +255,37 @@ module packer_tb;
     forever #0.5 clk = ~clk;
   end
 
+  // Hold the case's core reset from cycle T + reset_delay, where T is the cycle in which the packer
+  // samples the awaited report. The wait resumes at the edge of cycle T, before the edge's updates.
   initial begin
     reset = 1'b1;
     repeat (5) @(posedge clk);
     reset <= 1'b0;
+    started <= 1'b1;
+    if (reset_cycles > 0) begin
+      logic arrived;
+      arrived = 1'b0;
+      while (!arrived) begin
+        @(posedge clk);
+        for (int r = 0; r < 2; r++) begin
+          if (rpt_top[r].valid && int'(rpt_top[r].lane) == reset_lane
+              && int'(rpt_top[r].frame) == reset_frame) begin
+            arrived = 1'b1;
+          end
+        end
+      end
+      repeat (reset_delay - 1) @(posedge clk);
+      reset <= 1'b1;
+      repeat (reset_cycles) @(posedge clk);
+      reset <= 1'b0;
+    end
   end
 
   // host: queue each frame once the payloads may change
   always @(posedge clk) begin
     if (reset) begin
       frame_valid <= 1'b0;
-      host_frame <= 0;
+      host_frame <= started ? reset_frame + 1 : 0;
       host_wait <= 0;
     end else if (frame_valid) begin
       if (frame_take) begin
@@ -290,11 +336,17 @@ module packer_tb;
         rsp_top[r] <= '0;
         rpt_top[r] <= '0;
       end
+      // a core reset discards every tile up to the cut frame's, and the next tiles count from it
       for (int l = 0; l < 16; l++) begin
-        lane_tile[l] <= 0;
+        int k;
+        k = 0;
+        while (started && k < lane_tiles[l] && tile_frame[l][k] <= reset_frame) begin
+          k++;
+        end
+        lane_tile[l] <= k;
         lane_next_addr[l] <= 0;
-        lane_phase[l] <= (lane_tiles[l] > 0) ? 0 : 3;
-        lane_close_at[l] <= (lane_tiles[l] > 0) ? longint'(tile_delay[l][0]) : 0;
+        lane_phase[l] <= (k < lane_tiles[l]) ? 0 : 3;
+        lane_close_at[l] <= (k < lane_tiles[l]) ? (started ? cycle : 0) + longint'(tile_delay[l][k]) : 0;
         for (int d = 0; d < LaneLatency; d++) begin
           lane_pipe[l][d] <= '0;
         end
@@ -441,7 +493,7 @@ module packer_tb;
 
   // receiver
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset && !started) begin
       out_ready <= 1'b0;
       random_state <= 32'h1234_5678 ^ 32'(seed);
     end else begin
@@ -451,7 +503,32 @@ module packer_tb;
 
   // check the output stream
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset && started) begin
+      cycle <= cycle + 1;
+      held_valid = 1'b0;
+
+      // The cut unit's bytes are dropped, as the receiver drops a unit without out_last. A beat
+      // taken at the reset's first edge belongs to it; after that edge no beat may be offered.
+      if (!core_reset_done) begin
+        core_reset_done = 1'b1;
+        if (unit_index != reset_frame) begin
+          fail($sformatf("core reset in unit %0d, expected in unit %0d", unit_index, reset_frame));
+        end
+        if (expect_ptr >= expect_total || expect_mem[expect_ptr] != 12'h800) begin
+          fail("core reset where the expected stream holds no cut unit");
+        end else begin
+          expect_ptr++;
+        end
+        $display("packer_tb: unit %0d cut by the core reset at cycle %0d, %0d bytes before it", unit_index,
+                 cycle, unit_bytes.size());
+        unit_bytes.delete();
+        unit_index++;
+        unit_offset = 0;
+        units_done++;
+      end else if (out_valid) begin
+        fail("beat offered during the core reset");
+      end
+    end else if (reset) begin
       cycle <= 0;
       errors = 0;
       units_done = 0;
@@ -540,6 +617,9 @@ module packer_tb;
         if (out_last) begin
           if (expect_ptr >= expect_total) begin
             fail("temporal unit beyond the expected stream");
+          end else if (expect_mem[expect_ptr] == 12'h800) begin
+            fail($sformatf("unit %0d ended with out_last, expected it cut by the core reset", unit_index));
+            expect_ptr++;
           end else if (out_abort) begin
             if (expect_mem[expect_ptr] != 12'h400) begin
               fail($sformatf("unit %0d aborted, expected it written", unit_index));
@@ -621,7 +701,11 @@ module packer_tb;
         fail($sformatf("lane %0d handed back %0d of %0d tiles", l, lane_tile[l], lane_tiles[l]));
       end
     end
-    if (frames_done_seen != frame_total - dropped_total || frames_dropped_seen != dropped_total
+    if (reset_cycles > 0 && !core_reset_done) begin
+      fail("the core reset never came");
+    end
+    if (frames_done_seen != frame_total - dropped_total - int'(reset_cycles > 0)
+        || frames_dropped_seen != dropped_total
         || overflow_events_seen != dropped_total) begin
       fail($sformatf("%0d frame_done, %0d frame_dropped, %0d overflow_event pulses", frames_done_seen,
                      frames_dropped_seen, overflow_events_seen));
