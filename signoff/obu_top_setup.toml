@@ -59,12 +59,6 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
 reason = "outside pins, asynchronous, active low; synchronized by u_core_reset and u_reg_reset, which core_clk and reg_clk clock in both modes"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the resets are held inactive by the tester and their synchronizers shift on shift_clk0"
-
 # Test controls and the BIST mode pin are static
 [[crossing]]
 scheme = "static"
