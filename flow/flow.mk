@@ -87,10 +87,12 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(call stamp,$$(wildca
 
 grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
 
-# Detailed route, repair of the markers it left, and fill
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(call stamp,flow/scripts/route_repair.tcl)
+# Detailed route, repair of the markers it left, hold repair on the routed
+# wires, and fill
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(call stamp,flow/scripts/route_repair.tcl flow/scripts/route_hold.tcl)
 	$$(call pnr,$(1),$$($(1)_WORK),do-5_2_route)
 	$$(call pnr,$(1),$$($(1)_WORK),run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair)
+	$$(call pnr,$(1),$$($(1)_WORK),run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_hold.tcl RUN_LOG_NAME_STEM=5_2_route_hold)
 	$$(call pnr,$(1),$$($(1)_WORK),do-5_3_fillcell do-5_route do-5_route.sdc)
 
 route-$(1): $$($(1)_RESULTS)/5_route.odb

@@ -70,6 +70,8 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 
 # repair
 export HOLD_SLACK_MARGIN = 20
+export ROUTE_HOLD_MARGIN = 2
+export ROUTE_HOLD_SETUP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # layout: the SRAM model has no layout of its own

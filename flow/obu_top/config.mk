@@ -82,6 +82,8 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 # repair: at 20 ps of hold margin, the east strip's gated word registers
 # missed hold by 3 ps at sign-off (obu_top-24)
 export HOLD_SLACK_MARGIN = 30
+export ROUTE_HOLD_MARGIN = 2
+export ROUTE_HOLD_SETUP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # global route: after repair, the logic of every path within 40 ps of
