@@ -148,6 +148,21 @@ full word to the tile buffer. Words 0 to 255 are in the low macro and 256 to
 511 in the high one. At the tile end it writes the last, partly filled word,
 and reports the size once every byte is in the tile buffer.
 
+The resolver hands each release to the packer as one chunk, the head byte
+and its whole run, in one cycle, so a value never waits behind a long run
+and the lane keeps its rate of one symbol every two cycles. The packer puts
+the bytes that fall in its current word and in the word where the run ends
+in its word register at once. The whole words between them hold only fill
+bytes (0xFF, or 0x00 after a carry), and the packer writes them one a cycle
+in the cycles in which no word of its own is due, from a stack of gaps, the
+newest first. A gap can start while an older one is still being written
+only if its run is shorter than the older gap's words still to write,
+because a run of ``r`` bytes takes at least ``r`` cycles to build (at most
+two values a slot) while the older gap loses a word in each of them. A tile
+of 8,192 bytes therefore nests gaps at most three deep (runs below 8,192,
+512 and 32 bytes), and the stack holds four. Each gap word still to write at
+the tile end delays the size report by one cycle.
+
 A tile that would pass 8,192 bytes is closed with an overflow report as soon
 as its 8,193rd byte is known; this happens exactly when the tile's flushed
 size would be over 8,192.
