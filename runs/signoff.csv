@@ -4,18 +4,18 @@ lane_pair,bench_all_open_start_ns,517.5
 lane_pair,bench_group_latency_max_cycles,24
 lane_pair,bench_run_symbols_per_ns,4.7414
 lane_pair,bench_symbols_per_ns,8.0247
-lane_pair,cell_area_um2,2742.44
+lane_pair,cell_area_um2,2883.95
 lane_pair,core_area_um2,16124.3
 lane_pair,die_area_um2,16688.9
 lane_pair,excepted_endpoints,0
 lane_pair,exceptions,9
-lane_pair,hold_slack_ns,0.001926
+lane_pair,hold_slack_ns,0.00737
 lane_pair,period_ns,1
-lane_pair,power_mw,21.7999
-lane_pair,setup_slack_ns,0.019344
-lane_pair,synth_cells,15658
-lane_pair,timed_endpoints,19551
-lane_pair,wire_length_um,211537
+lane_pair,power_mw,22.3877
+lane_pair,setup_slack_ns,0.010321
+lane_pair,synth_cells,16320
+lane_pair,timed_endpoints,20560
+lane_pair,wire_length_um,214559
 obu_top,bench_all_open_end_ns,1346.5
 obu_top,bench_all_open_start_ns,517.5
 obu_top,bench_group_latency_max_cycles,24
