@@ -118,7 +118,7 @@ ci-step-pair-equivalence: ci-step-pair-place
 	@$(call ci_step,pair-equivalence,equiv-lane_pair)
 
 ci-step-check-test: ci-step-pair-place
-	@$(call ci_step,check-test,check-test)
+	@$(call ci_step,check-test,check-test check-clock-gate selftest-clock-gate)
 
 # The ECO stage's proof on the top's netlist and its refusal of a wrong
 # patch, after the partition's placement, whose views the top's synthesis

@@ -13,6 +13,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow
 SIGNOFF_OUT ?= build/signoff
 CHECKS_BUILD ?= build/checks
+ifeq ($(origin gate_libs),undefined)
+include flow/clock_gate_liberty.mk
+endif
 
 # Final results of both levels
 CHECKS_PAIR_RESULTS ?= $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
@@ -145,9 +148,13 @@ FLAT_PAIR_NETLIST ?= $(SIGNOFF_OUT)/lane_pair/layout/final.v
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/obu_top/layout/final.v
 FLAT_PAIR_PARASITICS ?= $(SIGNOFF_OUT)/lane_pair/parasitics
 FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/obu_top/parasitics
-flat_environment = CHECK_LIBS="$(CHECKS_LIBS_$(1))" CHECK_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) \
+flat_environment = CHECK_LIBS="$(call gate_libs,$(CHECKS_LIBS_$(1)))" CHECK_PAIR_NETLIST=$(FLAT_PAIR_NETLIST) \
   CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CHECK_PAIR_SPEF=$(FLAT_PAIR_PARASITICS)/$(CHECKS_SPEF_$(1)).spef \
-  CHECK_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(CHECKS_SPEF_$(1)).spef CHECK_CORNER=$(1)
+  CHECK_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(CHECKS_SPEF_$(1)).spef CHECK_CORNER=$(1) CHECK_UNTIMED=$(CHECKS_UNTIMED)
+flat_gate_libs = $(call gate_mended,$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_LIBS_$(corner))))
+
+# Registers that a mode leaves untimed on purpose, each with its reason
+CHECKS_UNTIMED ?= checks/untimed_registers.tsv
 
 .PHONY: check-flat-timing check-clock-tree check-vt-mix check-scan-chains check-ir-drop check-utilization
 
@@ -164,8 +171,8 @@ FLAT_BUILD = $(CHECKS_BUILD)/flat
 FLAT_STA ?= sta
 checks_sta = env $(2) $(FLAT_STA) -no_init -exit -threads $(CHECKS_THREADS) $(1)
 FLAT_SDC ?= constraints/obu_top_MODE.sdc
-check-flat-timing:
-	$(call require,$(FLAT_PAIR_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(CHECKS_CORNERS),\
+check-flat-timing: $(flat_gate_libs)
+	$(call require,$(CHECKS_UNTIMED) $(FLAT_PAIR_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(CHECKS_CORNERS),\
 	  $(FLAT_PAIR_PARASITICS)/$(CHECKS_SPEF_$(corner)).spef $(FLAT_TOP_PARASITICS)/$(CHECKS_SPEF_$(corner)).spef))
 	@mkdir -p $(FLAT_BUILD)
 	@rm -f $(FLAT_BUILD)/failed.txt
@@ -182,12 +189,21 @@ check-flat-timing:
 	if [ -s $(FLAT_BUILD)/failed.txt ]; then echo "flat_timing: FAIL in" $$(cat $(FLAT_BUILD)/failed.txt); exit 1; fi; \
 	echo "flat_timing: pass in every mode at every corner"
 
+# One clock gate and its flop in OpenSTA, with the gate held open and held
+# shut by case analysis: held open it must pass the clock, held shut never
+CLOCK_GATE_CASES_LIB ?= $(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+.PHONY: check-clock-gate
+check-clock-gate: $(call gate_mended,$(CLOCK_GATE_CASES_LIB))
+	@checks/run_session.sh clock_gate_cases $(CHECKS_BUILD)/clock_gate/cases.log \
+	  $(call checks_sta,checks/clock_gate_cases.tcl,CHECK_LIBS="$(call gate_libs,$(CLOCK_GATE_CASES_LIB))" \
+	  CHECK_NETLIST=checks/clock_gate_flop.v)
+
 # Core clock insertion and skew through the hierarchy, and their split
 CLOCK_BUILD = $(CHECKS_BUILD)/clock
 CLOCK_LIMITS = CHECK_INSERTION_PS=600 CHECK_SKEW_PS=100 CHECK_TOP_INSERTION_PS=300 CHECK_TOP_SKEW_PS=40 \
   CHECK_PARTITION_INSERTION_PS=270 CHECK_PARTITION_SKEW_PS=50
-check-clock-tree:
-	$(call require,$(FLAT_PAIR_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(CHECKS_CORNERS),\
+check-clock-tree: $(flat_gate_libs)
+	$(call require,$(CHECKS_UNTIMED) $(FLAT_PAIR_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(CHECKS_CORNERS),\
 	  $(FLAT_PAIR_PARASITICS)/$(CHECKS_SPEF_$(corner)).spef $(FLAT_TOP_PARASITICS)/$(CHECKS_SPEF_$(corner)).spef))
 	@failed=""; \
 	$(foreach corner,$(CHECKS_CORNERS),\
@@ -370,7 +386,7 @@ check-utilization:
 
 # Every check, run to the end whatever fails on the way. The first group
 # reads only the layouts, the second the sign-off runs' parasitics and drop.
-OWN_CHECKS_LAYOUT = check-shift-sim check-reset-sim check-bist-sim check-vt-mix check-scan-chains check-utilization \
+OWN_CHECKS_LAYOUT = check-clock-gate check-shift-sim check-reset-sim check-bist-sim check-vt-mix check-scan-chains check-utilization \
   check-scan-exceptions
 OWN_CHECKS_SIGNOFF = check-flat-timing check-clock-tree check-ir-drop
 OWN_CHECK_TARGETS = $(OWN_CHECKS_LAYOUT) $(OWN_CHECKS_SIGNOFF)
@@ -406,9 +422,9 @@ define expect_failure
 	fi
 endef
 
-SELFTEST_TARGETS = selftest-shift selftest-reset selftest-bist selftest-flat-timing selftest-clock-tree \
-  selftest-vt-mix selftest-scan-chains selftest-ir-drop selftest-utilization selftest-drop-cells \
-  selftest-drop-pins selftest-scan-exceptions
+SELFTEST_TARGETS = selftest-shift selftest-reset selftest-bist selftest-flat-timing selftest-flat-untimed \
+  selftest-clock-gate selftest-clock-tree selftest-vt-mix selftest-scan-chains selftest-ir-drop selftest-utilization \
+  selftest-drop-cells selftest-drop-pins selftest-scan-exceptions
 .PHONY: $(SELFTEST_TARGETS)
 
 # Shift mode's constraints, where scan_en selects every scan input
@@ -437,6 +453,15 @@ selftest-flat-timing:
 	  > $(SELFTEST_BUILD)/uncertain_func.sdc
 	$(call expect_failure,flat-timing,check-flat-timing CHECKS_MODES=func CHECKS_CORNERS=slow \
 	  FLAT_SDC=$(SELFTEST_BUILD)/uncertain_MODE.sdc,flat_timing: FAIL. slow func has negative slack)
+
+# The kit's clock gates, through which OpenSTA passes no clock where
+# scan_en holds them open
+selftest-flat-untimed:
+	$(call expect_failure,flat-untimed,check-flat-timing CHECKS_MODES=shift CHECKS_CORNERS=slow \
+	  CLOCK_GATE_LIBERTY=kit,flat_timing: FAIL. slow shift leaves registers untimed)
+
+selftest-clock-gate:
+	$(call expect_failure,clock-gate,check-clock-gate CLOCK_GATE_LIBERTY=kit,clock_gate_cases: FAIL. [0-9]+ cases)
 
 # Forty buffers ahead of u_pair_5's clock pin
 selftest-clock-tree:

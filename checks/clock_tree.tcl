@@ -69,6 +69,20 @@ if {$macro_count != 64} {
   exit 1
 }
 
+# Every register that func mode clocks, clocked
+source [file join [file dirname [info script]] timed_registers.tcl]
+if {[catch {timed_registers $script func $::env(CHECK_UNTIMED) "clock_%s_pins_$corner"} untimed]} {
+  puts "$script: FAIL, $untimed"
+  exit 1
+}
+if {[llength $untimed]} {
+  foreach fault $untimed {
+    puts "$script: $fault"
+  }
+  puts "$script: FAIL, registers that func mode clocks are untimed at $corner"
+  exit 1
+}
+
 set failures 0
 proc judge {name value limit text} {
   global failures script

@@ -9,6 +9,17 @@ set mode $::env(CHECK_MODE)
 set reports $::env(CHECK_REPORTS)
 file mkdir $reports
 
+# Every register that the mode clocks, timed. This is counted ahead of the
+# false paths below, which leave a register fed only from ports untimed.
+source [file join [file dirname [info script]] timed_registers.tcl]
+if {[catch {timed_registers $script $mode $::env(CHECK_UNTIMED) "flat_%s_pins_${mode}_$corner"} untimed]} {
+  puts "$script: FAIL, $untimed"
+  exit 1
+}
+foreach fault $untimed {
+  puts "$script: $fault"
+}
+
 # Leave the port paths to each level's sign-off. Their budgets count from
 # the mean clock arrival at the level's registers, which flat, with the
 # partitions' registers among them, comes out later than at the top.
@@ -77,11 +88,10 @@ if {$worst_hop_hold ne ""} {
   puts [format "FIGURE flat_hop_hold_ps_%s_%s %.1f" $mode $corner $worst_hop_hold]
 }
 
-# Clock gate enables, each timed to its gate's own clock pin. In shift mode
-# the test enable holds every register gate open, and the timer propagates
-# no edge through a gate held open that way. In bist mode test_mode holds
-# the BIST banks' enables at 1. So only func must time every enable.
+# Clock gate enables, each timed to its gate's own clock pin, but for those
+# that the mode holds constant, such as the BIST banks' enables in bist mode
 set gates 0
+set held 0
 set timed 0
 set gate_setup ""
 set gate_hold ""
@@ -89,6 +99,10 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   if {![string match *u_cg_* [get_full_name $cell]]} continue
   incr gates
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr held
+    continue
+  }
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
   if {$setup eq "" || abs($setup) > 1e6 || $hold eq "" || abs($hold) > 1e6} continue
@@ -102,8 +116,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set gate_hold_pin [get_full_name $pin]
   }
 }
-puts "$script: $corner $mode clock gate enables: $timed of $gates timed"
-if {$gates == 0 || $timed == 0 && $mode ne "shift" || ($mode eq "func" && $timed < $gates)} {
+puts "$script: $corner $mode clock gate enables: $timed of $gates timed, $held held constant"
+if {$gates == 0 || $timed < $gates - $held} {
   puts "$script: FAIL, $corner $mode leaves clock gate enables untimed"
   exit 1
 }
@@ -120,6 +134,10 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 puts "$script: worst paths in $report"
 
+if {[llength $untimed]} {
+  puts "$script: FAIL, $corner $mode leaves registers untimed"
+  exit 1
+}
 if {$setup_wns < 0 || $hold_wns < 0} {
   puts "$script: FAIL, $corner $mode has negative slack"
   exit 1

@@ -13,6 +13,9 @@ FINAL_VARIANT_obu_top ?= base
 HANDOFF_BUILD ?= build/handoff
 LIBERTY_WORK ?= build/handoff_work/liberty
 SIGNOFF_OUT ?= build/signoff
+ifeq ($(origin gate_libs),undefined)
+include flow/clock_gate_liberty.mk
+endif
 
 LIBERTY_PAIR_RESULTS = $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
 LIBERTY_TOP_RESULTS = $(FLOW_BUILD)/obu_top/results/asap7/obu_top/$(FINAL_VARIANT_obu_top)
@@ -120,7 +123,8 @@ PORT_SLACK_TOLERANCE_PS = 10
 $(foreach mode,$(LIBERTY_MODES),$(foreach corner,slow fast,\
   $(eval PORT_SLACK_MODEL_$(mode)_$(corner) ?= $(HANDOFF_BUILD)/obu_top/lib/obu_top_$(mode)_$(corner).lib)))
 port_slack_environment = SLACK_CORNER=$(2) SLACK_MODE=$(1) SLACK_NETLIST=$(LIBERTY_TOP_RESULTS)/6_final.v \
-  SLACK_OUT=$(PORT_SLACK_BUILD)/$(3).$(1).$(2).tsv SLACK_OFFSETS=$(PORT_SLACK_BUILD)/reference.$(1).$(2).txt
+  SLACK_OUT=$(PORT_SLACK_BUILD)/$(3).$(1).$(2).tsv SLACK_OFFSETS=$(PORT_SLACK_BUILD)/reference.$(1).$(2).txt \
+  SLACK_UNTIMED=$(PORT_SLACK_UNTIMED)
 
 # $(call port_slack_session,SIDE,MODE,CORNER,ENVIRONMENT)
 define port_slack_session
@@ -132,7 +136,11 @@ define port_slack_session
 	    echo "port_slack: FAIL, the $(1) session in $(2) mode at the $(3) corner did not finish"; exit 1; }
 endef
 
-port_slack_layout = SLACK_LIBS="$(call liberty_libs,$(2))" SLACK_SPEF=$(LIBERTY_SPEF_obu_top_$(2)) \
+# The layout is timed in OpenSTA on the mended clock gates
+# (flow/clock_gate_liberty.mk), and every register that the mode clocks
+# must be timed, but for those that the table lists.
+PORT_SLACK_UNTIMED ?= checks/untimed_registers.tsv
+port_slack_layout = SLACK_LIBS="$(call gate_libs,$(call liberty_libs,$(2)))" SLACK_SPEF=$(LIBERTY_SPEF_obu_top_$(2)) \
   SLACK_SDC=constraints/obu_top_$(1).sdc
 port_slack_model = SLACK_LIBS="$(filter %/asap7sc7p5t_INVBUF_RVT_$(LIBERTY_KIT_$(2))_nldm_220122.lib.gz,$(call liberty_libs,$(2))) \
   $(PORT_SLACK_MODEL_$(1)_$(2))" SLACK_SDC=flow/scripts/port_slack_$(1).sdc
@@ -140,7 +148,7 @@ port_slack_model = SLACK_LIBS="$(filter %/asap7sc7p5t_INVBUF_RVT_$(LIBERTY_KIT_$
 # $(call port_slack_rules,MODE)
 define port_slack_rules
 .PHONY: handoff-liberty-compare-$(1)
-handoff-liberty-compare-$(1):
+handoff-liberty-compare-$(1): $(call gate_mended,$(call liberty_libs,slow) $(call liberty_libs,fast))
 	@rm -f $(PORT_SLACK_BUILD)/*.$(1).*
 	@mkdir -p $(PORT_SLACK_BUILD) $(PORT_SLACK_TABLES)
 	$(call port_slack_session,layout,$(1),slow,$(call port_slack_layout,$(1),slow))

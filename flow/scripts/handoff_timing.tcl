@@ -64,6 +64,20 @@ if {[llength $missed]} {
 }
 puts "$name: every net with a load annotated ($unannotated unannotated drivers, each without a load)"
 
+# Every register that the mode clocks must be timed
+source [file join [file dirname [info script]] .. .. checks timed_registers.tcl]
+if {[catch {timed_registers $name $mode $::env(HANDOFF_UNTIMED) ""} untimed]} {
+  puts "$name: FAIL, $untimed"
+  exit 1
+}
+foreach fault $untimed {
+  puts "$name: $fault"
+}
+if {[llength $untimed]} {
+  puts "$name: FAIL, registers that the mode clocks are untimed"
+  exit 1
+}
+
 # Report the worst paths
 set report $::env(HANDOFF_REPORT)
 report_checks -path_delay max -group_path_count 3 > $report

@@ -66,6 +66,19 @@ if {$side eq "layout"} {
   set_propagated_clock [all_clocks]
   sta::worst_slack_cmd max
 
+  # Every register that the mode clocks must be timed, or the slacks below
+  # leave out the paths that end in it
+  source [file join [file dirname [info script]] .. .. checks timed_registers.tcl]
+  if {[catch {timed_registers $label $mode $::env(SLACK_UNTIMED) ""} untimed]} {
+    fail $untimed
+  }
+  foreach fault $untimed {
+    puts "$label: $fault"
+  }
+  if {[llength $untimed]} {
+    fail "registers that the mode clocks are untimed"
+  }
+
   # Record where each port budget starts. The budgets count from the clock's
   # arrival at a reference register, late for max and early for min, which
   # the model's wrapper must add to its own budgets.

@@ -66,7 +66,7 @@ drop`). The release notes give the figures of earlier releases.
 | Setup, slow corner, func and bist | no violation | partition +0.019 ns, top +0.021 ns | lane_pair-13, obu_top-39 |
 | Hold, fast corner, every mode | no violation | partition +0.002 ns, top +0.012 ns | lane_pair-13, obu_top-39 |
 | Setup, shift mode | no violation | partition +2.359 ns, top +0.156 ns | lane_pair-13, obu_top-39 |
-| Flat timing across both levels, every mode and corner | no violation | setup +24.3 ps slow (func; bist +30.5, shift +197.7), hold +20.3 ps fast (shift +22.7), the chain hops' hold +25.4 ps fast; every clock gate enable timed in func, setup +171.0 ps slow, hold +73.5 ps fast | obu_top-39 (own flat timing script) |
+| Flat timing across both levels, every mode and corner | no violation, every register that the mode clocks timed | setup +24.3 ps slow (func and bist; shift +178.2), hold +20.3 ps fast in every mode, the chain hops' hold +25.4 ps fast; every clock gate enable that the mode does not hold timed, setup +171.0 ps slow, hold +73.5 ps fast | obu_top-39, gated-registers (own flat timing script) |
 | Core clock insertion through the hierarchy | at most 600 ps from the `core_clk` pin, slow corner | 482.1 ps nominal, 520.1 ps late-derated (slow), 351.2 and 377.7 ps (fast), to the latest register or SRAM clock pin | obu_top-39 (own clock script) |
 | Skew through the hierarchy | at most 100 ps | 87.6 ps nominal, 95.6 ps late-derated (slow), 57.7 and 63.7 ps (fast), over every register and SRAM of both levels | obu_top-39 (own clock script) |
 | Top tree and partition tree | at most 300 ps and 270 ps, 40 ps and 50 ps of skew | top 240.8 ps to the latest partition pin, 13.3 ps across them; partition 241.7 ps, 28.6 ps (slow, worst copy) | obu_top-39 (own clock script) |
@@ -133,6 +133,6 @@ at length.
 - The literal-counter reset mutant of the project's own probe is caught on 15 of 16 lanes.
 - The top's register banks span several leaves of the tree, so each of their gates has a copy for each leaf.
 - The SRAM model has a typical view only and no layout, so SRAM timing, power and drop are estimates.
-- The hand-off has no bist-mode timing model, five shift-mode rows of its port slack comparison stand on written notes, and the typical model is checked for its names, ports and corner order only.
+- The hand-off has no bist-mode timing model, one shift-mode row of its port slack comparison stands on a written note, and the typical model is checked for its names, ports and corner order only.
 - The interface guide leaves some test timing unstated, as the test protocol notes.
 - The register port's registers sit in the east strip, not at the west edge.
