@@ -207,9 +207,33 @@ the ports.
 Power
 -----
 
-The block is fed from bumps on M9: VDD and VSS each on a 50 um grid, the two
-nets offset by 25 um, each bump a 16 um pad. M8 and M9 carry 2.0 um straps
-of each net every 6 um. The LEF abstract gives the bump pins.
+The block is fed from one array of bumps on M9 at a 50 um pitch in both
+axes, with VDD and VSS alternating as on a checkerboard. Each bump is a
+16 um square pad, and the LEF abstract gives every pad as a pin of its net,
+so your bump map must place exactly these sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - first bump (column 0, row 0)
+     - VDD, centred at 55.32, 35.10 um
+   * - columns
+     - 14, at x = 55.32 to 705.32 um
+   * - rows
+     - 5, at y = 35.10 to 235.10 um
+   * - net of a bump
+     - VDD where column and row add up to an even number, else VSS
+   * - bumps
+     - 35 VDD, 35 VSS
+
+The array is centred on the partition array, whose centre (355.32,
+135.10 um) is a bump site, because the partitions draw nearly all of the
+current. The die's east strip is wider than its west strip, so the pads
+keep 47 um to the die's west edge and 18 um to its east edge. M8 and M9
+carry 2.0 um straps of each net every 6 um, so every pad lies over two or
+three M9 straps of its net.
 
 .. list-table::
    :header-rows: 1

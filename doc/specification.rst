@@ -771,10 +771,14 @@ core registers from ``test_clk`` through the phase logic and the core clock
 mux, so it says nothing about the core clock's insertion.
 
 The drops of the two levels add, so the limit is shared between them. The
-bumps carry VDD and VSS each on a 50 um grid on M9, offset by 25 um from each
-other, each a 16 um pad. M8 and M9 carry supplies only, in 2.0 um straps of
-each net every 6 um, and each partition has M7 straps of its own over it,
-pairs every 5.4 um with one pair beside the middle of its M6 supply pins.
+block is fed from one array of bumps on M9 at a 50 um pitch over the whole
+block, with VDD and VSS alternating as on a checkerboard, so that the
+nearest bumps are 50 um apart and each net has a bump in every other site.
+Each bump is a 16 um pad. The array is centred on the partition array, and
+the integration guide, section "Power", gives its sites. M8 and M9 carry
+supplies only, in 2.0 um straps of each net every 6 um, and each partition
+has M7 straps of its own over it, pairs every 5.4 um with one pair beside
+the middle of its M6 supply pins.
 
 Scan
 ----
@@ -1148,8 +1152,8 @@ drop check reports each partition as one terminal at its centre, but draws
 the partition's current at the middle of each of its supply pins, so the
 pins' own M6 between that middle and the top's M7 straps counts in its
 figure. The top's M7 strap pairs over each partition therefore stand with
-each net's strap 0.6 um from that middle. The shift workload does not
-change.
+each net's strap 0.308 um from that middle, as close as the M7 spacing
+allows. The shift workload does not change.
 
 At 1.000 ns a partition draws 51.1 mW on the specification's basis and drops
 0.319%. The top drops 0.373% on VDD and 0.356% on VSS at the partitions'

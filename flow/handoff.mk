@@ -36,6 +36,14 @@ handoff_kit_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLD
 HANDOFF_KIT_LIBS_slow = $(call handoff_kit_libs,SS)
 HANDOFF_KIT_LIBS_fast = $(call handoff_kit_libs,FF)
 
+# OpenSTA reads the clock gates mended (flow/clock_gate_liberty.mk), and
+# every register that the mode clocks must be timed, but for those that
+# the table lists
+ifeq ($(origin gate_libs),undefined)
+include flow/clock_gate_liberty.mk
+endif
+HANDOFF_UNTIMED ?= checks/untimed_registers.tsv
+
 # The partition's routed views, which the top was laid out with
 HANDOFF_PAIR_VIEWS = $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
 
@@ -88,10 +96,13 @@ $$(VIEWS_OUT_$(1))/netlist/$(1).v: $$(VIEWS_FINAL_$(1))/6_final.def
 	cp $$(VIEWS_FINAL_$(1))/6_final.v $$@
 
 # Netlist with supplies, parasitics of both corners and the top's abstract,
-# written by the router from the final database
+# written by the router from the final database. The abstract's supply
+# pins are then replaced by the bump pads, from the same array as the
+# sign-off feed points.
 VIEWS_ROUTER_$(1) = $$(addprefix $$(VIEWS_OUT_$(1))/,netlist/$(1)_pwr.v spef/$(1)_slow.spef spef/$(1)_fast.spef \
   $$(if $$(filter obu_top,$(1)),lef/$(1).lef))
-$$(VIEWS_ROUTER_$(1)) &: $$(VIEWS_FINAL_$(1))/6_final.def $(HANDOFF_RC_RULES) $$(call stamp,flow/scripts/handoff_views.tcl)
+$$(VIEWS_ROUTER_$(1)) &: $$(VIEWS_FINAL_$(1))/6_final.def $(HANDOFF_RC_RULES) $$(call stamp,flow/scripts/handoff_views.tcl \
+    $$(if $$(filter obu_top,$(1)),flow/scripts/handoff_lef.py flow/scripts/bump_sources.py))
 	@mkdir -p $$(VIEWS_LOGS_$(1))
 	@echo "handoff_views: $(1), log in $$(VIEWS_LOGS_$(1))/views.log"
 	@$$(call handoff_pnr,flow/scripts/handoff_views.tcl,HANDOFF_LEVEL=$(1) HANDOFF_OUT=$$(VIEWS_OUT_$(1)) \
@@ -99,6 +110,8 @@ $$(VIEWS_ROUTER_$(1)) &: $$(VIEWS_FINAL_$(1))/6_final.def $(HANDOFF_RC_RULES) $$
 	  HANDOFF_ABSTRACT=$$(if $$(filter obu_top,$(1)),1,0)) > $$(VIEWS_LOGS_$(1))/views.log 2>&1 \
 	  || { tail -5 $$(VIEWS_LOGS_$(1))/views.log; exit 1; }
 	@grep '^handoff_views:' $$(VIEWS_LOGS_$(1))/views.log | sed 's/^/  /'
+	$$(if $$(filter obu_top,$(1)),python3 flow/scripts/handoff_lef.py --write-bumps $$(VIEWS_OUT_$(1))/lef/$(1).lef \
+	  $$(VIEWS_FINAL_$(1))/6_final.def || { rm -f $$(VIEWS_OUT_$(1))/lef/$(1).lef; exit 1; })
 	@touch $$(VIEWS_ROUTER_$(1))
 
 # Constraints of each mode, written standalone
@@ -130,7 +143,7 @@ handoff-views-$(1): $$(VIEWS_$(1))
 # models come from their own target, and the read-back fails without them.
 $$(VIEWS_LOGS_$(1))/readback.done: $$(VIEWS_$(1)) $$(wildcard $$(VIEWS_LIBS_$(1))) $$(call stamp,flow/handoff.mk \
     flow/scripts/handoff_read_views.tcl flow/scripts/handoff_timing.tcl flow/scripts/handoff_lef.py \
-    flow/scripts/handoff_judge.py flow/scripts/handoff_gds.py) | handoff-liberty-$(1)
+    flow/scripts/bump_sources.py flow/scripts/handoff_judge.py flow/scripts/handoff_gds.py) | handoff-liberty-$(1)
 	@rm -f $$@
 	@$$(MAKE) --no-print-directory handoff-readback-$(1)
 	@touch $$@
@@ -178,14 +191,15 @@ handoff-read-lib-$(1):
 	    $$(call views_sta,flow/scripts/handoff_read_views.tcl,HANDOFF_VIEW_LIBS=$$(library)),$(VIEWS_STA_FAULTS)))))
 
 # Netlist, constraints and parasitics in OpenSTA, every mode at each corner
-handoff-read-timing-$(1):
-	$$(call views_require,$$(VIEWS_OUT_$(1))/netlist/$(1).v $$(foreach mode,$$(HANDOFF_MODES),$$(VIEWS_OUT_$(1))/sdc/$(1)_$$(mode).sdc) \
+handoff-read-timing-$(1): $$(call gate_mended,$$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_KIT_LIBS_$$(corner))))
+	$$(call views_require,$(HANDOFF_UNTIMED) $$(VIEWS_OUT_$(1))/netlist/$(1).v $$(foreach mode,$$(HANDOFF_MODES),$$(VIEWS_OUT_$(1))/sdc/$(1)_$$(mode).sdc) \
 	  $$(foreach corner,$$(HANDOFF_CORNERS),$$(VIEWS_OUT_$(1))/spef/$(1)_$$(corner).spef \
 	  $$(if $$(filter obu_top,$(1)),$$(foreach mode,$$(HANDOFF_MODES),$$(call views_pair_model,$$(mode),$$(corner))))))
 	@$$(foreach corner,$$(HANDOFF_CORNERS),$$(foreach mode,$$(HANDOFF_MODES),\
 	  $$(call views_session,handoff_timing $(1) $$(mode) $$(corner),$$(VIEWS_LOGS_$(1))/timing_$$(mode)_$$(corner).log,\
 	    $$(call views_sta,flow/scripts/handoff_timing.tcl,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$(corner) \
-	    HANDOFF_MODE=$$(mode) HANDOFF_KIT_LIBS="$$(HANDOFF_KIT_LIBS_$$(corner))" \
+	    HANDOFF_MODE=$$(mode) HANDOFF_KIT_LIBS="$$(call gate_libs,$$(HANDOFF_KIT_LIBS_$$(corner)))" \
+	    HANDOFF_UNTIMED=$(HANDOFF_UNTIMED) \
 	    HANDOFF_BLOCK_LIBS="$$(if $$(filter obu_top,$(1)),$$(call views_pair_model,$$(mode),$$(corner)))" \
 	    HANDOFF_NETLIST=$$(VIEWS_OUT_$(1))/netlist/$(1).v HANDOFF_SDC=$$(VIEWS_OUT_$(1))/sdc/$(1)_$$(mode).sdc \
 	    HANDOFF_SPEF=$$(VIEWS_OUT_$(1))/spef/$(1)_$$(corner).spef \
@@ -271,6 +285,22 @@ handoff-selftest: handoff-views-obu_top handoff-views-lane_pair
 	@echo "handoff-selftest lef: obu_top.lef without the RECT of pin out_valid"
 	$(call views_expect_failure,lef,handoff-read-lef-obu_top HANDOFF=$(VIEWS_SELFTEST)/lef \
 	  HANDOFF_WORK=$(VIEWS_SELFTEST)/lef_logs,obu_top has pins without a shape: out_valid)
+
+	@rm -rf $(VIEWS_SELFTEST)/bumps && mkdir -p $(VIEWS_SELFTEST)/bumps
+	@awk '/^  PIN VDD$$/ { pin = 1 } pin && !moved && /^ +RECT / { $$2 += 25; $$4 += 25; moved = 1 } \
+	  /^  END VDD$$/ { pin = 0 } { print }' $(HANDOFF)/obu_top/lef/obu_top.lef > $(VIEWS_SELFTEST)/bumps/obu_top.lef
+	@echo "handoff-selftest bumps: obu_top.lef with one VDD bump pad moved 25 um east, off the array"
+	@echo "handoff-selftest bumps: running"
+	@if python3 flow/scripts/handoff_lef.py $(VIEWS_SELFTEST)/bumps/obu_top.lef $(VIEWS_FINAL_obu_top)/6_final.def \
+	  obu_top --bumps > $(VIEWS_SELFTEST)/bumps.log 2>&1; then \
+	  echo "handoff-selftest bumps: FAIL, the abstract check passed a pad off the array"; exit 1; \
+	elif grep -q 'the VDD pin misses 1 of its bump pads' $(VIEWS_SELFTEST)/bumps.log; then \
+	  echo "handoff-selftest bumps: pass, the abstract check failed as it must:"; \
+	  grep -m 1 FAIL $(VIEWS_SELFTEST)/bumps.log | sed 's/^/  /'; \
+	else \
+	  echo "handoff-selftest bumps: FAIL, the abstract check failed for another reason; see $(VIEWS_SELFTEST)/bumps.log"; \
+	  exit 1; \
+	fi
 
 	$(call views_damaged_copy,$(VIEWS_SELFTEST)/spef,spef)
 	@rm $(VIEWS_SELFTEST)/spef/obu_top/spef/obu_top_slow.spef

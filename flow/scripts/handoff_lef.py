@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Abstract of a level against its routed DEF."""
+"""Abstract of a level against its routed DEF, and the top's bump pins."""
 
 import os
 import re
@@ -63,33 +63,63 @@ def read_lef(path):
     return macro.group(1), size, pins, blocked
 
 
-def check_bumps(pins, die):
-    """Every bump whose pad lies on the die stands over a pin strap of its net."""
+def bump_pads(die):
+    """Pad rectangle of every bump of each supply net, in the macro's coordinates."""
+    half = bump_sources.PAD / 2
+    pads = {net: set() for net in bump_sources.NETS}
+    for net, x, y in bump_sources.bumps(die):
+        x -= die[0]
+        y -= die[1]
+        pads[net].add((round(x - half, 3), round(y - half, 3), round(x + half, 3), round(y + half, 3)))
+    return pads
+
+
+def write_bumps(lef, def_file):
+    """Replace the supply pins of the abstract by the bump pads on M9."""
+    die, straps = bump_sources.read_def(def_file)
+    bump_sources.feed_points(die, straps)
+    text = open(lef).read()
+    for net, pads in bump_pads(die).items():
+        pin = re.search(r"^  PIN %s\n(.*?)^  END %s\n" % (net, net), text, re.S | re.M)
+        if not pin or "    PORT\n" not in pin.group(1):
+            fail("%s has no supply pin with a port in %s" % (net, lef))
+        head = pin.group(1)[:pin.group(1).index("    PORT\n")]
+        port = "".join("        RECT %.3f %.3f %.3f %.3f ;\n" % pad for pad in sorted(pads))
+        text = text[:pin.start(1)] + head + "    PORT\n      LAYER M9 ;\n" + port + "    END\n" + text[pin.end(1):]
+        print("handoff_lef: %s pin written as %d bump pads on M9" % (net, len(pads)))
+    with open(lef, "w") as out:
+        out.write(text)
+
+
+def check_bumps(pins, die, def_file):
+    """The supply pins are exactly the bump pads, each over straps of its net."""
+    die_def, straps = bump_sources.read_def(def_file)
+    bump_sources.feed_points(die_def, straps)
     count = 0
-    for net, origin in bump_sources.ORIGIN.items():
+    for net, pads in bump_pads(die).items():
         use, shapes = pins.get(net, (None, []))
-        straps = [s for s in shapes if s[0] == "M9"]
-        if not straps:
-            fail("%s has no pin shape on M9" % net)
-        half = bump_sources.PAD / 2
-        x = origin
-        while x + half <= die[2]:
-            y = origin
-            while y + half <= die[3]:
-                if x - half >= die[0] and y - half >= die[1]:
-                    under = [s for s in straps if s[1] >= x - half and s[3] <= x + half
-                             and s[2] <= y - half + 1 and s[4] >= y + half - 1]
-                    if not under:
-                        fail("the %s bump at %.2f %.2f stands over no %s pin on M9" % (net, x, y, net))
-                    count += 1
-                y += bump_sources.PITCH
-            x += bump_sources.PITCH
+        off = sorted(set(s[0] for s in shapes if s[0] != "M9"))
+        if off:
+            fail("%s has pin shapes on %s, where only bump pads on M9 belong" % (net, " ".join(off)))
+        found = set(tuple(round(v, 3) for v in s[1:]) for s in shapes)
+        missing = sorted(pads - found)
+        if missing:
+            fail("the %s pin misses %d of its bump pads, among them the pad at %.3f %.3f"
+                 % (net, len(missing), missing[0][0], missing[0][1]))
+        extra = sorted(found - pads)
+        if extra:
+            fail("the %s pin has %d shapes that are no bump pad, among them %.3f %.3f %.3f %.3f"
+                 % ((net, len(extra)) + extra[0]))
+        count += len(pads)
     return count
 
 
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--write-bumps":
+        write_bumps(sys.argv[2], sys.argv[3])
+        return
     if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and sys.argv[4] != "--bumps"):
-        sys.exit("usage: handoff_lef.py LEF DEF LEVEL [--bumps]")
+        sys.exit("usage: handoff_lef.py LEF DEF LEVEL [--bumps]\n       handoff_lef.py --write-bumps LEF DEF")
     lef, def_file, level = sys.argv[1:4]
     print("handoff_lef: %s against %s" % (lef, def_file))
     die, ports, routed = read_def(def_file)
@@ -129,8 +159,8 @@ def main():
     print("handoff_lef: obstructions cover the die on M1 to M%d, the highest routed layer" % top)
 
     if len(sys.argv) == 5:
-        count = check_bumps(pins, die)
-        print("handoff_lef: all %d bumps on the die stand over supply pins of their net on M9" % count)
+        count = check_bumps(pins, die, def_file)
+        print("handoff_lef: VDD and VSS pins are the %d bump pads of the array, each over M9 straps of its net" % count)
     print("handoff_lef: pass")
 
 

@@ -1,7 +1,8 @@
 # obu_top power grid
 
-# Bumps stand on M9 at a 50 um pitch, VDD and VSS each on its own 50 um grid,
-# the two offset by 25 um, each bump a 16 um pad. M9 straps run north-south
+# The bumps form one array on M9 at a 50 um pitch, VDD and VSS alternating
+# as on a checkerboard, each bump a 16 um pad (bump_sources.py places them,
+# centred on the partition array). M9 straps run north-south
 # and M8 straps east-west, both 2.0 um wide (the kit's widest) with VDD and
 # VSS alternating 3 um apart, so that every pad lies over two or three
 # straps of its net and every 6 um of the die has one strap of each net on
@@ -44,11 +45,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.456 0.456}
 # command draws a partition's current at the middle of each supply pin,
 # 78.84 um from its west edge, and with the core grid's straps up to 5 um
 # away the pins' own M6 carried it there with 1.9% of drop (obu_top-17). A
-# VSS and a VDD strap stand 0.6 um either side of that middle, and pairs
-# repeat every 5.4 um, at least 2.3 um clear of the partition's edges. With
-# the pairs 1.2 um further west the VSS strap stood 1.8 um from the middle,
-# and the command read 2.01% on VSS at 1.000 ns (obu_top-36).
+# VSS and a VDD strap stand 0.308 um either side of that middle, 0.072 um
+# apart, which is the technology LEF's M7 spacing for wide wires. Over
+# that distance a pin's 0.288 um M6 (1.3 ohm/um) carries the pin's whole
+# share of the current, so each net's strap stands as close to the middle
+# as the rules allow. Pairs repeat every 5.4 um, at least 2.6 um clear of
+# the partition's edges.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lane_pair -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.656 -pitch 5.4 -offset 2.64
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.072 -pitch 5.4 -offset 2.932
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
