@@ -83,14 +83,9 @@ if {$mode in {func bist flow}} {
   set_output_delay {*}$core -max 540 $chain_outputs
   set_output_delay {*}$core -min 0 $chain_outputs
 
-  # Reset from the top's pipeline flop, a hop like the chains at its latest.
-  # At its earliest it has passed the top's reset tree, six buffers and up
-  # to 900 um of wire after a flop clocked two buffer levels below the core
-  # clock mux, so it comes well after the partition's registers are clocked,
-  # and the partition needs little hold delay on it (see the specification,
-  # "Budgets derived from the period").
+  # Reset from the top's pipeline flop, a hop like the chains
   set_input_delay {*}$core -max 540 [get_ports core_reset]
-  set_input_delay {*}$core -min 50 [get_ports core_reset]
+  set_input_delay {*}$core -min -75 [get_ports core_reset]
 
   # Position, tied at the top
   set_input_delay {*}$core -max 540 [get_ports pair_id*]
@@ -113,8 +108,6 @@ if {$mode eq "shift"} {
   set data_inputs [get_ports {core_clk core_reset pair_id* sym_valid* sym_data* cmd_in_* rsp_in_* test_mode scan_en bist_mode scan_in*}]
   set_input_delay {*}$shift -max 1200 $data_inputs
   set_input_delay {*}$shift -min 0 $data_inputs
-  # The reset's early arrival passes the top's reset tree, as in func
-  set_input_delay {*}$shift -min 50 [get_ports core_reset]
   set_output_delay {*}$shift -max 1200 [all_outputs]
   set_output_delay {*}$shift -min 0 [all_outputs]
 }

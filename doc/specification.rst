@@ -997,22 +997,13 @@ period included.
      - A hop is a flop, about 12 um of wire and a flop between two partitions.
        Each side of it keeps 430 ps of the period (480 ps at 1.111 ns), which
        leaves 1,000 - 430 - 30 = 540 ps outside.
-   * - chain inputs, early arrival
+   * - chain inputs and ``core_reset``, early arrival
      - ``lane_pair``
      - -75 ps
      - -75 ps
      - The hop's 25 ps less 100 ps of skew, derate and uncertainty between two
        partitions at the fast corner, so hold on the hop is met inside the
        partition.
-   * - ``core_reset``, early arrival, every mode
-     - ``lane_pair``
-     - 50 ps
-     - 50 ps
-     - At its earliest the reset has passed the top's reset tree, six buffers
-       and up to 900 um of wire after a flop clocked two buffer levels below
-       the core clock mux, so it reaches each partition well after the
-       partition's registers are clocked. The top's sign-off judges hold on
-       it against the partition's views.
    * - ``core_reset``
      - ``lane_pair``
      - 600 ps
