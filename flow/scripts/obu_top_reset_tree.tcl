@@ -123,10 +123,18 @@ for {set pair 0} {$pair < 8} {incr pair} {
   set tap [reset_cell partition_reset_tap_$pair BUFx12f_ASAP7_75t_SL $x $strip_y $source]
   $pin connect $tap
 }
-# keep the tree from repair once it is wired
+# Keep the tree from repair once it is wired, and route its nets on M6 and
+# M7 with the clock trunk's rule (the router's clock layers, and the double
+# width and spacing that the clock tree's finish gives every clock net that
+# reaches no register). On M2 the 133 um from a tap in the south strip to a
+# north-row partition's pin took 22 ps and reached the pin at a 70 ps slew,
+# and the shift path from pair_reset on shift_clk0 into u_pair_1 on
+# shift_clk1 missed by 3.8 ps (obu_top-40).
 foreach inst $::reset_tree_cells {
   $inst setDoNotTouch 1
-  [[$inst findITerm Y] getNet] setDoNotTouch 1
+  set net [[$inst findITerm Y] getNet]
+  $net setDoNotTouch 1
+  $net setSigType CLOCK
 }
 global_connect
 puts "Reset: $removed cells of the old net removed, $inversions inversions kept, eight partitions on the new tree"
