@@ -42,7 +42,7 @@ HANDOFF_KIT_LIBS_fast = $(call handoff_kit_libs,FF)
 ifeq ($(origin gate_libs),undefined)
 include flow/clock_gate_liberty.mk
 endif
-HANDOFF_UNTIMED ?= checks/untimed_registers.tsv
+HANDOFF_UNTIMED ?= checks/untimed_registers_handoff.tsv
 
 # The partition's routed views, which the top was laid out with
 HANDOFF_PAIR_VIEWS = $(FLOW_BUILD)/lane_pair/results/asap7/lane_pair/base
