@@ -20,6 +20,48 @@ are in `doc/`. Every run that decided something has a record in `runs/`.
 
 ## Status
 
+**Work after release 1.3 (no new release yet).** The branch holds repairs
+that are not yet signed off as a release:
+
+- Closed in the RTL and tests: a lane takes one symbol word every two
+  cycles after the release of a run of 0xFF bytes of any length (lane cases
+  `ff_release`, `ff_carry`, `ff_runs`), and the packer's `group_latency`
+  assertion no longer fires after a legal core reset (packer cases
+  `core_reset_*`). The partition with this RTL gave SIGNOFF PASS with
+  `--record` (lane_pair-14; 28 checks, setup +10.3 ps, hold +7.4 ps).
+- Closed in the checks: the own OpenSTA sessions time every register that
+  a mode clocks and fail on an untimed one (gated-registers); the reset
+  crossings are checked in func and bist; the supply bumps stand on one
+  50 um array, VDD and VSS alternating.
+- Documents: the interface guide, specification and test protocol state the
+  BIST result's clearing cycle and the seven rules that the guide left open.
+
+Open, with the state at commit 29fe4f1:
+
+- **The top is not signed off on the new layouts.** The first layout of the
+  top (obu_top-40, new grid and bump map, hold stage on the routed wires)
+  missed one shift-mode setup path in sign-off by 3.8 ps: `pair_reset` on
+  `shift_clk0` into `u_pair_1/core_reset` on `shift_clk1`. A partition
+  budget of +50 ps for the reset's early arrival met it (+55.8 ps) but
+  breaks the specification's limit of at most -75 ps, so it was withdrawn.
+  Commit 29fe4f1 routes the top's reset tree on M6 and M7 instead; its
+  layout is built and its sign-off timing run had not ended when this was
+  written.
+- The trial release run at c87a64b (the withdrawn budget) also failed on a
+  slew of 0.96 ns at `port_buffer_reg_irq/A` at the top, on the sign-off
+  record's figures, and in the hand-off's timing read-back of the top,
+  whose table of untimed pins is mended in d485696 but not yet run again.
+  In that run the own checks (flat timing in every mode, clock tree, drop
+  in the shift workload) passed.
+- Drop on the new bump map: a trial on release 1.3's layouts gave 1.70%
+  against the top's share of 1.8%; the figures of the new layouts at both
+  levels are not yet recorded.
+
+The figures and the table below are those of release 1.3 unless a row says
+otherwise.
+
+### Release 1.3
+
 **Release 1.3** is the 1.0 GHz grade: the design of release 1.2 closed at
 `core_clk` = 1.000 ns in func and bist at both levels, with the interface,
 its cycle counts and the floorplan unchanged. Only the period of `core_clk`
