@@ -36,7 +36,7 @@ that are not yet signed off as a release:
 - Documents: the interface guide, specification and test protocol state the
   BIST result's clearing cycle and the seven rules that the guide left open.
 
-Open, with the state at commit 29fe4f1:
+Open, with the state at this commit:
 
 - **The top is not signed off on the new layouts.** The first layout of the
   top (obu_top-40, new grid and bump map, hold stage on the routed wires)
@@ -44,13 +44,18 @@ Open, with the state at commit 29fe4f1:
   `shift_clk0` into `u_pair_1/core_reset` on `shift_clk1`. A partition
   budget of +50 ps for the reset's early arrival met it (+55.8 ps) but
   breaks the specification's limit of at most -75 ps, so it was withdrawn.
-  Commit 29fe4f1 routes the top's reset tree on M6 and M7 instead; its
-  layout is built and its sign-off timing run had not ended when this was
-  written.
+  Routing the top's reset tree on M6 and M7 (commit 29fe4f1, taken back)
+  made the path -21.3 ps in a sign-off timing run. The cause is the
+  partition's hold buffers on `core_reset` (about 300 ps at the slow
+  corner, which the -75 ps budget needs) and the 133 um from the reset
+  tap in the south strip to a north-row partition's pin; the channel
+  between the rows has no rows for a buffer beside the pin.
 - The trial release run at c87a64b (the withdrawn budget) also failed on a
   slew of 0.96 ns at `port_buffer_reg_irq/A` at the top, on the sign-off
   record's figures, and in the hand-off's timing read-back of the top,
-  whose table of untimed pins is mended in d485696 but not yet run again.
+  whose table of untimed pins is mended in d485696; run again on that
+  run's views it passed in func and failed in shift, where one row of the
+  table (`views clock u_pair_*/core_clk`) lists nothing.
   In that run the own checks (flat timing in every mode, clock tree, drop
   in the shift workload) passed.
 - Drop on the new bump map: a trial on release 1.3's layouts gave 1.70%
