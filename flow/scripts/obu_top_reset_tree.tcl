@@ -105,6 +105,12 @@ set down_0 [reset_cell partition_reset_east_0 BUFx24_ASAP7_75t_SL $east_x [expr 
 set down_1 [reset_cell partition_reset_east_1 BUFx24_ASAP7_75t_SL $east_x $strip_y $down_0]
 set west_0 [reset_cell partition_reset_south_0 BUFx24_ASAP7_75t_SL [expr {($centre_x + $east_x) / 2}] $strip_y $down_1]
 set centre_net [reset_cell partition_reset_centre BUFx24_ASAP7_75t_SL $centre_x $strip_y $west_0]
+# The north row's inner taps hang on a centre buffer of their own. With all
+# six loads of the centre on one buffer (33.5 fF), it took 86 ps, and the
+# shift path from pair_reset on shift_clk0 into u_pair_1 on shift_clk1, whose
+# last 133 um run from the south strip over the south row to the pin,
+# missed setup by 3.8 ps (obu_top-40).
+set north_net [reset_cell partition_reset_centre_north BUFx24_ASAP7_75t_SL $centre_x $strip_y $west_0]
 set outer_buffers {}
 foreach side {0 1} {
   set inner_x [lindex $pin_x [expr {1 + $side}]]
@@ -115,7 +121,9 @@ for {set pair 0} {$pair < 8} {incr pair} {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set column [expr {$pair % 4}]
-  if {$column == 1 || $column == 2} {
+  if {($column == 1 || $column == 2) && $pair < 4} {
+    set source $north_net
+  } elseif {$column == 1 || $column == 2} {
     set source $centre_net
   } else {
     set source [lindex $outer_buffers [expr {$column / 3}]]
