@@ -66,6 +66,6 @@ obu_top-39,obu_top,signoff --record --only slack clocks electrical power ir exce
 release-1.3,lane_pair,signoff --release,0.019,0.000,0.002,0,0,16124
 release-1.3,obu_top,signoff --release,0.021,0.000,0.012,0,0,189322
 obu_top-40,obu_top,signoff --record (setup -0.0038 shift),-0.004,-0.004,0.014,0,,189322
-obu_top-41,obu_top,signoff --release (core_reset early arrival +50 ps; refused),0.056,0.000,0.010,0,,189322
+obu_top-41,obu_top,signoff --release (core_reset early arrival +50 ps; refused),0.056,0.000,0.010,,,189322
 obu_top-42,obu_top,signoff --only timing (reset tree on M6 and M7),-0.021,-0.021,,,,189322
 obu_top-43,obu_top,signoff --only timing (north row's own centre buffer),0.006,0.000,0.017,,,189322

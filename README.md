@@ -38,24 +38,22 @@ that are not yet signed off as a release:
 
 Open, with the state at this commit:
 
-- **The top is not signed off on the new layouts.** The first layout of the
-  top (obu_top-40, new grid and bump map, hold stage on the routed wires)
-  missed one shift-mode setup path in sign-off by 3.8 ps: `pair_reset` on
-  `shift_clk0` into `u_pair_1/core_reset` on `shift_clk1`. A partition
-  budget of +50 ps for the reset's early arrival met it (+55.8 ps) but
-  breaks the specification's limit of at most -75 ps, so it was withdrawn.
-  Routing the top's reset tree on M6 and M7 (commit 29fe4f1, taken back)
-  made the path -21.3 ps in a sign-off timing run. The cause is the
-  partition's hold buffers on `core_reset` (about 300 ps at the slow
-  corner, which the -75 ps budget needs) and the 133 um from the reset
-  tap in the south strip to a north-row partition's pin; the channel
-  between the rows has no rows for a buffer beside the pin.
+- **The top is not yet signed off on the new layouts.** Its first layout
+  (obu_top-40) missed one shift-mode setup path by 3.8 ps: `pair_reset`
+  on `shift_clk0` into `u_pair_1/core_reset` on `shift_clk1`. The north
+  row's inner reset taps now hang on a centre buffer of their own
+  (commit 2c03a46), and the sign-off command's timing groups pass in every
+  mode and corner with that path the top's worst at +6.0 ps (obu_top-43).
+  The whole sign-off run of that layout had not ended when this was
+  written. A later early arrival for the reset in the partition, and the
+  reset tree on M6 and M7, were tried and taken back (run record
+  obu_top-43).
 - The trial release run at c87a64b (the withdrawn budget) also failed on a
   slew of 0.96 ns at `port_buffer_reg_irq/A` at the top, on the sign-off
   record's figures, and in the hand-off's timing read-back of the top,
-  whose table of untimed pins is mended in d485696; run again on that
-  run's views it passed in func and failed in shift, where one row of the
-  table (`views clock u_pair_*/core_clk`) lists nothing.
+  whose table of untimed pins is mended (d485696, 9f23833); run again on
+  that run's views, every timing read-back session of the top passed its
+  count. The slew at `port_buffer_reg_irq/A` did not recur in obu_top-43.
   In that run the own checks (flat timing in every mode, clock tree, drop
   in the shift workload) passed.
 - Drop on the new bump map: a trial on release 1.3's layouts gave 1.70%
