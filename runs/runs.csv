@@ -69,3 +69,5 @@ obu_top-40,obu_top,signoff --record (setup -0.0038 shift),-0.004,-0.004,0.014,0,
 obu_top-41,obu_top,signoff --release (core_reset early arrival +50 ps; refused),0.056,0.000,0.010,,,189322
 obu_top-42,obu_top,signoff --only timing (reset tree on M6 and M7),-0.021,-0.021,,,,189322
 obu_top-43,obu_top,signoff --only timing (north row's own centre buffer),0.006,0.000,0.017,,,189322
+obu_top-44,obu_top,signoff --record (28 passed; levels found no partition run),0.006,0.000,0.017,,,189322
+lane_pair-15,lane_pair,signoff (layout of lane_pair-14 rebuilt; SIGNOFF PASS 29 checks),0.010,0.000,0.007,,,16124

@@ -44,8 +44,13 @@ Open, with the state at this commit:
   row's inner reset taps now hang on a centre buffer of their own
   (commit 2c03a46), and the sign-off command's timing groups pass in every
   mode and corner with that path the top's worst at +6.0 ps (obu_top-43).
-  The whole sign-off run of that layout had not ended when this was
-  written. A later early arrival for the reset in the partition, and the
+  The whole sign-off run of that layout with `--record` (obu_top-44) passed
+  28 checks and failed `levels`: "lane_pair: no run of its own has judged
+  this GDS", so its power (7.86 mW) leaves out the partitions and its
+  figures are not recorded. The partition's own run on that GDS, started
+  in the same second, ended later with SIGNOFF PASS (lane_pair-15, 29
+  checks, setup +10.3 ps, hold +7.4 ps); the top's run is to be made again
+  after it. A later early arrival for the reset in the partition, and the
   reset tree on M6 and M7, were tried and taken back (run record
   obu_top-43).
 - The trial release run at c87a64b (the withdrawn budget) also failed on a
