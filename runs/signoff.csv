@@ -21,19 +21,19 @@ obu_top,bench_all_open_start_ns,517.5
 obu_top,bench_group_latency_max_cycles,24
 obu_top,bench_run_symbols_per_ns,4.7414
 obu_top,bench_symbols_per_ns,8.0247
-obu_top,cell_area_um2,4801.6
+obu_top,cell_area_um2,4912.32
 obu_top,core_area_um2,189322
 obu_top,die_area_um2,193608
-obu_top,excepted_endpoints,1800
+obu_top,excepted_endpoints,1856
 obu_top,exceptions,23
-obu_top,hold_slack_ns,0.011769
+obu_top,hold_slack_ns,0.017491
 obu_top,max_delays_ns,16
 obu_top,period_ns,1
-obu_top,power_mw,182.216
-obu_top,setup_slack_ns,0.020886
-obu_top,synth_cells,16963
-obu_top,timed_endpoints,40812
-obu_top,wire_length_um,394038
+obu_top,power_mw,186.966
+obu_top,setup_slack_ns,0.005993
+obu_top,synth_cells,16981
+obu_top,timed_endpoints,40877
+obu_top,wire_length_um,421925
 obu_top-base,bench_group_latency_max_cycles,24
 obu_top-base,bench_run_symbols_per_ns,4.2677
 obu_top-base,bench_symbols_per_ns,7.2229
