@@ -488,7 +488,8 @@ the rows below are the only findings.
        over the partitions moved so that each net's strap stands 0.6 um from that middle (runs obu_top-37 to
        obu_top-39).
      - ``make drop`` in release-1.3: at the partitions' pins 0.373% VDD and 0.356% VSS; the sign-off command
-       1.67% VSS (2.01% before the straps moved).
+       1.67% VSS (2.01% before the straps moved). In release-1.4, with the bumps on one 50 um array: at the
+       partitions' pins 0.872% VDD and 0.993% VSS; the sign-off command 1.721% VSS.
    * - S4
      - A fallback grade at a longer period fails its own throughput goal. The testbench's rate is fixed per cycle,
        8.025/P symbols/ns at period P, so the goal of 8.0 fails for any period over 1.003 ns.

@@ -3,14 +3,14 @@ Luzon-OBU integration notes
 
 Luzon-OBU (``obu_top``) is a hard macro of 731.70 x 264.60 um in ASAP7. It
 holds eight copies of the hardened partition ``lane_pair`` and the top's own
-logic. Release 1.3 is built for 1.0 GHz (``core_clk`` 1.000 ns) at the slow
-corner. Release 1.2 is the 900 MHz grade of the same design, signed off at the
+logic. Release 1.4 is built for 1.0 GHz (``core_clk`` 1.000 ns) at the slow
+corner, as release 1.3 was. Release 1.2 is the 900 MHz grade of the same design, signed off at the
 slow corner. This page is for the engineer who places it in the chip. What
 the block does at its ports is in the interface guide, and why it is built so
 is in the specification.
 
 Figures of release 1.1 and 1.2 on this page were measured at 900 MHz, and
-those of release 1.3 are in its run records.
+those of releases 1.3 and 1.4 are in their run records.
 
 Views
 -----
@@ -243,23 +243,23 @@ three M9 straps of its net.
      - Static drop, top (VDD, VSS)
      - Static drop, partition
    * - functional, all sixteen lanes at full rate
-     - 182.2 mW (estimate)
-     - 0.71%
-     - 0.31%
+     - 187.0 mW (estimate)
+     - 0.75%
+     - 0.34%
    * - functional, while every tile is open, every SRAM at 4.44 mW
-     - 416.7 mW (estimate)
-     - 0.373%, 0.356% at the partition pins; 0.58%, 0.82% at the top's cells
-     - 0.32%
+     - 421.7 mW (estimate)
+     - 0.872%, 0.993% at the partition pins; 1.005%, 1.076% at the top's cells
+     - 0.34%
    * - shift, half the scan flops toggling
-     - 57.8 mW (estimate)
-     - 0.34%, 0.24%
-     - 0.22%
+     - 60.7 mW (estimate)
+     - 0.326%, 0.365%
+     - 0.219%, 0.224%
 
-The figures are those of release 1.3 at 1.000 ns (run release-1.3). The
-first row is the sign-off command's, the second that of ``make drop``, and
-the shift figures the project's drop script. On the second row the sign-off
-command's own figure is 1.62% on VDD and 1.67% on VSS. Release 1.2 drew
-175.3 mW at 900 MHz; the release notes give the figures of earlier
+The figures are those of release 1.4 at 1.000 ns on the bump array above
+(run release-1.4). The first row is the sign-off command's, the second that
+of ``make drop``, and the shift figures the project's drop script. On the
+second row the sign-off command's own figure is 1.716% on VDD and 1.721% on
+VSS. Release 1.3 drew 182.2 mW, and release 1.2 175.3 mW at 900 MHz; the release notes give the figures of earlier
 releases. The macros are clocked only when accessed and draw their idle
 0.3 mW in shift. The drop limit of 2.4% of 0.7 V inside the block is
 shared: 1.8% from the bumps to the partition pins and 0.6% inside a
@@ -333,6 +333,26 @@ does the following differently:
   definitions and test patterns do not apply.
 - Time the scan ports from the shift-mode timing models (see "Hand-off
   views").
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with its repairs; the ports, registers, modes,
+clocks, outline and pins are those of release 1.3. Integration does the
+following differently:
+
+- Connect the supplies at the bump array of "Power" above: one array at a
+  50 um pitch, VDD and VSS alternating, 35 bumps of each net. The LEF's
+  bump pins stand on that array; release 1.3's bump map does not apply.
+- Use release 1.4's scan chain definition in ``scan/``: the chains hold 875
+  to 877 cells, since the lane packer has new flops, so earlier chain
+  definitions and test patterns do not apply.
+- Use release 1.4's timing models and views, written from its layouts.
+- Nothing changes in the protocol: every cycle count of the interface guide
+  holds. A lane now keeps taking one symbol word every two cycles after the
+  release of a long run of 0xFF bytes, where release 1.3 lowered
+  ``sym_ready`` for stretches, so a tokenizer that allowed for such stalls
+  needs no change.
 
 Known limits
 ------------

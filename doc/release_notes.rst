@@ -1,6 +1,154 @@
 Luzon-OBU release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with two design bugs repaired, and with the
+project's own timing check, the supply bumps and the reset crossings brought
+to the requirements. ``core_clk`` stays at 1.000 ns in func and bist mode,
+and the testbench's workload runs at 8.0247 symbols/ns while tiles are open.
+Both levels are laid out again from the new RTL.
+
+Changes that integration sees:
+
+- A lane takes one symbol word every two cycles with ``sym_valid`` held high
+  after the release of a run of 0xFF bytes of any length that a tile can
+  hold. In release 1.3 a released run of more than 512 bytes made
+  ``sym_ready`` fall for stretches while the run was written, about one
+  cycle for each 16 bytes (words taken 425 cycles late after a run of 7,500
+  bytes). The output bytes, the ports, the registers and every cycle count of
+  the interface guide are unchanged.
+- The supply bumps stand on one array at a 50 um pitch, VDD and VSS
+  alternating as on a checkerboard: 14 columns by 5 rows centred on the
+  partition array, 35 bumps of each net. In release 1.3 each net had its own
+  50 um grid, the two offset by 25 um in both axes, so that a bump and its
+  neighbour of the other net stood 35.4 um apart. The hand-off LEF's bump
+  pins follow the new array (integration notes, "Power").
+- The chains are longer, since the lane's packer has new flops: 32 chains of
+  875 to 877 cells (release 1.3: 842 to 844). Use release 1.4's chain
+  definition; earlier definitions and patterns do not apply.
+- Power in the sustained workload is 186.97 mW (release 1.3: 182.2 mW).
+- The interface guide states when the BIST result reads low after
+  ``bist_mode`` falls, and seven rules that it left open before (documents
+  only; the RTL behaved so in release 1.3).
+
+Design and verification:
+
+- Lane: the carry resolver hands the packer each release as one chunk of any
+  length, and the packer writes its head and the run's ends through its word
+  register at once and the run's whole fill words into the tile buffer in
+  free cycles, from a four-entry stack, so no value waits behind a run
+  (specification, "Carry resolution and byte packing"). The lane's new unit
+  cases release runs of 7,000 bytes of 0xFF in mid-tile (below the boundary, by a carry, and four runs
+  back to back) with ``sym_valid`` held high; on the RTL of release 1.3 they
+  fail with words taken up to 401 cycles late.
+- Packer: the assertion ``group_latency`` counts a core reset as lifting its
+  12-cycle bound, as ``out_ready`` low and a dropped frame do. The packer's
+  new unit cases reset the core 1 to 11 cycles after a group's last size
+  report; on the RTL of release 1.3 the resets 1 to 4 cycles after the report
+  fire the assertion. No other assertion looks back through ``$past``. The
+  netlists do not change with it.
+- Own timing check: the OpenSTA sessions of the flat timing, clock tree and
+  hand-off checks read a copy of the kit's Liberty in which the clock gate's
+  falling-edge arcs under state conditions are replaced by its function, so
+  a gate whose test enable or enable is held at 1 passes the clock. Each
+  session counts register clock pins that carry no clock and register data
+  pins that no timed path reaches, and fails on any that
+  ``checks/untimed_registers.tsv`` does not list with its reason. On release
+  1.3's Liberty as it was, 19,780 clock pins were untimed in flat shift and
+  298 in bist, and the check passed.
+- Reset crossings: the sign-off command checks the reset synchronizers in
+  func and bist mode, where ``core_clk`` and ``reg_clk`` clock them.
+- Layout: a hold repair on the routed wires of each corner is a stage of the
+  partition's flow, and the north row's inner reset taps at the top hang on a
+  centre buffer of their own (the shared buffer drove six loads, and the
+  shift path from ``pair_reset`` into ``u_pair_1/core_reset`` missed setup
+  by 3.8 ps in run obu_top-40).
+
+Release 1.4 is commit ff17430 (run release-1.4). Both levels give SIGNOFF
+PASS with ``--release``, with the goals on the period and on 8.0
+symbols/ns judged; every own check, the drop and the hand-off pass. Its
+figures against release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup, slow corner, func and bist
+     - partition +19 ps, top +21 ps
+     - partition +10.3 ps, top +57.1 ps
+   * - setup, slow corner, shift
+     - top +156 ps
+     - top +6.0 ps (``pair_reset`` into ``u_pair_1/core_reset``)
+   * - hold, fast corner
+     - partition +2 ps, top +12 ps
+     - partition +7.4 ps, top +17.5 ps
+   * - flat timing, every register that a mode clocks timed
+     - (registers behind held gates untimed in shift and bist)
+     - setup +37.8 ps (func, bist) and +16.3 ps (shift) slow, hold +19.7 ps fast
+   * - skew over both levels, late-derated
+     - 95.6 ps
+     - 99.2 ps (at most 100)
+   * - SLVT share
+     - 7.68%
+     - 9.90% of 203,629 cells
+   * - power, sustained workload
+     - 182.2 mW
+     - 186.97 mW (partition 22.39 mW)
+
+Drop at 1.000 ns on the 50 um bump array, release-1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Basis
+     - Partition (share 0.6%)
+     - Top (share 1.8%)
+   * - sign-off (each SRAM's Liberty power and 1.4 mW, whole run)
+     - 0.34% at 22.4 mW
+     - 0.75% at 187.0 mW
+   * - specification (every SRAM at 4.44 mW, while every tile is open)
+     - 0.338%, 51.7 mW a partition
+     - at the partitions' supply pins 0.872% VDD and 0.993% VSS (own check); the top's own cells 1.005% VDD and 1.076% VSS; the sign-off command 1.716% VDD and 1.721% VSS at 421.7 mW
+   * - shift workload (own drop script)
+     - 0.219% VDD, 0.224% VSS
+     - 0.326% VDD, 0.365% VSS
+
+The drop on the specification's basis rose from release 1.3's 1.67% with
+the bump map: each net now has half the feed points.
+
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Timing margins are thin. The top's worst setup is +6.0 ps in shift mode,
+  from ``pair_reset`` on ``shift_clk0`` into ``u_pair_1/core_reset`` on
+  ``shift_clk1``, through the partition's 300 ps or so of hold buffers that
+  its -75 ps early-arrival budget on ``core_reset`` needs (run record
+  obu_top-43). The partition's setup is +10.3 ps and its hold +7.4 ps; the
+  late-derated skew over both levels is 99.2 ps against 100.
+- The sign-off command's drop on the specification's basis is 1.721% against
+  the top's share of 1.8%.
+- The partition has 12 spare groups (180 gates and flops, 1.02% of its
+  cells; release 1.3: 14 groups, 1.24%). The spare script places them from
+  the placement of the new RTL, 6 at the pitch of 24 um and 6 at half of it
+  where the lane control is dense; the cause of the two fewer groups was not
+  traced.
+- Mutants: the partition's survivors 1 and 27 and control 95 and 102 are not
+  observable by a test (run record release-1.4); the top's control mutant
+  101 is missed by the top-level testbench and caught by the lane's unit
+  cases ``carry`` and ``carry_long``.
+- A tile can nest three gaps in the lane packer's stack; the lane's cases
+  reach two. Of the packer's core reset cases, only those 1 to 4 cycles
+  after a size report fail on release 1.3's RTL.
+- The chain inputs' capture flops stand about 96 um from their pins, so the
+  hop is longer than the budgets assume and its window between setup and
+  hold stays narrow (run record lane_pair-14).
+- The open items of release 1.3 below stay, but for the registers that
+  OpenSTA left untimed behind held gates, which release 1.4 times.
+
 Release 1.3
 -----------
 

@@ -11,8 +11,9 @@ partition (``lane_pair``, two lanes and eight SRAM macros) under the top
 (``obu_top``). What is seen at the ports and registers is given in the
 interface guide; this page gives how the block works and why it is built so.
 
-This page describes release 1.3. Release 1.2 is the 900 MHz grade of the
-same design and is built from its own commit (see "Speed grades").
+This page describes release 1.4, the 1.0 GHz grade. Release 1.2 is the
+900 MHz grade of the same design and is built from its own commit (see
+"Speed grades").
 
 Lane
 ----
@@ -775,7 +776,7 @@ block is fed from one array of bumps on M9 at a 50 um pitch over the whole
 block, with VDD and VSS alternating as on a checkerboard, so that the
 nearest bumps are 50 um apart and each net has a bump in every other site.
 Each bump is a 16 um pad. The array is centred on the partition array, and
-the integration guide, section "Power", gives its sites. M8 and M9 carry
+the integration notes, section "Power", give its sites. M8 and M9 carry
 supplies only, in 2.0 um straps of each net every 6 um, and each partition
 has M7 straps of its own over it, pairs every 5.4 um with one pair beside
 the middle of its M6 supply pins.
@@ -929,13 +930,17 @@ flip-flops on the chains (see "Speed grades").
 Speed grades
 ------------
 
-Release 1.3 is the 1.0 GHz grade of the block. Its function, testbench,
+Releases 1.3 and 1.4 are the 1.0 GHz grade of the block. Their testbench,
 floorplan and every target other than the period are those of release 1.2,
 and ``core_clk`` is closed at 1.000 ns in func and bist mode at both levels.
+Release 1.4 repairs the lane's rate after the release of a long run of 0xFF
+bytes (see "Carry resolution and byte packing"), puts the supply bumps on
+one array at a 50 um pitch (see "Power and drop") and lays both levels out
+again; the release notes list its changes.
 Release 1.2 (commit aecc186) is the 900 MHz grade, with ``core_clk`` at
 1.111 ns, and you build it from that commit.
 
-The goals of release 1.3 are a ``core_clk`` period of 1.000 ns at both levels
+The goals of releases 1.3 and 1.4 are a ``core_clk`` period of 1.000 ns at both levels
 and, at the top, a testbench rate of at least 8.0 symbols/ns while tiles are
 open. The testbench's rate is fixed per cycle, 8.025 symbols/ns at 1.000 ns
 (7.2229 symbols/ns at 1.111 ns in the sign-off run obu_top-27).
@@ -948,7 +953,7 @@ Clocks
 
    * - Clock
      - Modes
-     - Release 1.3
+     - Releases 1.3 and 1.4
      - Release 1.2
    * - ``core_clk``
      - func and bist, the at-speed capture pulses and the BIST run included
@@ -1114,11 +1119,12 @@ cap of 28%. The leakage that SLVT costs is measured at both levels. More SLVT
 makes hold at the fast corner harder, and hold is fixed with delay cells and
 sizing, not with slower clocks.
 
-Release 1.3 uses SLVT on the logic of every path within 40 ps of failing
+The flow uses SLVT on the logic of every path within 40 ps of failing
 after global routing, on the south row's link buffers and on the top's core
-clock mux. SLVT is 7.7% of the cells over every level, and costs 0.020 mW of
-leakage in a partition and 0.075 mW at the top at the typical corner
-(``make vt-leakage``, run obu_top-34).
+clock mux. In release 1.4 SLVT is 9.90% of the cells over every level
+(release-1.4), and costs 0.027 mW of leakage in a partition and 0.088 mW at
+the top at the typical corner (``make vt-leakage`` on the layouts of
+obu_top-45, which release-1.4 rebuilt unchanged).
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1155,10 +1161,11 @@ figure. The top's M7 strap pairs over each partition therefore stand with
 each net's strap 0.308 um from that middle, as close as the M7 spacing
 allows. The shift workload does not change.
 
-At 1.000 ns a partition draws 51.1 mW on the specification's basis and drops
-0.319%. The top drops 0.373% on VDD and 0.356% on VSS at the partitions'
-pins, and the sign-off command's figure is 1.67% on VSS at 417 mW (run
-release-1.3).
+In release 1.4 a partition draws 51.7 mW on the specification's basis and
+drops 0.338%. The top drops 0.872% on VDD and 0.993% on VSS at the
+partitions' pins, its own cells 1.005% and 1.076%, and the sign-off
+command's figure is 1.716% on VDD and 1.721% on VSS at 421.7 mW (run
+release-1.4).
 
 Scan in release 1.3
 ~~~~~~~~~~~~~~~~~~~

@@ -132,13 +132,13 @@ drives from the column's phase.
      - Top segment
    * - ``lane_pair``
      - 4
-     - 669 to 670
+     - 702 to 703
      - the whole chain
      - none
    * - ``obu_top``
      - 32
-     - 842 to 844
-     - 669 to 670
+     - 875 to 877
+     - 702 to 703
      - 173 to 174
 
 The kit's scan flip-flop has only an inverted output, so the bit at ``SI`` of

@@ -73,3 +73,5 @@ obu_top-44,obu_top,signoff --record (28 passed; levels found no partition run),0
 lane_pair-15,lane_pair,signoff (layout of lane_pair-14 rebuilt; SIGNOFF PASS 29 checks),0.010,0.000,0.007,,,16124
 lane_pair-16,lane_pair,signoff --record (layout of lane_pair-14 rebuilt; SIGNOFF PASS 28 checks; figures equal to the record),0.010,0.000,0.007,,,16124
 obu_top-45,obu_top,signoff --record (layout of obu_top-43 rebuilt; SIGNOFF PASS 29 checks; 186.97 mW),0.006,0.000,0.017,,,189322
+release-1.4,lane_pair,signoff --release,0.010,0.000,0.007,0,0,16124
+release-1.4,obu_top,signoff --release,0.006,0.000,0.017,0,0,189322

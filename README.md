@@ -8,8 +8,9 @@ as temporal units onto one 128-bit output stream. The block is eight copies of
 one hardened partition (`lane_pair`, two lanes and eight 256x128 SRAM macros)
 under the top (`obu_top`), with full scan on four staggered shift phases and
 memory BIST. The SRAMs and the register banks are clocked only in the cycles
-that use them. Release 1.2 runs the core clock at 900 MHz, and release 1.3
-closes the same design at 1.0 GHz.
+that use them. Release 1.2 runs the core clock at 900 MHz; releases 1.3
+and 1.4 close the same design at 1.0 GHz, and release 1.4 is the current
+one.
 
 ![lane_pair after routing: eight SRAMs in four facing pairs along the south edge, the lanes' logic in the strip above](doc/lane_pair_layout.png)
 
@@ -20,77 +21,50 @@ are in `doc/`. Every run that decided something has a record in `runs/`.
 
 ## Status
 
-**Work after release 1.3 (no new release yet).** The branch holds repairs
-that are not yet signed off as a release:
+**Release 1.4** (commit ff17430) is the released state: release 1.3 at
+1.000 ns with two design bugs repaired and the own timing check, the supply
+bumps and the reset crossings brought to the requirements. Closed in it:
 
-- Closed in the RTL and tests: a lane takes one symbol word every two
-  cycles after the release of a run of 0xFF bytes of any length (lane cases
-  `ff_release`, `ff_carry`, `ff_runs`), and the packer's `group_latency`
-  assertion no longer fires after a legal core reset (packer cases
-  `core_reset_*`). The partition with this RTL gave SIGNOFF PASS with
-  `--record` (lane_pair-14; 28 checks, setup +10.3 ps, hold +7.4 ps).
-- Closed in the checks: the own OpenSTA sessions time every register that
-  a mode clocks and fail on an untimed one (gated-registers); the reset
-  crossings are checked in func and bist; the supply bumps stand on one
-  50 um array, VDD and VSS alternating.
-- Documents: the interface guide, specification and test protocol state the
-  BIST result's clearing cycle and the seven rules that the guide left open.
+- A lane takes one symbol word every two cycles with `sym_valid` held high
+  after the release of a run of 0xFF bytes of any length (lane cases
+  `ff_release`, `ff_carry`, `ff_runs`; on release 1.3's RTL they fail with
+  words taken up to 401 cycles late).
+- The packer's `group_latency` assertion no longer fires after a legal core
+  reset (packer cases `core_reset_*`, resets 1 to 11 cycles after a group's
+  last size report; on release 1.3's RTL the resets 1 to 4 cycles after it
+  fire the assertion).
+- The own OpenSTA sessions time every register that a mode clocks, count
+  the clock pins without a clock and the data pins that no timed path
+  reaches, and fail on any that `checks/untimed_registers.tsv` does not
+  list with its reason (`make checks-selftest` shows the count failing on
+  the kit's Liberty as it is). On release 1.4's layouts they pass in every
+  mode and corner.
+- The supply bumps stand on one array at a 50 um pitch, VDD and VSS
+  alternating, and both levels meet their drop shares on it in both
+  workloads.
+- The reset crossings are checked in func and bist.
+- Both levels give SIGNOFF PASS with `--release`, the goals on the period and
+  on 8.0 symbols/ns judged, and the locked top-level testbench passes
+  unchanged (run release-1.4).
 
-Open, with the state at this commit:
+Open: no sign-off item; the open items below are margins and weaknesses of
+the tests, each with its figure.
 
-- **The top is not yet signed off on the new layouts.** Its first layout
-  (obu_top-40) missed one shift-mode setup path by 3.8 ps: `pair_reset`
-  on `shift_clk0` into `u_pair_1/core_reset` on `shift_clk1`. The north
-  row's inner reset taps now hang on a centre buffer of their own
-  (commit 2c03a46), and the sign-off command's timing groups pass in every
-  mode and corner with that path the top's worst at +6.0 ps (obu_top-43).
-  The whole sign-off run of that layout with `--record` (obu_top-44) passed
-  28 checks and failed `levels`: "lane_pair: no run of its own has judged
-  this GDS", so its power (7.86 mW) leaves out the partitions and its
-  figures are not recorded. The partition's own run on that GDS, started
-  in the same second, ended later with SIGNOFF PASS (lane_pair-15, 29
-  checks, setup +10.3 ps, hold +7.4 ps); the top's run is to be made again
-  after it. A later early arrival for the reset in the partition, and the
-  reset tree on M6 and M7, were tried and taken back (run record
-  obu_top-43).
-- The trial release run at c87a64b (the withdrawn budget) also failed on a
-  slew of 0.96 ns at `port_buffer_reg_irq/A` at the top, on the sign-off
-  record's figures, and in the hand-off's timing read-back of the top,
-  whose table of untimed pins is mended (d485696, 9f23833); run again on
-  that run's views, every timing read-back session of the top passed its
-  count. The slew at `port_buffer_reg_irq/A` did not recur in obu_top-43.
-  In that run the own checks (flat timing in every mode, clock tree, drop
-  in the shift workload) passed.
-- Drop on the new bump map: a trial on release 1.3's layouts gave 1.70%
-  against the top's share of 1.8%; the figures of the new layouts at both
-  levels are not yet recorded.
+### Release 1.4
 
-The figures and the table below are those of release 1.3 unless a row says
-otherwise.
-
-### Release 1.3
-
-**Release 1.3** is the 1.0 GHz grade: the design of release 1.2 closed at
-`core_clk` = 1.000 ns in func and bist at both levels, with the interface,
-its cycle counts and the floorplan unchanged. Only the period of `core_clk`
-changes for integration. The top is synthesized and laid out from the RTL
-(commit 871e365, unchanged since release 1.2), so the temporal-unit flops
-are ordinary flops on the scan chains. The layouts are lane_pair-13 and
-obu_top-39; the runs that closed them are recorded in `runs/` (obu_top-28,
-the baseline at 1.000 ns, to obu_top-39). Release 1.3 is commit 3efbe21;
-the commits after it change only documents and run records. From a clean
-checkout of it, with an empty build folder at eight threads, `make release`
-rebuilt both layouts byte for byte, and the sign-off command said SIGNOFF
-PASS with `--release` on the partition (29 checks) and on the top (30), with
-the goals on the period and on 8.0 symbols/ns judged and passing (run
-release-1.3). Every own check and `make drop` passed. Its `make handoff`
-built and read back every view but failed on one shift-mode row of the
-port slack comparison, whose two worst paths end at different ports for the
-cause that the row beside it already notes; commit 10f6961 adds that note,
-and `make handoff` at 10f6961 on the run's build folder passed (67 files).
+From a clean checkout of ff17430 with an empty build folder at eight threads,
+`make release` built both levels from the RTL to GDS (the DEF files equal
+those of lane_pair-16 and obu_top-45 but for the header), and the sign-off
+command said SIGNOFF PASS with `--release` on the partition (29 checks) and
+on the top (30), with `goals` and `record` passing at both levels. Every own
+check, `make drop` and `make handoff` passed (run release-1.4). The commits
+after ff17430 change only documents, run records, committed pictures and the
+kept patch of release 1.2 (`eco/tu_open_release_1_2.patch`, which runs at
+aecc186 and which no target or CI step reads).
 
 | Release | Commit | Contents | Release record |
 |---|---|---|---|
+| 1.4 | ff17430 | repairs of release 1.3: the lane's rate after a long run of 0xFF bytes, the packer's assertion across a core reset, every register timed by the own checks, bumps at a 50 um pitch, reset crossings in bist | release-1.4 |
 | 1.3 | 3efbe21 | the 1.0 GHz grade, 8.0 symbols/ns | release-1.3 |
 | 1.2 | aecc186, base 4262d6d | the 900 MHz grade, with temporal units of several frames made on the top as a metal-only ECO | release-1.2 |
 | 1.1 | 4262d6d | clock gates on the 64 SRAM macros and the register banks, 176.6 mW against 311 mW | release-1.1 |
@@ -103,33 +77,34 @@ The earlier releases build from their commits in the same way.
 
 ## Targets and measured results
 
-Figures of release 1.3 at 1.000 ns. Sign-off figures are the sign-off
-command's; flat timing, clock, Vt, chains, simulations and the drop at the
-partition pins are the project's own checks (`make own-checks`, `make
-drop`). The release notes give the figures of earlier releases.
+Figures of release 1.4 at 1.000 ns, all from run release-1.4 unless a row
+says otherwise. Sign-off figures are the sign-off command's; flat timing,
+clock, Vt, chains, simulations and the drop at the partition pins are the
+project's own checks (`make own-checks`, `make drop`). The release notes
+give the figures of earlier releases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock period, func and bist | at most 1.000 ns at both levels | 1.000 ns, goal passed | obu_top-35, release-1.3 |
-| Bench rate while tiles are open | at least 8.0 symbols/ns | 8.0247 symbols/ns (whole run 4.7414) | obu_top-35 (testbench, run workload) |
-| Power, sustained workload | at most 218 mW at the top, the SRAM addition 1.4 mW an instance | 182.2 mW (release 1.2: 175.3 mW), partition 21.80 mW | obu_top-39, lane_pair-13 |
-| Setup, slow corner, func and bist | no violation | partition +0.019 ns, top +0.021 ns | lane_pair-13, obu_top-39 |
-| Hold, fast corner, every mode | no violation | partition +0.002 ns, top +0.012 ns | lane_pair-13, obu_top-39 |
-| Setup, shift mode | no violation | partition +2.359 ns, top +0.156 ns | lane_pair-13, obu_top-39 |
-| Flat timing across both levels, every mode and corner | no violation, every register that the mode clocks timed | setup +24.3 ps slow (func and bist; shift +178.2), hold +20.3 ps fast in every mode, the chain hops' hold +25.4 ps fast; every clock gate enable that the mode does not hold timed, setup +171.0 ps slow, hold +73.5 ps fast | obu_top-39, gated-registers (own flat timing script) |
-| Core clock insertion through the hierarchy | at most 600 ps from the `core_clk` pin, slow corner | 482.1 ps nominal, 520.1 ps late-derated (slow), 351.2 and 377.7 ps (fast), to the latest register or SRAM clock pin | obu_top-39 (own clock script) |
-| Skew through the hierarchy | at most 100 ps | 87.6 ps nominal, 95.6 ps late-derated (slow), 57.7 and 63.7 ps (fast), over every register and SRAM of both levels | obu_top-39 (own clock script) |
-| Top tree and partition tree | at most 300 ps and 270 ps, 40 ps and 50 ps of skew | top 240.8 ps to the latest partition pin, 13.3 ps across them; partition 241.7 ps, 28.6 ps (slow, worst copy) | obu_top-39 (own clock script) |
-| SLVT share, every level | at most 28% of cells (working budget 20%) | 7.68% of 193,093 cells, spares left out; SLVT costs 0.235 mW of leakage over the block at the typical corner | obu_top-39 (own Vt script), obu_top-34 (`make vt-leakage`) |
-| Partition utilization and outline | outline of release 1.0, at most 52.5% | 48.81% at the floorplan, spares left out; core 155.52 x 103.68 um | lane_pair-13 (floorplan check) |
-| Channels, pins and floorplan | as released, channels at most 12 um | unchanged, channels 10.80 to 10.90 um, die 731.70 x 264.60 um | obu_top-39 (floorplan check) |
-| Static drop, sign-off basis (each SRAM's Liberty power and 1.4 mW, whole run) | partition 0.6%, top 1.8%, at the measured power | partition 0.31%, top 0.71% | lane_pair-13, obu_top-39 |
-| Static drop, specification's basis (every SRAM at 4.44 mW, while every tile is open) | the same | partition 0.319% at 51.1 mW; top at the partitions' supply pins 0.373% VDD and 0.356% VSS, its own cells 0.583% and 0.822%, the sign-off command's figure 1.62% and 1.67% at 417 mW | release-1.3 (`make drop`) |
-| Static drop, shift workload | the same | partition 0.220% VDD, 0.224% VSS; top 0.339% VDD, 0.238% VSS | obu_top-39 (own drop script) |
-| Scan chains | 32, lengths within 5% | 32 of 842 to 844 flops (0.24% apart), the temporal-unit flops on the chains, 51,387 bits compared by the shift simulation | obu_top-39 (own chain and shift scripts) |
-| Memory BIST on the final netlist at 1.000 ns | every macro passes, a stuck bit is found and named | every macro passes in 2,588 cycles, and the stuck bit of macro 46 is found and named | obu_top-39 (own BIST simulation) |
-| DRC and LVS | no rule broken beyond those a stock block breaks; every pin on its net | pass at both levels | release-1.3 |
-| Spare cells | at least 1% in the partition, 2% at the top with a group within 40 um | partition 14 groups, 210 gates and flops (1.24% of 16,974 cells); top 38 groups, 570 gates and flops (2.92% of 19,532 cells), every cell within 30.9 um of a group | lane_pair-13, obu_top-39 (layout logs) |
+| Core clock period, func and bist | at most 1.000 ns at both levels | 1.000 ns, goal passed | release-1.4 |
+| Bench rate while tiles are open | at least 8.0 symbols/ns | 8.0247 symbols/ns (whole run 4.7414), goal passed | release-1.4 (testbench, run workload) |
+| Power, sustained workload | at most 218 mW at the top, the SRAM addition 1.4 mW an instance | 186.97 mW (release 1.3: 182.2 mW), partition 22.39 mW | release-1.4 |
+| Setup, slow corner, func and bist | no violation | partition +0.010 ns, top +0.057 ns | release-1.4 |
+| Hold, fast corner, every mode | no violation | partition +0.007 ns, top +0.017 ns | release-1.4 |
+| Setup, shift mode | no violation | partition +2.349 ns, top +0.006 ns (`pair_reset` on `shift_clk0` into `u_pair_1/core_reset` on `shift_clk1`) | release-1.4 |
+| Flat timing across both levels, every mode and corner | no violation, every register that the mode clocks timed | setup +37.8 ps slow in func and bist, +16.3 ps in shift; hold +19.7 ps fast in every mode; the chain hops' hold +35.7 ps fast; every clock gate enable that the mode does not hold timed, setup +147.1 ps slow, hold +71.5 ps fast; of 28,368 register clock pins, only the 268 spare flops' carry no clock (and in shift the 64 SRAMs', whose gates have no test enable), and no register data pin is left unreached | release-1.4 (own flat timing script) |
+| Core clock insertion through the hierarchy | at most 600 ps from the `core_clk` pin, slow corner | 486.4 ps nominal, 523.5 ps late-derated (slow), 354.7 and 382.4 ps (fast), to the latest register or SRAM clock pin | release-1.4 (own clock script) |
+| Skew through the hierarchy | at most 100 ps | 92.3 ps nominal, 99.2 ps late-derated (slow), 63.4 and 69.0 ps (fast), over every register and SRAM of both levels | release-1.4 (own clock script) |
+| Top tree and partition tree | at most 300 ps and 270 ps, 40 ps and 50 ps of skew | top 237.1 ps to the latest partition pin, 12.9 ps across them; partition 250.3 ps, 29.8 ps (slow, worst copy) | release-1.4 (own clock script) |
+| SLVT share, every level | at most 28% of cells (working budget 20%) | 9.90% of 203,629 cells, spares left out; SLVT costs 0.027 mW of leakage in a partition and 0.088 mW at the top at the typical corner | release-1.4 (own Vt script), obu_top-45 (`make vt-leakage`) |
+| Partition utilization and outline | outline of release 1.0, at most 52.5% | 50.56% at the floorplan; core 155.52 x 103.68 um | release-1.4 (floorplan check) |
+| Channels, pins and floorplan | as released, channels at most 12 um | unchanged, channels 10.80 to 10.90 um, die 731.70 x 264.60 um | release-1.4 (floorplan check) |
+| Static drop, sign-off basis (each SRAM's Liberty power and 1.4 mW, whole run) | partition 0.6%, top 1.8%, at the measured power | partition 0.34%, top 0.75% | release-1.4 |
+| Static drop, specification's basis (every SRAM at 4.44 mW, while every tile is open) | the same | partition 0.338% at 51.7 mW; top at the partitions' supply pins 0.872% VDD and 0.993% VSS, its own cells 1.005% and 1.076%, the sign-off command's figure 1.716% and 1.721% at 421.7 mW | release-1.4 (`make drop`) |
+| Static drop, shift workload | the same | partition 0.219% VDD, 0.224% VSS; top 0.326% VDD, 0.365% VSS | release-1.4 (own drop script) |
+| Scan chains | 32, lengths within 5% | 32 of 875 to 877 flops (0.23% apart), 54,904 bits compared by the shift simulation | release-1.4 (own chain and shift scripts) |
+| Memory BIST on the final netlist at 1.000 ns | every macro passes, a stuck bit is found and named | every macro passes in 2,588 cycles, and the stuck bit of macro 46 is found and named | release-1.4 (own BIST simulation) |
+| DRC and LVS | no rule broken beyond those a stock block breaks; every pin on its net | pass at both levels | release-1.4 |
+| Spare cells | at least 1% in the partition, 2% at the top with a group within 40 um | partition 12 groups, 180 gates and flops (1.02% of 17,678 cells); top 38 groups, 570 gates and flops (2.89% of 19,746 cells), every cell within 30.9 um of a group | release-1.4 (layout logs) |
 
 ## Using the repository
 
@@ -176,8 +151,21 @@ Build results go to `build/`, which is never committed. The project needs:
 None is a sign-off item; `tb/pending` is empty. The release notes give each
 at length.
 
-- Timing margins are thin: setup +19 ps in the partition and +21 ps at the top, hold +2 ps on the partition's response chain inputs against their budget, and 95.6 ps of late-derated skew against 100.
-- Mutants survive the testbench: mutant 14 of the top where its proof does not finish, and four of the partition that no check can observe.
+- Timing margins are thin: setup +6.0 ps at the top in shift mode, on
+  `pair_reset` (`shift_clk0`) into `u_pair_1/core_reset` (`shift_clk1`),
+  and +10.3 ps in the partition; hold +7.4 ps in the partition; 99.2 ps of
+  late-derated skew against 100; the sign-off command's drop on the
+  specification's basis 1.721% against 1.8%; the partition's spares 1.02%
+  against 1% (release-1.4).
+- Mutants survive the testbench: four of the partition (1 and 27, control
+  95 and 102), none observable by a test as the release notes explain, and
+  control mutant 101 of the top, which the locked top-level testbench does
+  not reach and the lane's unit cases `carry` and `carry_long` catch.
+- A tile can nest up to three gaps of fill words in the lane packer's
+  stack (the specification, "Carry resolution and byte packing"), and the lane's cases reach a depth
+  of two only (run lane_pair-14). The packer's core resets 5 to 11 cycles
+  after a size report pass on release 1.3's RTL as well, so only those 1 to
+  4 cycles after it tell the repair apart.
 - Two cases of the specification are not tested, a `go` lost inside a unit and a frame queued during an abort.
 - A clock gate's enable stuck open changes only power, so the mutant check counts such a mutant as a survivor.
 - The literal-counter reset mutant of the project's own probe is caught on 15 of 16 lanes.
