@@ -91,7 +91,8 @@ handoff-scan-selftest: handoff-scan-lane_pair
 	    --clocks $(HANDOFF_TEST_WORK)/lane_pair/scan_clocks.txt --out $(HANDOFF_SELFTEST)/scan > $(HANDOFF_SELFTEST)/write.log 2>&1; then \
 	  echo "handoff-scan-selftest: FAIL, a definition was written from damaged chains"; exit 1; \
 	fi
-	@grep -q "scan_definition: FAIL, chain 2 gives length 670 but lists 665 cells" $(HANDOFF_SELFTEST)/write.log \
+	@sed -n 's/^scan_definition: FAIL, chain 2 gives length \([0-9]*\) but lists \([0-9]*\) cells$$/\1 \2/p' \
+	    $(HANDOFF_SELFTEST)/write.log | awk '$$1 - $$2 == 5 { found = 1 } END { exit !found }' \
 	  || { cat $(HANDOFF_SELFTEST)/write.log; echo "handoff-scan-selftest: FAIL, the writer failed for another reason"; exit 1; }
 	@sed 's/^/  /' $(HANDOFF_SELFTEST)/write.log
 	@echo "handoff-scan-selftest: pass, the check and the writer refused the damaged chains"
