@@ -431,11 +431,13 @@ SELFTEST_TARGETS = selftest-shift selftest-reset selftest-bist selftest-flat-tim
 selftest-scan-exceptions:
 	$(call expect_failure,scan-exceptions,check-scan-exceptions SCAN_EXCEPTION_MODES=shift,whose SE is 1 in shift mode)
 
-# Chain 0's cells 100 and 200, in u_pair_0, swap places in the partition's netlist
+# The partition's chain 0 has its cells 100 and 200 swapped in its netlist, so
+# every partition's segment 0 has them swapped; the load check fails in each
+# chain whose two cells are to hold different bits
 selftest-shift:
 	$(call require,$(CHECKS_CHAINS) $(CHECKS_PAIR_NETLIST))
 	@tclsh checks/bad_inputs.tcl swap $(CHECKS_CHAINS) $(CHECKS_PAIR_NETLIST) $(SELFTEST_BUILD)/swapped/lane_pair.v 0 100 200
-	$(call expect_failure,shift,check-shift-sim SHIFT_PAIR_NETLIST=$(SELFTEST_BUILD)/swapped/lane_pair.v,shift: FAIL. after load. chain 0 cell)
+	$(call expect_failure,shift,check-shift-sim SHIFT_PAIR_NETLIST=$(SELFTEST_BUILD)/swapped/lane_pair.v,shift: FAIL. after load. chain [0-9]* cell 100 )
 
 # No reset at all
 selftest-reset:
