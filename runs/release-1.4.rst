@@ -166,8 +166,17 @@ maps and the top's strips.
 Not run or not judged
 ---------------------
 
-- ``make checks-selftest`` and the hand-off self-tests were not run in this
-  release run.
+- The self-tests ran after the release run: the hand-off's on its build
+  folder, ``make checks-selftest`` on the build folder of obu_top-45, whose
+  layouts are the same. Every check but two refused its bad input as it
+  must. Two self-tests named a wrong reason, each because it expected a
+  figure of release 1.3's chains: the hand-off's scan self-test looked for
+  "length 670 but lists 665 cells" where the writer refused with "length 702
+  but lists 697 cells" (mended in f558128), and the shift check's self-test
+  looked for the load failure in chain 0, where the swapped cells are to
+  hold equal bits in this layout, while chains 12, 16, 20 and 24 failed
+  after load (mended in 0a65386). Both then passed. Neither changes a check
+  or the release's build.
 - The partition's mutant check names survivors 1, 27, 95 and 102. Mutant 1
   (``high_odd`` stuck at 1) is equivalent, since the halved sum is always
   even. Mutant 27 miscounts the values that the lane's stage 2 may still

@@ -58,9 +58,10 @@ those of lane_pair-16 and obu_top-45 but for the header), and the sign-off
 command said SIGNOFF PASS with `--release` on the partition (29 checks) and
 on the top (30), with `goals` and `record` passing at both levels. Every own
 check, `make drop` and `make handoff` passed (run release-1.4). The commits
-after ff17430 change only documents, run records, committed pictures and the
-kept patch of release 1.2 (`eco/tu_open_release_1_2.patch`, which runs at
-aecc186 and which no target or CI step reads).
+after ff17430 change only documents, run records, committed pictures, two
+self-tests that expected release 1.3's chain figures (f558128, 0a65386),
+and the kept patch of release 1.2 (`eco/tu_open_release_1_2.patch`, which
+runs at aecc186 and which no target or CI step reads).
 
 | Release | Commit | Contents | Release record |
 |---|---|---|---|
