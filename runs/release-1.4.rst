@@ -168,9 +168,9 @@ Not run or not judged
 
 - The self-tests ran after the release run: the hand-off's on its build
   folder, ``make checks-selftest`` on the build folder of obu_top-45, whose
-  layouts are the same. Every check but two refused its bad input as it
-  must. Two self-tests named a wrong reason, each because it expected a
-  figure of release 1.3's chains: the hand-off's scan self-test looked for
+  layouts are the same. Every check refused its bad input, and every
+  self-test passed but two, which took the refusal for one of another
+  reason because each expected a figure of release 1.3's chains: the hand-off's scan self-test looked for
   "length 670 but lists 665 cells" where the writer refused with "length 702
   but lists 697 cells" (mended in f558128), and the shift check's self-test
   looked for the load failure in chain 0, where the swapped cells are to
